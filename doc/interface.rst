@@ -1,0 +1,431 @@
+Badalona-ACQ interface
+======================
+
+Badalona-ACQ captures an 8 ms snapshot of 2-bit I/Q samples and searches it for one GPS C/A PRN at a time.
+The host controls it through a daisy-chained register ring and reads back the eight strongest
+code-phase and Doppler cells of each search. This note specifies everything that can be seen at the
+ports and registers. The testbench and the reference model in ``model/`` are written from it.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Clock
+     - Function
+   * - ``core_clk``
+     - in
+     -
+     - 102.4 MHz core clock (25 MHz in scan shift and capture)
+   * - ``rst_n``
+     - in
+     - async
+     - Chip reset, active low, asserts every domain asynchronously
+   * - ``sample_clk``
+     - in
+     -
+     - 4.096 MHz sample clock from the front-end
+   * - ``sample_i[1:0]``, ``sample_q[1:0]``
+     - in
+     - ``sample_clk``
+     - 2-bit samples, sampled on the rising edge
+   * - ``capture_trigger``
+     - in
+     - async
+     - Starts an armed capture on its rising edge
+   * - ``ring_clk``
+     - in
+     -
+     - 10 MHz ring clock, runs continuously while the part is in use
+   * - ``ring_in``, ``ring_latch``
+     - in
+     - ``ring_clk``
+     - Ring data and frame strobe, sampled on the rising edge
+   * - ``ring_out``
+     - out
+     - ``ring_clk``
+     - Ring data, changes after the rising edge
+   * - ``done``
+     - out
+     - ``ring_clk``
+     - High while a result set is ready and not released
+   * - ``frontend_enable``
+     - out
+     - ``ring_clk``
+     - Enable of the RF front-end, ``CONTROL.frontend_enable``
+   * - ``test_mode``, ``scan_en``
+     - in
+     - static
+     - Test controls, both 0 in functional operation
+   * - ``scan_in[7:0]``
+     - in
+     - ``core_clk``
+     - Scan chain inputs
+   * - ``scan_out[7:0]``
+     - out
+     - ``core_clk``
+     - Scan chain outputs, held at 0 while ``test_mode`` is 0
+
+All inputs and outputs are timed at the pins. ``sample_i`` and ``sample_q`` are valid 110 ns after the
+sample clock edge that launches them, ``ring_in`` and ``ring_latch`` 45 ns after the ring clock edge, and
+``ring_out``, ``done`` and ``frontend_enable`` change at most 40 ns after the rising ring clock edge.
+
+Samples
+-------
+
+Each 2-bit component is sign and magnitude: bit 1 is the sign (1 is negative) and bit 0 the magnitude
+(1 is 3, 0 is 1).
+
+===========  =====
+bits [1:0]   value
+===========  =====
+``00``       +1
+``01``       +3
+``10``       -1
+``11``       -3
+===========  =====
+
+A snapshot is 32,768 consecutive samples, numbered n = 0 to 32,767. It is stored as 2,048 words of 64
+bits, word w holding samples 16w to 16w + 15, with sample 16w + j in bits [4j+3:4j] as
+{``sample_i[1:0]``, ``sample_q[1:0]``}.
+
+Capture
+-------
+
+The ``ARM`` command puts an idle part into the armed state. The capture starts on the first rising edge
+of ``capture_trigger`` that comes while the part is armed. If t is the first rising ``sample_clk`` edge at
+which ``capture_trigger`` is sampled high, sample 0 of the snapshot is the sample taken at edge t + 2, and
+the capture takes the 32,768 samples from there on. The trigger must stay high for at least two sample
+clock periods. A rising edge that comes before the ``ARM`` frame is latched, or less than 1 us after, may
+or may not be taken. A trigger that is already high when the part is armed starts nothing until it falls
+and rises again. Trigger edges during a capture are ignored.
+
+When the last word is stored the part returns to idle with ``STATUS.snapshot_valid`` set. A capture takes
+8 ms plus at most 2 us. The capture works with any sample clock of at most a quarter of the core clock
+frequency, which the testbench uses to shorten runs.
+
+Search
+------
+
+A search looks for the PRN in ``SEARCH_PRN`` at ``SEARCH_PASSES`` passes of ``LANES`` code offsets each,
+starting at offset ``SEARCH_OFFSET``. ``LANES`` is 16 and can be read from ``ID``. Offsets are in units of
+two samples and wrap modulo 2,048. Lane k of pass p searches offset
+
+    o = (SEARCH_OFFSET + LANES * p + k) mod 2048
+
+Code
+~~~~
+
+The code is the GPS C/A Gold code of the PRN (IS-GPS-200, section 3.3.2.3 and table 3-Ia), 1,023 chips
+with chip 0 the first chip after both shift registers are loaded with all ones. A chip of value 0 counts
+as +1 and a chip of value 1 as -1. The code rate is set by the 32-bit ``CODE_NCO`` word W, in chips per
+sample times 2^32 (0x3FF00000 is the nominal 1.023 Mchip/s at 4.096 Msps). For offset o the code sample
+that meets snapshot sample n is chip
+
+    c(n, o) = floor((n - 2o) * W / 2^32) mod 1023
+
+with exact integer arithmetic and a non-negative remainder.
+
+Partial sums
+~~~~~~~~~~~~
+
+For lane k and sub-block s (0 to 127) the matched filter forms
+
+    S[k][s] = sum over n = 256s .. 256s + 255 of x(n) * code(c(n, o_k))
+
+separately for I and Q, where x is the sample value. Each sum lies within +/-768 and is kept as a 12-bit
+two's complement value.
+
+Doppler transform
+~~~~~~~~~~~~~~~~~
+
+Each lane is transformed twice, plain (flip 0) and with sub-blocks 64 to 127 negated (flip 1), to allow
+for a data-bit edge at the snapshot's midpoint. The transform is the 128-point FFT of ``doc/fft.rst``
+over the complex sums S_I + j S_Q, which gives the outputs X[b] for Doppler bins b = 0 to 127. Bin b is
+the frequency b/8 kHz for b < 64 and (b - 128)/8 kHz otherwise. Its magnitude estimate is
+
+    M = max(|Re X|, |Im X|) + floor(min(|Re X|, |Im X|) / 2)
+
+which is an 18-bit unsigned value for any input.
+
+Peak list
+~~~~~~~~~
+
+Every cell of the search is a candidate with magnitude M, offset o, bin b and flip f. The candidates
+arrive in pass order, within a pass in lane order, for each lane flip 0 before flip 1, and within one
+transform in the FFT's output order (``doc/fft.rst``). The part keeps the eight strongest in a list sorted
+by decreasing M. A candidate is inserted below every entry whose M is greater than or equal to its own, so
+that of equal magnitudes the earlier one ranks higher. A candidate that eight entries equal or exceed is
+dropped.
+
+When the last candidate of a search has been taken, the list becomes the search's result set and a new
+empty list is started. The result set is sent to the ring, where it sets ``STATUS.result_ready`` and
+``done``, and increments ``STATUS.result_seq``. If ``result_ready`` was still set, the new set replaces the
+old one and ``STATUS.overrun`` is set. ``RELEASE`` clears ``result_ready``.
+
+Pass timing
+~~~~~~~~~~~
+
+A matched-filter pass takes exactly 4,096 core clock cycles. The ``SEARCH`` command can queue one search
+behind a running one. The queued search starts its first pass in the cycle after the last pass of the
+running one, so a sequence of searches costs 4,096 cycles a pass. A search's result set is ready one pass
+plus at most 200 core cycles after the end of its last matched-filter pass, and ``done`` follows within
+four ring clock cycles. ``PASS_CYCLES`` holds the number of core cycles between the ends of the last two
+passes.
+
+Pass signature
+~~~~~~~~~~~~~~
+
+For test, each pass leaves a 32-bit signature of all its partial sums. The sums of a sub-block are
+written in groups of eight lanes (g = 0 for lanes 0 to 7, g = 1 for lanes 8 to 15). Each group forms a
+192-bit word D from four 48-bit bank words, bank 0 in the lowest bits, where bank m holds
+{I[8g+m+4], Q[8g+m+4], I[8g+m], Q[8g+m]} with each sum in 12 bits and the first named in the highest bits.
+With F the XOR of the six 32-bit slices of D, the signature starts at 0 for each pass and takes every
+group in order (s = 0 to 127, then g) as
+
+    sig = ((sig << 1) mod 2^32) XOR (0x04C11DB7 if bit 31 of sig was 1, else 0) XOR F
+
+At the end of each pass the signature is copied to ``SIGNATURE``, with the pass number within its search
+and the search number (mod 16, counting searches started since reset) in ``SIGNATURE_TAG``.
+
+Ring
+----
+
+The ring is a 40-bit shift register clocked by ``ring_clk``. At each rising edge with ``ring_latch`` low
+it shifts towards its most significant bit, taking ``ring_in`` into bit 0, and ``ring_out`` shows bit 39.
+At a rising edge with ``ring_latch`` high it does not shift. It executes the frame that it holds and loads
+the response in its place.
+
+=========  ========================================
+bits       frame
+=========  ========================================
+39         1 for a write, 0 for a read
+38:32      register address
+31:0       write data (ignored for a read)
+=========  ========================================
+
+The response holds bits 39 to 32 of the frame and, in bits 31 to 0, the value that the addressed
+register had just before the latch edge. A host sends a frame in 41 ring clock cycles: 40 shifts, most
+significant bit first, then one cycle with ``ring_latch`` high. It reads the previous frame's response on
+``ring_out`` at the 40 shift edges, most significant bit first. Several parts can share the ring, with
+``ring_out`` of one driving ``ring_in`` of the next and a common ``ring_latch``.
+
+Registers
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x00
+     - ``ID``
+     - RO
+     - 0xBA0C01nn
+     - [7:0] ``LANES``, [15:8] version 1, [31:16] 0xBA0C
+   * - 0x01
+     - ``CONTROL``
+     - RW
+     - 0
+     - [0] ``core_reset``, [1] ``sample_reset``, [2] ``frontend_enable``
+   * - 0x02
+     - ``SEARCH_PRN``
+     - RW
+     - 1
+     - [5:0] PRN, 1 to 32
+   * - 0x03
+     - ``SEARCH_OFFSET``
+     - RW
+     - 0
+     - [10:0] first offset
+   * - 0x04
+     - ``SEARCH_PASSES``
+     - RW
+     - 2048 / ``LANES``
+     - [8:0] passes, 1 to 2048 / ``LANES``
+   * - 0x05
+     - ``CODE_NCO``
+     - RW
+     - 0x3FF00000
+     - [31:0] code NCO word W
+   * - 0x06
+     - ``COMMAND``
+     - WO
+     -
+     - [3:0] command code, reads as 0
+   * - 0x08
+     - ``STATUS``
+     - RO
+     - 0
+     - see below
+   * - 0x09
+     - ``BIST``
+     - RO
+     - 0
+     - [9:0] pass per macro, [25:16] done per macro
+   * - 0x0A
+     - ``SIGNATURE``
+     - RO
+     - 0
+     - [31:0] signature of the last pass
+   * - 0x0B
+     - ``SIGNATURE_TAG``
+     - RO
+     - 0
+     - [8:0] pass number, [15:12] search number
+   * - 0x0C
+     - ``PASS_CYCLES``
+     - RO
+     - 0
+     - [15:0] cycles between the last two pass ends, 0 until two passes have ended
+   * - 0x10 + 2i
+     - ``RESULT_MAG`` i
+     - RO
+     - 0
+     - entry i (0 is the strongest): [17:0] M, [31] valid
+   * - 0x11 + 2i
+     - ``RESULT_CELL`` i
+     - RO
+     - 0
+     - entry i: [10:0] offset, [22:16] bin, [24] flip
+
+Unused bits read as 0. Writes to read-only or unmapped addresses are ignored, and unmapped addresses
+read as 0. The writable registers take effect at the latch edge.
+
+``STATUS`` fields:
+
+========  ===================  ===================================================================
+bits      name                 meaning
+========  ===================  ===================================================================
+2:0       ``state``            0 idle, 1 armed, 2 capture, 3 search, 4 BIST
+3         ``snapshot_valid``   a complete snapshot is stored
+4         ``search_queued``    a search waits behind the running one
+5         ``result_ready``     a result set is ready (also on ``done``)
+6         ``overrun``          a result set was replaced before ``RELEASE`` (sticky)
+7         ``cmd_refused``      the sequencer refused a command (sticky)
+8         ``ring_refused``     the ring refused a command or write (sticky)
+9         ``core_in_reset``    ``CONTROL.core_reset`` is set
+10        ``sample_in_reset``  ``CONTROL.sample_reset`` is set
+15:12     ``result_seq``       result sets received since reset, mod 16
+24:16     ``pass_count``       passes completed in the running or last search
+========  ===================  ===================================================================
+
+Fields 0 to 4, 7 and 24:16 come from the core clock domain, and the ring receives them in one transfer
+with the result set, the signature and ``PASS_CYCLES``. The ring's copy follows the core within 80 core
+clock cycles of a change. The other fields belong to the ring.
+
+``BIST`` bits are numbered by macro: 0 ``u_cap0``, 1 ``u_cap1``, 2 to 5 ``u_ps0_b0`` to ``u_ps0_b3``, 6 to 9
+``u_ps1_b0`` to ``u_ps1_b3``.
+
+Commands
+--------
+
+A write to ``COMMAND`` issues one command. Codes other than these are ignored.
+
+====  ===============  ========================================================================
+code  name             action
+====  ===============  ========================================================================
+1     ``ARM``          from idle: arm a capture; clears ``snapshot_valid``
+2     ``SEARCH``       start a search, or queue it behind the running one
+3     ``ABORT``        end any capture, search, queued search or BIST and return to idle
+4     ``BIST``         from idle: run the memory BIST; clears ``snapshot_valid``
+5     ``RELEASE``      clear ``result_ready`` (and ``done``)
+6     ``CLEAR_FLAGS``  clear ``overrun``, ``cmd_refused`` and ``ring_refused``
+====  ===============  ========================================================================
+
+``SEARCH`` takes the values of ``SEARCH_PRN``, ``SEARCH_OFFSET``, ``SEARCH_PASSES`` and ``CODE_NCO`` at its
+latch edge. Later writes to those registers change neither the running nor the queued search.
+
+The sequencer refuses a command that its state does not allow and sets ``cmd_refused``:
+
+===========  =======  =====================  =======  =======
+state        ARM      SEARCH                 ABORT    BIST
+===========  =======  =====================  =======  =======
+idle         taken    taken if valid (1)     taken    taken
+armed        refused  refused                taken    refused
+capture      refused  refused                taken    refused
+search       refused  queued if none is (2)  taken    refused
+BIST         refused  refused                taken    refused
+===========  =======  =====================  =======  =======
+
+(1) ``SEARCH`` needs ``snapshot_valid``, a PRN from 1 to 32 and a pass count from 1 to 2048 / ``LANES``.
+(2) With a search already queued, or with an invalid search, it is refused.
+
+``ABORT`` drops the running and the queued search together and gives no result set for either. An
+aborted capture leaves ``snapshot_valid`` clear. An aborted BIST leaves the done bits of the macros it had
+not finished clear.
+
+The ring itself refuses, and flags in ``ring_refused``, a command while ``CONTROL.core_reset`` is set, an
+``ARM`` while ``CONTROL.sample_reset`` is set, and a command or a write to ``SEARCH_PRN``,
+``SEARCH_OFFSET``, ``SEARCH_PASSES`` or ``CODE_NCO`` while the previous command is still on its way to the
+core. The last can happen only if the core clock is stopped, because a command reaches the core within
+one frame. ``RELEASE`` and ``CLEAR_FLAGS`` act in the ring at once. ``CLEAR_FLAGS`` is also sent to the
+core for ``cmd_refused``.
+
+Memory BIST
+-----------
+
+``BIST`` runs March C- on all ten SRAMs at once: ascending write 0, ascending read 0 and write 1,
+ascending read 1 and write 0, descending read 0 and write 1, descending read 1 and write 0, and a final
+read 0, on whole words. The 1,024-word macros take about 10,300 core cycles and the 256-word macros
+about 2,600. Each macro sets its done bit when it finishes and its pass bit if no read differed. The
+part returns to idle when all ten are done. BIST destroys the snapshot.
+
+Resets
+------
+
+There are three resets. ``rst_n`` resets the whole part. ``CONTROL.core_reset`` and
+``CONTROL.sample_reset`` hold the core clock domain or the sample clock domain in reset alone while they
+are set. Each domain leaves reset on its own clock through a two-stage synchronizer.
+
+=========================  ====================================================================
+reset                      effect
+=========================  ====================================================================
+``rst_n`` low              every register to its reset value, ``ring_out``, ``done`` and
+                           ``frontend_enable`` low
+``core_reset`` set         capture, search, queued search and BIST end, the armed state ends,
+                           ``snapshot_valid`` and the core's status clear. The ring keeps its
+                           registers, its last copy of the core's status and its result set.
+                           Commands are refused by the ring. After the release the part is idle.
+``sample_reset`` set       the sample domain's capture state clears. The core ends any capture
+                           or search and returns to idle, and ``snapshot_valid`` clears if a
+                           capture was running. ``ARM`` is refused by the ring.
+=========================  ====================================================================
+
+A domain that is held in reset alone takes no transfer. A word or command on its way to it completes
+its handshake and is dropped, so no handshake waits on a domain in reset and no stale transfer appears
+when the reset ends.
+
+Minimum lengths: ``rst_n`` must be low for at least 1 us with all three clocks running, which covers
+two cycles of the slowest clock (the sample clock) and every handshake between domains.
+``CONTROL.core_reset`` and ``CONTROL.sample_reset`` must be set for at least 2 us, which a host meets
+because setting and clearing them takes two frames (8.2 us). The ring takes frames from the third
+rising ``ring_clk`` edge after ``rst_n`` rises. The core and sample domains take transfers from the
+third rising edge of their own clock after their reset ends.
+
+Requests that meet
+------------------
+
+- A write to a search register during a search affects only the next ``SEARCH`` command.
+- A command while busy is taken, queued or refused as the command table says.
+- A trigger before arming, or during a capture, is ignored (see Capture).
+- ``BIST`` during a search is refused.
+- A result read while a new result set arrives: each register read is a copy at the latch edge, and the
+  whole result set changes in one ring cycle. A host that reads several registers reads
+  ``STATUS.result_seq`` before and after, and reads again if it changed.
+- A queued search behind an ``ABORT`` is dropped with the running one.
+- A new result set while ``result_ready`` is set replaces the old one and sets ``overrun``.
+- ``RELEASE`` with no result set ready does nothing.
+
+Test mode
+---------
+
+With ``test_mode`` high the sample and ring domains are clocked from ``core_clk``, the reset
+synchronizers are bypassed so that ``rst_n`` resets every register directly, and every clock gate is
+enabled while ``scan_en`` is high. There are eight scan chains, from ``scan_in[i]`` to ``scan_out[i]``.
