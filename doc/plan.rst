@@ -1,0 +1,314 @@
+Badalona-ACQ design plan
+========================
+
+Badalona-ACQ is a GNSS snapshot acquisition chip in IHP SG13G2. It captures 8 ms of 2-bit I/Q samples
+from an RF front-end, searches the snapshot for one GPS C/A PRN at a time with a partial matched filter
+and an FFT across sub-blocks, and keeps the eight strongest code-phase and Doppler cells for the host.
+The core runs at 102.4 MHz, 25 times the sample rate. The chip has about 30,000 standard cells, ten
+SRAMs and a ring of 52 pads. What is seen at the ports and registers is specified in
+``doc/interface.rst``, and the FFT arithmetic in ``doc/fft.rst``.
+
+Level, clocks and modes
+-----------------------
+
+We sign off one level, ``badalona_acq``: the pad ring and a flat core in one layout. There are no
+hardened partitions, so flat timing is the sign-off timing. The top holds the pad wrappers and
+``acq_core``.
+
+==============  ==============================================  ================  ====================
+clock           source                                          func              shift, capture
+==============  ==============================================  ================  ====================
+``core_clk``    board oscillator, pad at the southwest corner   102.4 MHz         25 MHz, every flop
+``sample_clk``  front-end, asynchronous                         4.096 MHz         muxed to core_clk
+``ring_clk``    board, asynchronous, runs continuously          10 MHz            muxed to core_clk
+==============  ==============================================  ================  ====================
+
+The modes are ``func``, ``shift`` and ``capture``, each with its own SDC in ``constraints/``. ``test_mode``
+and ``scan_en`` are held by case analysis (func 0 and 0, shift 1 and 1, capture 1 and 0). Uncertainty is
+0.3 ns for setup and 50 ps for hold on every clock in every mode.
+
+Pipeline
+--------
+
+A pass streams the whole snapshot once, 8 samples a cycle, so it takes 32,768 / 8 = 4,096 cycles (40 us).
+A sub-block is 256 samples, or 32 cycles. The matched filter fills one partial-sum buffer during pass n
+while the FFT empties the other, which holds pass n - 1, so passes follow each other with no gap. A
+2,048-offset search at 16 lanes is 128 passes, or 524,288 cycles (5.12 ms).
+
+The host can queue one search behind a running one. The queued search starts its first matched-filter
+pass in the cycle after the running search's last pass, while the FFT drains. The peak list is
+double-buffered, so the result set of one search and the first candidate of the next never meet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - job
+   * - capture
+     - ``acq_capture``
+     - packs 16 samples a word in the sample domain, hands each word to the core domain, writes the
+       capture store and streams it back at 8 samples a cycle in search
+   * - code generator
+     - ``acq_code``
+     - two C/A generators stepped by a 32-bit code NCO that alternate by pass; one serves the lanes while
+       the other seeks the start phase of the next pass or queued search and fills its window
+   * - matched filter
+     - ``acq_matched_filter``, ``acq_lane``
+     - ``LANES`` lanes; lane k multiplies 8 samples a cycle by the code delayed 2k samples and accumulates
+       12-bit I and Q sums over each sub-block
+   * - partial-sum store
+     - ``acq_psum_store``
+     - write gather, bank transpose, ping-pong control, pass signature, read-out to the FFT
+   * - FFT
+     - ``acq_fft``
+     - 128-point radix-2^2 single-path delay feedback, one point a cycle
+   * - peak detector
+     - ``acq_peak``
+     - magnitude estimate, sorted list of eight, result set
+   * - sequencer
+     - ``acq_sequencer``
+     - states, commands, pass and offset counters, root clock gate enables
+   * - configuration ring
+     - ``acq_ring``
+     - ring shift frame, registers, handshakes to and from the core domain
+   * - memory BIST
+     - ``acq_mbist``
+     - March C- on all ten SRAMs at once through the macros' BIST ports
+   * - clocks and resets
+     - ``acq_clocks``
+     - test clock muxes, root clock gates, reset synchronizers
+
+Code generation
+~~~~~~~~~~~~~~~
+
+Lane k delays the code by 2k samples, so in the first cycle of a pass the 16 lanes need 8 + 30 = 38 code
+samples of that pass, and over the pass 32,798 of them, while a generator makes 8 a cycle. One generator
+would either feed lanes 1 to 15 the old pass's code for their first 2k samples or stretch the pass to
+4,100 cycles. Reusing the end of the previous pass works only at the nominal NCO word, and a queued
+search at another first offset needs a code state hundreds of chips away. We therefore use two
+generators that alternate by pass. While one serves the lanes, the other steps its G1 and G2 registers
+from their initial state to the chip at which the next pass starts (at most 1,022 steps), sets its
+fractional phase, and fills its window ahead of the pass start. The chip of every code sample follows
+``doc/interface.rst`` exactly for any NCO word.
+
+Bank transpose
+~~~~~~~~~~~~~~
+
+Lane l (0 to 15) and sub-block s (0 to 127) map to bank l[1:0], address {l[3], s} and half l[2] of the
+48-bit word, with I in the upper 12 bits of each 24-bit half. A sub-block's 16 sums are written in two
+cycles, lanes 0 to 7 and then 8 to 15, each cycle a full word to all four banks, so the byte mask is tied
+to all ones. The FFT reads one lane across all sub-blocks, one bank at a time, while the other three banks
+of that buffer stay disabled. It reads each lane twice, plain and then with sub-blocks 64 to 127 negated,
+so a pass is 32 FFT frames of 128 points, exactly 4,096 cycles. The FFT of pass n starts a fixed delay d
+after the matched filter finishes pass n, with d below 32 cycles. Because the first write of pass n + 2
+comes 32 cycles into that pass, a bank is never read and written in the same cycle.
+
+Word lengths
+~~~~~~~~~~~~
+
+A sub-block sum lies within +/-768 (256 samples of magnitude at most 3), so it fits 12 bits. No FFT
+output component exceeds 128 x 768 x sqrt(2) = 139,025 before scaling. ``doc/fft.rst`` fixes the word
+lengths and scaling so that the magnitude estimate fits 18 bits for any input, and the model is bit exact
+to it.
+
+Fixed latencies
+~~~~~~~~~~~~~~~
+
+- The peak list takes one candidate a cycle. Each candidate is compared against all eight entries and
+  inserted, with the lower entries shifted, in the same cycle (an 18-bit compare, a priority encode and a
+  2:1 select, about 4 ns at the slow corner).
+- Leaving idle to the first registered snapshot data takes at most 5 cycles. The sequencer leaves idle at
+  edge 0, the root enable register is set at edge 1, the read address register is loaded on the first
+  gated edge (2), the capture SRAM reads at edge 3 and its data register is loaded at edge 4.
+
+Both are checked by assertions in the RTL.
+
+Memories
+--------
+
+================================  ===============================  ==========================================
+instances                         macro                            use
+================================  ===============================  ==========================================
+``u_cap0``, ``u_cap1``            RM_IHPSG13_1P_1024x64_c2_bm_bist capture store, words 0 to 1,023 and 1,024 to
+                                                                   2,047
+``u_ps0_b0`` to ``u_ps0_b3``      RM_IHPSG13_1P_256x48_c2_bm_bist  partial-sum buffer 0, banks 0 to 3
+``u_ps1_b0`` to ``u_ps1_b3``      RM_IHPSG13_1P_256x48_c2_bm_bist  partial-sum buffer 1
+================================  ===============================  ==========================================
+
+In capture one word is written every 16 samples. In search the capture store is read every second cycle,
+in one macro at a time. A partial-sum buffer is written in two cycles of every sub-block while the matched
+filter fills it, and one of its banks is read each cycle while the FFT empties it.
+
+Every macro sits behind ``acq_sram_1024x64`` or ``acq_sram_256x48``, which ties A_DLY to 1 and the bit
+masks to all ones, and gives the macro a clock gate of its own. No macro is enabled (A_MEN) or clocked in
+idle. The read data is registered inside the wrapper by flops placed against the macro's pin edge, with
+no logic between.
+
+SRAM read budget at the slow corner:
+
+==================================================  ==========  ==========
+item                                                1024x64     256x48
+==================================================  ==========  ==========
+period                                              9.766 ns    9.766 ns
+setup uncertainty                                   0.300 ns    0.300 ns
+clock to data, Liberty (about)                      7.30 ns     5.3 ns
+the same with the 5% late derate                    7.67 ns     5.6 ns
+left for the wire to the data flop and its setup    1.80 ns     3.9 ns
+==================================================  ==========  ==========
+
+Clocking, gating and reset
+--------------------------
+
+The core clock has at most two gating levels between the pad and any register. Root gates sit beside the
+clock pad in the southwest corner, one each for capture, code and matched filter, partial-sum store, FFT,
+peak detector and BIST. Only the sequencer, the synchronizers, the handshake ends and the root enable
+registers are ungated. Leaf gates come from synthesis on register enables. A root gate sees the earliest
+clock while its enable comes from the sequencer far away, so the enable would lose the gate's early
+arrival from its cycle. Each root enable is therefore registered by a flop beside its gate, clocked from
+the balanced tree like every other sink. The long path from the sequencer ends at that flop, and the flop's
+short path to the gate keeps most of the cycle. That register is the one cycle that the idle exit gives it.
+At least 90% of all flops sit behind a clock gate.
+
+Core clock insertion from the pad, first estimate at the slow corner:
+
+===========================================  =======
+segment                                      delay
+===========================================  =======
+pad                                          0.30 ns
+pad to the root gates                        0.20 ns
+root gate                                    0.35 ns
+run to the northeast buffer column           1.30 ns
+leaf gate                                    0.35 ns
+leaf tree                                    0.70 ns
+total                                        3.20 ns
+total with the 5% late derate                3.36 ns
+===========================================  =======
+
+This is within the 3.5 ns limit. Skew must stay within 0.6 ns over every core clock sink, macro clock pins
+and root enable flops included, in every mode.
+
+Each domain has its own reset, released by a two-stage synchronizer on its own clock. ``rst_n`` asserts all
+three asynchronously. The ring can hold the core domain or the sample domain in reset alone through a bit
+each, applied at the asynchronous input of that domain's synchronizer. The handshake registers at both
+ends of every crossing are reset by ``rst_n`` alone. A receiver's last-seen register is its acknowledge
+and follows the synchronized request even while its domain is held in reset, so a refused transfer
+completes and no stale edge is seen after the reset ends. A core reset drops the capture enable, so the
+sample domain clears its capture state, and a core or sample reset alone ends any capture or search.
+
+Crossings
+~~~~~~~~~
+
+Every crossing of held data is a toggle request and acknowledge handshake, and the sender holds its data
+until the acknowledge returns.
+
+- Sample word into the core domain, one every 16 samples.
+- Commands and search settings from the ring into the core domain.
+- Status, result set, signature and pass cycles from the core domain to the ring, as one transfer. The ring
+  is ten times slower than the core, so separate transfers would be lost or torn.
+- The capture enable into the sample domain (level, two-stage synchronizer).
+- ``capture_trigger`` into the sample domain (two-stage synchronizer), so that the snapshot starts on a
+  known sample.
+- ``rst_n`` and the two reset bits, through the reset synchronizers.
+
+Test
+----
+
+Full scan has eight chains of about equal length, stitched by location after global placement. Scan
+inputs come from the east pads and scan outputs go to the south pads. In test mode the sample and ring
+domains are clocked from ``core_clk`` through ``acq_clock_mux``, and the tree is balanced across the mux,
+because in shift and capture the sample and ring port registers are timed against ``core_clk`` and must
+arrive with the core's. ``scan_out`` is gated by ``test_mode`` beside its pad, so it is constant 0 in
+func mode. In test mode the reset synchronizers are bypassed so that ``rst_n`` reaches every flop directly,
+and each clock gate's test enable follows ``scan_en``. A lockup latch (sg13g2_dllrq_1) sits wherever a
+chain passes from one clock tree to another. No chain ends on a synchronizer's first stage.
+
+Pads and floorplan
+------------------
+
+=====  ===================================================  ====================  =====
+side   signals                                              supply pads           count
+=====  ===================================================  ====================  =====
+west   sample_clk, sample_i[1:0], sample_q[1:0],            one core pair,        11
+       capture_trigger, rst_n                               one I/O pair
+north  ring_clk, ring_in, ring_out, ring_latch, done,       two core pairs,       12
+       frontend_enable                                      one I/O pair
+east   scan_in[7:0], scan_en, test_mode                     one core pair,        14
+                                                            one I/O pair
+south  core_clk (westmost, at the southwest corner),        two core pairs,       15
+       scan_out[7:0]                                        one I/O pair
+=====  ===================================================  ====================  =====
+
+A core pair is one VDD and one VSS pad. The core pairs are weighted to the north and south, where the
+TopMetal1 stripes meet the core ring and the macros draw most current. Inputs use sg13g2_IOPadIn and
+outputs an sg13g2_IOPadOut type whose tables cover the 10 pF board load. Supply pads that would abut
+another pad get an I/O filler between them.
+
+Core size
+~~~~~~~~~
+
+The core is square, and its area is the macro area plus the cell area of the netlist entering the
+floorplan, divided by 0.52.
+
+======================================================  ==============
+item                                                    value
+======================================================  ==============
+8 x RM_IHPSG13_1P_256x48 (596.48 x 118.78 um)           0.567 mm2
+2 x RM_IHPSG13_1P_1024x64 (784.48 x 336.46 um)          0.528 mm2
+macro area                                              1.095 mm2
+first estimate of cell area                             0.72 mm2
+core area at 52% utilization                            3.49 mm2
+core side                                               about 1,870 um
+die side with pads (180 um), core ring and seal ring    about 2.4 mm
+======================================================  ==============
+
+The outline is fixed at RTL freeze from the measured cell area.
+
+Macro placement
+~~~~~~~~~~~~~~~
+
+Macros keep the orientations R0, MX, MY and R180, and every macro faces its pins (all on its bottom edge,
+Metal2) to the logic it serves. The first cut follows the data flow from the west pads to the north pads.
+
+- The two capture SRAMs lie side by side along the south core edge, pins facing north, with their east end
+  at the east core edge. This leaves a corner of about 250 um at the southwest for the clock entry, the root
+  gates, the reset synchronizers and the sample capture logic.
+- Partial-sum buffer 0 is a column of four SRAMs in the northwest corner, and buffer 1 the same in the
+  northeast. Each column is two pairs that face each other across a pin channel of about 80 um, with the
+  read and write registers of both macros in that channel.
+- The matched filter and code generator lie in the middle band just north of the capture SRAMs' pins. The
+  write gather sits at the lower ends of the two columns. The FFT needs about 0.57 mm2 at 60% local
+  density, more than the 0.42 mm2 between the columns, so it fills that gap and extends about 230 um below
+  the columns. The peak detector lies below the FFT, the configuration ring at the top centre under the
+  north pads, and the sequencer and BIST west of centre.
+
+Power grid
+~~~~~~~~~~
+
+The grid has Metal1 followpins, horizontal Metal5 stripes, which also cross the SRAMs' Metal4 supply pins,
+and vertical TopMetal1 stripes. The core ring and the pad straps are on TopMetal2. Signals route on Metal1
+to Metal5.
+
+Static drop is linear in current, so 2% at 1.25 times the full-search power is 1.6% at that power. The
+limit is therefore 1.6%, measured on the full-search workload at the typical corner and fed from the six
+core pad pairs alone.
+
+Power
+-----
+
+Standard-cell power in armed idle (clock running) must be at most 15% of standard-cell power in full search,
+and in capture at most 25%. Macros and pads are reported apart. Full-search power is taken from the end of
+pass 0 to the end of pass 7 of the workload, where every unit is busy. Averaged from search start to done
+instead, the matched filter would be busy in only 8 of 9 pass times, which would understate the power
+behind the drop limit.
+
+Hold buffers must take under 8% of cell area.
+
+Checks
+------
+
+The installed ``signoff`` command is the sign-off. The project's own scripts cover what it does not
+measure: idle and capture power ratios, drop at 1.25 times full-search power, clock insertion and skew over
+all core clock sinks, the share of flops behind clock gates, SRAM enables in idle, hold buffer area,
+utilization, a scan shift simulation through every chain and a four-state simulation in which no control
+output is unknown after reset.
