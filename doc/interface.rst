@@ -112,9 +112,14 @@ Search
 
 A search looks for the PRN in ``SEARCH_PRN`` at ``SEARCH_PASSES`` passes of ``LANES`` code offsets each,
 starting at offset ``SEARCH_OFFSET``. ``LANES`` is 16 and can be read from ``ID``. Offsets are in units of
-two samples and wrap modulo 2,048. Lane k of pass p searches offset
+two samples. Lane k of pass p delays the code by 2o samples, with
 
-    o = (SEARCH_OFFSET + LANES * p + k) mod 2048
+    o = SEARCH_OFFSET + LANES * p + k
+
+and reports the offset o mod 2048. The delay itself does not wrap, so the lanes of a pass always see one
+continuous code stream, also in a pass that crosses offset 2,047. At the nominal code rate an offset of
+2,048 is one code period and equals offset 0 exactly. At any other rate it differs from offset 0 by
+the code Doppler over 8,192 samples, a small fraction of a chip.
 
 Code
 ~~~~
@@ -189,7 +194,8 @@ group in order (s = 0 to 127, then g) as
     sig = ((sig << 1) mod 2^32) XOR (0x04C11DB7 if bit 31 of sig was 1, else 0) XOR F
 
 At the end of each pass the signature is copied to ``SIGNATURE``, with the pass number within its search
-and the search number (mod 16, counting searches started since reset) in ``SIGNATURE_TAG``.
+and the search number in ``SIGNATURE_TAG``. Searches are numbered mod 16 in the order they start, the first after
+reset being 0.
 
 Ring
 ----

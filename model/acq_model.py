@@ -108,7 +108,8 @@ def encode_samples(i_values, q_values):
 # MATCHED FILTER
 
 def lane_offsets(first_offset, pass_index, lanes=LANES):
-    return [(first_offset + lanes * pass_index + k) % OFFSETS for k in range(lanes)]
+    # Unwrapped: the code delay of a lane keeps growing past offset 2047, and only the reported offset wraps.
+    return [first_offset + lanes * pass_index + k for k in range(lanes)]
 
 
 def partial_sums(i_values, q_values, prn, offsets, nco_word=NOMINAL_NCO):
@@ -169,7 +170,7 @@ def pass_candidates(sum_i, sum_q, offsets):
         im = [int(value) for value in sum_q[lane]]
         for flip in (0, 1):
             for doppler_bin, out_re, out_im in fft128(re, im, flip == 1):
-                candidates.append(Candidate(magnitude(out_re, out_im), offset, doppler_bin, flip))
+                candidates.append(Candidate(magnitude(out_re, out_im), offset % OFFSETS, doppler_bin, flip))
     return candidates
 
 
