@@ -174,12 +174,19 @@ old one and ``STATUS.overrun`` is set. ``RELEASE`` clears ``result_ready``.
 Pass timing
 ~~~~~~~~~~~
 
-A matched-filter pass takes exactly 4,096 core clock cycles. The ``SEARCH`` command can queue one search
-behind a running one. The queued search starts its first pass in the cycle after the last pass of the
-running one, so a sequence of searches costs 4,096 cycles a pass. A search's result set is ready one pass
-plus at most 200 core cycles after the end of its last matched-filter pass, and ``done`` follows within
-four ring clock cycles. ``PASS_CYCLES`` holds the number of core cycles between the ends of the last two
-passes.
+A matched-filter pass takes exactly 4,096 core clock cycles, numbered 0 to 4,095. The first pass of a
+search follows a lead-in of 157 cycles, in which the code generator seeks its start phase. A search taken
+from idle starts its first pass 158 cycles after the cycle in which the ``SEARCH`` command reaches the core.
+
+The ``SEARCH`` command can also queue one search behind a running one. If the command reaches the core
+by cycle 3,939 of the last pass of the running search, the queued search starts its first pass in the
+cycle after that pass, so a sequence of searches costs 4,096 cycles a pass. A later command starts the
+search 158 cycles after the last cycle of that pass, or 158 cycles after the command itself if it comes
+when that pass has already ended.
+
+A search's result set is ready one pass plus at most 200 core cycles after the end of its last
+matched-filter pass, and ``done`` follows within four ring clock cycles. ``PASS_CYCLES`` holds the number
+of core cycles between the ends of the last two passes.
 
 Pass signature
 ~~~~~~~~~~~~~~

@@ -87,7 +87,7 @@ module acq_core #(
   logic        pass_end;
   logic        seek_start;
   logic [5:0]  seek_prn;
-  logic [10:0] seek_offset;
+  logic [11:0] seek_offset;
   logic [31:0] seek_nco;
 
   // SEARCH DATAPATH
