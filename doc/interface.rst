@@ -111,7 +111,7 @@ Search
 ------
 
 A search looks for the PRN in ``SEARCH_PRN`` at ``SEARCH_PASSES`` passes of ``LANES`` code offsets each,
-starting at offset ``SEARCH_OFFSET``. ``LANES`` is 16 and can be read from ``ID``. Offsets are in units of
+starting at offset ``SEARCH_OFFSET``. ``LANES`` is 8 and can be read from ``ID``. Offsets are in units of
 two samples. Lane k of pass p delays the code by 2o samples, with
 
     o = SEARCH_OFFSET + LANES * p + k
@@ -192,7 +192,7 @@ Pass signature
 ~~~~~~~~~~~~~~
 
 For test, each pass leaves a 32-bit signature of all its partial sums. The sums of a sub-block are
-written in groups of eight lanes (g = 0 for lanes 0 to 7, g = 1 for lanes 8 to 15). Each group forms a
+written in groups of eight lanes (g = 0 for lanes 0 to 7, and with 16 lanes g = 1 for lanes 8 to 15). Each group forms a
 192-bit word D from four 48-bit bank words, bank 0 in the lowest bits, where bank m holds
 {I[8g+m+4], Q[8g+m+4], I[8g+m], Q[8g+m]} with each sum in 12 bits and the first named in the highest bits.
 With F the XOR of the six 32-bit slices of D, the signature starts at 0 for each pass and takes every

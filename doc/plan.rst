@@ -33,7 +33,22 @@ Pipeline
 A pass streams the whole snapshot once, 8 samples a cycle, so it takes 32,768 / 8 = 4,096 cycles (40 us).
 A sub-block is 256 samples, or 32 cycles. The matched filter fills one partial-sum buffer during pass n
 while the FFT empties the other, which holds pass n - 1, so passes follow each other with no gap. A
-2,048-offset search at 16 lanes is 128 passes, or 524,288 cycles (5.12 ms).
+2,048-offset search is 2,048 / ``LANES`` passes.
+
+``LANES`` is the sizing parameter, and 8 and 16 are the values that divide the 2,048 offsets and fill
+the banks evenly. We set it from the first synthesis of the whole core at 102.4 MHz, with registers kept
+and clock gates inferred, to the value whose cell count comes nearest 30,000 (buffers and macros not
+counted):
+
+=======  ============  ==========  =======================================
+LANES    logic cells   registers   2,048-offset search
+=======  ============  ==========  =======================================
+16       36,148        8,394       128 passes, 524,288 cycles (5.12 ms)
+8        31,895        8,043       256 passes, 1,048,576 cycles (10.24 ms)
+=======  ============  ==========  =======================================
+
+``LANES`` is therefore 8. The search time doubles, and the FFT is busy in half of each pass. The run record
+is in ``runs/``.
 
 The host can queue one search behind a running one. The queued search starts its first matched-filter
 pass in the cycle after the running search's last pass, while the FFT drains. The peak list is
@@ -82,10 +97,10 @@ double-buffered, so the result set of one search and the first candidate of the 
 Code generation
 ~~~~~~~~~~~~~~~
 
-Lane k delays the code by 2k samples, so in the first cycle of a pass the 16 lanes need 8 + 30 = 38 code
-samples of that pass, and over the pass 32,798 of them, while a generator makes 8 a cycle. One generator
-would either feed lanes 1 to 15 the old pass's code for their first 2k samples or stretch the pass to
-4,100 cycles. Reusing the end of the previous pass works only at the nominal NCO word, and a queued
+Lane k delays the code by 2k samples, so in the first cycle of a pass 16 lanes would need 8 + 30 = 38
+code samples of that pass (22 at 8 lanes), and over the pass 32,798 of them, while a generator makes 8 a
+cycle. One generator would either feed the later lanes the old pass's code for their first 2k samples or
+stretch the pass beyond 4,096 cycles. Reusing the end of the previous pass works only at the nominal NCO word, and a queued
 search at another first offset needs a code state hundreds of chips away. We therefore use two
 generators that alternate by pass. While one serves the lanes, the other steps its G1 and G2 registers
 from their initial state to the chip at which the next pass starts (at most 1,022 steps), sets its
@@ -95,14 +110,15 @@ fractional phase, and fills its window ahead of the pass start. The chip of ever
 Bank transpose
 ~~~~~~~~~~~~~~
 
-Lane l (0 to 15) and sub-block s (0 to 127) map to bank l[1:0], address {l[3], s} and half l[2] of the
-48-bit word, with I in the upper 12 bits of each 24-bit half. A sub-block's 16 sums are written in two
-cycles, lanes 0 to 7 and then 8 to 15, each cycle a full word to all four banks, so the byte mask is tied
-to all ones. The FFT reads one lane across all sub-blocks, one bank at a time, while the other three banks
-of that buffer stay disabled. It reads each lane twice, plain and then with sub-blocks 64 to 127 negated,
-so a pass is 32 FFT frames of 128 points, exactly 4,096 cycles. The FFT of pass n starts a fixed delay d
-after the matched filter finishes pass n, with d below 32 cycles. Because the first write of pass n + 2
-comes 32 cycles into that pass, a bank is never read and written in the same cycle.
+Lane l and sub-block s (0 to 127) map to bank l[1:0], address {l[3], s} and half l[2] of the 48-bit
+word, with I in the upper 12 bits of each 24-bit half. The sums of a sub-block are written eight lanes at a
+time, each cycle a full word to all four banks, so the byte mask is tied to all ones. With 8 lanes that is
+one write a sub-block and l[3] is 0, so each bank uses its lower 128 words. The FFT reads one lane across all
+sub-blocks, one bank at a time, while the other three banks of that buffer stay disabled. It reads each lane
+twice, plain and then with sub-blocks 64 to 127 negated, so a pass is 2 x ``LANES`` FFT frames of 128
+points (2,048 cycles at 8 lanes, 4,096 at 16). The FFT of pass n starts a fixed delay d after the matched
+filter finishes pass n, with d below 32 cycles. Because the first write of pass n + 2 comes 32 cycles into
+that pass, a bank is never read and written in the same cycle.
 
 Word lengths
 ~~~~~~~~~~~~

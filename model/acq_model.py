@@ -5,7 +5,7 @@ import numpy as np
 
 from fft import fft128, magnitude
 
-LANES = 16
+LANES = 8
 SAMPLES = 32768
 SUB_BLOCKS = 128
 SUB_BLOCK_SAMPLES = 256

@@ -84,7 +84,7 @@ def write_case(cases, name, i_values, q_values, searches):
 # CASES
 
 def workload(cases):
-    # PRN 5 sits in lane 15 of pass 2 of search 0, PRN 17 in lane 0 of pass 2 of search 1, whose
+    # PRN 5 sits in the last lane of pass 2 of search 0, PRN 17 in lane 0 of pass 2 of search 1, whose
     # offsets wrap past 2047. PRN 17 has a code Doppler of -3 chip/s, matched by that search's NCO word.
     prn17_doppler = -4625.0
     prn17_nco = nco_word(prn17_doppler / CARRIER_TO_CODE)
@@ -95,8 +95,8 @@ def workload(cases):
     ]
     i_values, q_values = noisy_snapshot(1, satellites)
     searches = [
-        (5, 300, 4, model.NOMINAL_NCO),
-        (17, 2020, 4, prn17_nco),
+        (5, 347 - 2 * model.LANES - (model.LANES - 1), 4, model.NOMINAL_NCO),
+        (17, 2048 + 4 - 2 * model.LANES, 4, prn17_nco),
     ]
     return write_case(cases, "workload", i_values, q_values, searches)
 
@@ -152,7 +152,7 @@ def flip(cases):
         dict(prn=30, offset=200, doppler=500.0, amplitude=0.25),
     ]
     i_values, q_values = noisy_snapshot(3, satellites)
-    return write_case(cases, "flip", i_values, q_values, [(12, 1000, 2, model.NOMINAL_NCO)])
+    return write_case(cases, "flip", i_values, q_values, [(12, 1024 - 2 * model.LANES, 2, model.NOMINAL_NCO)])
 
 
 def write_cases(cases=CASES):

@@ -1,6 +1,6 @@
 // Two C/A code generators that alternate by pass, with the seek of each pass's start phase.
 module acq_code #(
-  parameter int LANES = 16
+  parameter int LANES = 8
 ) (
   input  logic               clk,
   input  logic               rst_n,

@@ -1,6 +1,6 @@
 // Acquisition core: every functional unit and the wiring between them.
 module acq_core #(
-  parameter int LANES = 16
+  parameter int LANES = 8
 ) (
   input  logic       core_clk,
   input  logic       sample_clk,

@@ -1,6 +1,6 @@
 // Matched filter: LANES lanes in groups of eight, group g running g cycles behind group 0.
 module acq_matched_filter #(
-  parameter int LANES = 16
+  parameter int LANES = 8
 ) (
   input  logic                clk,
   input  logic                rst_n,

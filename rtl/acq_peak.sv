@@ -1,6 +1,6 @@
 // Peak detector: magnitude estimate, sorted list of the eight strongest cells and the result set.
 module acq_peak #(
-  parameter int LANES = 16,
+  parameter int LANES = 8,
   parameter int OUT_BITS = 19,
   parameter int TAG_BITS = 18
 ) (

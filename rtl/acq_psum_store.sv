@@ -1,6 +1,6 @@
 // Partial-sum store: write gather, bank transpose, ping-pong buffers and read-out to the FFT.
 module acq_psum_store #(
-  parameter int LANES = 16
+  parameter int LANES = 8
 ) (
   input  logic                clk,
   input  logic                clk_core,

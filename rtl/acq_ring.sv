@@ -1,6 +1,6 @@
 // Configuration ring: shift frame, register file and the handshakes to and from the core domain.
 module acq_ring #(
-  parameter int LANES = 16
+  parameter int LANES = 8
 ) (
   // ring side
   input  logic          clk_ring,

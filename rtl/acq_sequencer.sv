@@ -1,6 +1,6 @@
 // Sequencer: states, commands, pass timeline and root clock enables.
 module acq_sequencer #(
-  parameter int LANES = 16
+  parameter int LANES = 8
 ) (
   input  logic        clk,
   input  logic        rst_n,
