@@ -1,0 +1,78 @@
+# KIT
+set platform_dir $::env(PLATFORM_DIR)
+set build_dir $::env(FLOW_BUILD)
+set threads $::env(THREADS)
+set top badalona_acq
+set mode [expr {[info exists ::env(FLOW_MODE)] ? $::env(FLOW_MODE) : "func"}]   ;# constraints of func, shift or capture
+set site CoreSite
+set row_height 3.78
+set site_width 0.48
+
+# FLOORPLAN
+set core_utilization 0.52
+set io_offset 140.0                   ;# seal ring (70) and bond pads (70) outside the pad cells
+set pad_depth 180.0
+set core_to_pads 42.88                ;# room for the core ring between the pads and the core
+set macro_halo 20.0
+set pin_channel 80.0                  ;# between the facing pins of a buffer pair
+set back_gap 40.0                     ;# between the backs of two buffer pairs
+set clock_corner_min 200.0            ;# free width west of the capture memories, about 250 in the plan
+set clock_block u_core.u_clocks        ;# kept in that corner
+
+# Pad order by side: west and east from south to north, north and south from west to east.
+# Signal pads are named by their port, supply pads by their instance.
+set pads(west) {
+  rst_n capture_trigger u_pad_vdd_west_0 u_pad_vss_west_0 sample_clk sample_i[0]
+  u_pad_iovdd_west u_pad_iovss_west sample_i[1] sample_q[0] sample_q[1]
+}
+set pads(north) {
+  ring_clk ring_in u_pad_vdd_north_0 u_pad_vss_north_0 ring_latch u_pad_iovdd_north
+  u_pad_iovss_north ring_out u_pad_vdd_north_1 u_pad_vss_north_1 done frontend_enable
+}
+set pads(east) {
+  scan_in[0] scan_in[1] scan_in[2] u_pad_vdd_east_0 u_pad_vss_east_0 scan_in[3] scan_in[4]
+  scan_in[5] u_pad_iovdd_east u_pad_iovss_east scan_in[6] scan_in[7] scan_en test_mode
+}
+set pads(south) {
+  core_clk scan_out[0] u_pad_vdd_south_0 u_pad_vss_south_0 scan_out[1] scan_out[2]
+  u_pad_iovdd_south u_pad_iovss_south scan_out[3] scan_out[4] scan_out[5]
+  u_pad_vdd_south_1 u_pad_vss_south_1 scan_out[6] scan_out[7]
+}
+set pad_corner sg13g2_Corner
+set pad_fillers {sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000
+  sg13g2_Filler400 sg13g2_Filler200}
+set bond_pad bondpad_70x70
+set bond_pad_size 70.0
+
+# POWER GRID
+set rail_width 0.44
+set ring_width 10.0
+set ring_spacing 4.0
+set ring_core_offset 4.0
+set m5_width 0.8                      ;# wider straps push the rail stacks beside them away
+set m5_pitch 75.6                     ;# 20 rows
+set m5_offset 20.39                   ;# straps centred between two rails
+set tm1_width 6.0
+set tm1_pitch 75.6
+set tm1_offset 20.0
+set macro_m5_width 2.0
+set macro_m5_pitch 12.0
+
+# SCAN
+set scan_chains 8
+set scan_map {
+  sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2  sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+set lockup_latch sg13g2_dllrq_1
+set scan_out_gate sg13g2_and2_1
+set tie_high sg13g2_tiehi
+set async_inputs {capture_trigger rst_n}
+set scan_band 60.0                    ;# height of the serpentine bands within a chain
+
+# PLACEMENT
+set place_density 0.60
+set signal_layers Metal1-Metal5
+set dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
