@@ -69,10 +69,21 @@ module acq_capture (
     .q     (trigger_sync)
   );
 
+  // The armed state is decoded from the sequencer state, so it is registered before it crosses.
+  logic arm_send;
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      arm_send <= 1'b0;
+    end else begin
+      arm_send <= capture_arm;
+    end
+  end
+
   acq_sync u_sync_arm (
     .clk   (clk_sample),
     .rst_n (rst_sample_n),
-    .d     (capture_arm),
+    .d     (arm_send),
     .q     (arm_sync)
   );
 
