@@ -152,7 +152,7 @@ for a data-bit edge at the snapshot's midpoint. The transform is the 128-point F
 over the complex sums S_I + j S_Q, which gives the outputs X[b] for Doppler bins b = 0 to 127. Bin b is
 the frequency b/8 kHz for b < 64 and (b - 128)/8 kHz otherwise. Its magnitude estimate is
 
-    M = max(|Re X|, |Im X|) + floor(min(|Re X|, |Im X|) / 2)
+    M = max(abs(Re X), abs(Im X)) + floor(min(abs(Re X), abs(Im X)) / 2)
 
 which is an 18-bit unsigned value for any input.
 

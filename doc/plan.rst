@@ -143,14 +143,14 @@ Both are checked by assertions in the RTL.
 Memories
 --------
 
-================================  ===============================  ==========================================
-instances                         macro                            use
-================================  ===============================  ==========================================
-``u_cap0``, ``u_cap1``            RM_IHPSG13_1P_1024x64_c2_bm_bist capture store, words 0 to 1,023 and 1,024 to
-                                                                   2,047
-``u_ps0_b0`` to ``u_ps0_b3``      RM_IHPSG13_1P_256x48_c2_bm_bist  partial-sum buffer 0, banks 0 to 3
-``u_ps1_b0`` to ``u_ps1_b3``      RM_IHPSG13_1P_256x48_c2_bm_bist  partial-sum buffer 1
-================================  ===============================  ==========================================
+============================  ================================  ============================================
+instances                     macro                             use
+============================  ================================  ============================================
+``u_cap0``, ``u_cap1``        RM_IHPSG13_1P_1024x64_c2_bm_bist  capture store, words 0 to 1,023 and 1,024 to
+                                                                2,047
+``u_ps0_b0`` to ``u_ps0_b3``  RM_IHPSG13_1P_256x48_c2_bm_bist   partial-sum buffer 0, banks 0 to 3
+``u_ps1_b0`` to ``u_ps1_b3``  RM_IHPSG13_1P_256x48_c2_bm_bist   partial-sum buffer 1
+============================  ================================  ============================================
 
 In capture one word is written every 16 samples. In search the capture store is read every second cycle,
 in one macro at a time. A partial-sum buffer is written in two cycles of every sub-block while the matched

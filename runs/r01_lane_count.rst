@@ -5,12 +5,12 @@ We synthesized ``acq_core`` at both accepted lane counts to set ``LANES``. Both 
 a 9.766 ns period, registers kept with their polarity, clock gates inferred on register enables, pads,
 scan flops and latches barred, and four threads. The RTL was commit 48915b9 with only ``LANES`` changed.
 
-=======  ===========  ========  ==============================  =========  ===================
-LANES    all cells    buffers   logic cells (no buffers, SRAMs)  registers  cell area
-=======  ===========  ========  ==============================  =========  ===================
-16       38,215       2,057     36,148                           8,394      0.694 mm2
-8        33,767       1,862     31,895                           8,043      0.640 mm2
-=======  ===========  ========  ==============================  =========  ===================
+=======  ===========  ========  ================================  =========  ===========
+LANES    all cells    buffers   logic cells (no buffers, SRAMs)   registers  cell area
+=======  ===========  ========  ================================  =========  ===========
+16       38,215       2,057     36,148                            8,394      0.694 mm2
+8        33,767       1,862     31,895                            8,043      0.640 mm2
+=======  ===========  ========  ================================  =========  ===========
 
 Eight lanes come nearest the 30,000 cells of the estimate, so ``LANES`` is 8. The matched filter and the
 partial-sum gather shrink, while the FFT (about 13,700 cells and 4,260 registers alone) and the two code
