@@ -298,14 +298,14 @@ module acq_capture (
     end
   end
 
-  idle_exit : assert property (@(posedge clk_core) disable iff (!rst_core_n)
+  idle_exit : assert property (@(posedge clk_core) disable iff (rst_core_n !== 1'b1)
                                (stream_history[1] & ~stream_history[2]) |-> ((|men) & ren & ~wen));
 
-  sram_idle : assert property (@(posedge clk_core) disable iff (!rst_core_n)
+  sram_idle : assert property (@(posedge clk_core) disable iff (rst_core_n !== 1'b1)
                                ((seq_state == IDLE) & $past(seq_state == IDLE))
                                |-> ((men == 2'b00) & ~(bist_en & bist_men)));
 
-  word_acknowledged : assert property (@(posedge clk_sample) disable iff (!rst_sample_hs_n)
+  word_acknowledged : assert property (@(posedge clk_sample) disable iff (rst_sample_hs_n !== 1'b1)
                                        word_complete |-> (ack_sync == word_req));
 
 endmodule

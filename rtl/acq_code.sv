@@ -247,7 +247,7 @@ module acq_code #(
   // The disable of an assertion reads the asynchronous reset as a synchronous one.
   /* verilator lint_off SYNCASYNCNET */
   for (genvar b = 0; b < 2; b++) begin : g_check
-    seek_done : assert property (@(posedge clk) disable iff (!rst_n)
+    seek_done : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
                      (fill_start & armed[b]) |-> ~(stepping[b] | busy));
   end
   /* verilator lint_on SYNCASYNCNET */

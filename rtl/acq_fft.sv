@@ -208,13 +208,13 @@ module acq_fft #(
   end
 
   // INPUT CHECKS
-  frame_start : assert property (@(posedge clk) disable iff (!rst_n) !(in_first && input_active))
+  frame_start : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(in_first && input_active))
     else $error("acq_fft: in_first came before the previous frame had 128 points");
 
-  frame_points : assert property (@(posedge clk) disable iff (!rst_n) in_valid == (in_first || input_active))
+  frame_points : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) in_valid == (in_first || input_active))
     else $error("acq_fft: in_valid must be high on exactly the 128 points that start at in_first");
 
-  point_range : assert property (@(posedge clk) disable iff (!rst_n)
+  point_range : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       !in_valid || (in_re >= -LIMIT && in_re <= LIMIT && in_im >= -LIMIT && in_im <= LIMIT))
     else $error("acq_fft: input point outside +/-768");
 

@@ -189,7 +189,7 @@ module acq_mbist (
   assign bist_all_done = &group_done;
 
   // CHECKS
-  abort_releases_macros : assert property (@(posedge clk) disable iff (!rst_n)
+  abort_releases_macros : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     bist_abort |=> ~cap_bist_en & ~psum_bist_en);
 
 endmodule

@@ -212,15 +212,15 @@ module acq_peak #(
     end
   end
 
-  magnitude_range : assert property (@(posedge clk) disable iff (!rst_n)
+  magnitude_range : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     abs_valid |-> magnitude < (1 << 18));
 
-  frame_start : assert property (@(posedge clk) disable iff (!rst_n)
+  frame_start : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     fft_first |-> fft_valid);
 
   // Checked on the next-state values, which the list and the result set load at the same edge. A check one
   // edge later would see a core reset that stops this gated clock in between.
-  candidate_inserted : assert property (@(posedge clk) disable iff (!rst_n)
+  candidate_inserted : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     candidate_take && !keeps[7]
     |-> next_valid[insert_position[2:0]]
         && next_mag[insert_position[2:0]] == candidate_mag

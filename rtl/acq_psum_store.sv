@@ -505,14 +505,14 @@ module acq_psum_store #(
   );
 
   // CHECKS
-  sram_idle : assert property (@(posedge clk_core) disable iff (!rst_n)
+  sram_idle : assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1)
                    ((seq_state == IDLE) & $past(seq_state == IDLE))
                    |-> ((men[0] == 4'h0) & (men[1] == 4'h0) & ~(bist_en & bist_men)));
 
-  bank_conflict : assert property (@(posedge clk) disable iff (!rst_n)
+  bank_conflict : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
                    ~(write_issue & read_issue & (write_buffer == read_buffer)));
 
-  readout_done : assert property (@(posedge clk) disable iff (!rst_n)
+  readout_done : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
                    pass_end |-> (~read_active | (read_count == '1)));
 
 endmodule

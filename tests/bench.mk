@@ -1,0 +1,37 @@
+# The sign-off bench check builds without assertions, so the RTL's assertions run here.
+BENCH_BUILD ?= build/bench
+KIT_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+BENCH_MODELS := tests/sim/pad_models.v \
+  $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+  $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_1P_1024x64_c2_bm_bist.v \
+  $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x48_c2_bm_bist.v
+BENCH_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+BENCH_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
+
+.PHONY: bench-assert bench-assert-fails
+
+$(BENCH_BUILD)/bench: design.json $(BENCH_RTL) $(BENCH_FILES) $(BENCH_MODELS)
+	mkdir -p $(BENCH_BUILD)
+	verilator --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-SPECIFYIGN -DFUNCTIONAL \
+	  --top-module badalona_acq_tb --Mdir $(BENCH_BUILD)/obj -j 4 -o ../bench \
+	  $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_FILES) -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
+	  > $(BENCH_BUILD)/build.log 2>&1 || { tail -20 $(BENCH_BUILD)/build.log; false; }
+
+bench-assert: $(BENCH_BUILD)/bench
+	python3 tests/sim/run_bench.py $(BENCH_BUILD)/bench
+
+# A peak list that drops the candidate instead of inserting it must trip the insertion assertion.
+bench-assert-fails:
+	rm -rf $(BENCH_BUILD)/fault && mkdir -p $(BENCH_BUILD)/fault/rtl
+	cp $(BENCH_RTL) $(BENCH_BUILD)/fault/rtl/
+	sed -i 's/next_valid\[i\] = 1.b1;/next_valid[i] = 1'"'"'b0;/' $(BENCH_BUILD)/fault/rtl/acq_peak.sv
+	! cmp -s rtl/acq_peak.sv $(BENCH_BUILD)/fault/rtl/acq_peak.sv
+	verilator --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-SPECIFYIGN -DFUNCTIONAL \
+	  --top-module badalona_acq_tb --Mdir $(BENCH_BUILD)/fault/obj -j 4 -o ../bench \
+	  $(BENCH_MODELS) $(addprefix $(BENCH_BUILD)/fault/,$(BENCH_RTL)) $(BENCH_FILES) \
+	  -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" > $(BENCH_BUILD)/fault/build.log 2>&1
+	$(BENCH_BUILD)/fault/bench +test=peaks +period_ns=9.765625 > $(BENCH_BUILD)/fault/run.log 2>&1; \
+	  grep -q "candidate_inserted" $(BENCH_BUILD)/fault/run.log
