@@ -74,7 +74,9 @@
       "+test=reset_core +seed=5",
       "+test=reset_sample +seed=7",
       "+test=errors",
-      "+test=peaks"
+      "+test=peaks",
+      "+test=bist_fault +stuck=u_cap1:17:5,u_ps0_b2:200:31,u_ps1_b3:255:47",
+      "+test=queue +seed=11"
     ]
   },
   "spec": "doc/interface.rst",

@@ -155,8 +155,26 @@ def flip(cases):
     return write_case(cases, "flip", i_values, q_values, [(12, 1024 - 2 * model.LANES, 2, model.NOMINAL_NCO)])
 
 
+def seek(cases):
+    # Odd first offsets and code rates well off nominal, so the code generator seeks start chips and
+    # sample phases that the other cases leave out. The second search crosses offset 2047 and is queued
+    # at several times near the end of the first one.
+    prn7_doppler = 3.5
+    prn30_doppler = -1.75
+    satellites = [
+        dict(prn=7, offset=1009, doppler=-1500.0, amplitude=0.25, nco=nco_word(prn7_doppler)),
+        dict(prn=30, offset=2, doppler=2750.0, amplitude=0.25, nco=nco_word(prn30_doppler)),
+    ]
+    i_values, q_values = noisy_snapshot(5, satellites)
+    searches = [
+        (7, 1003, 1, nco_word(prn7_doppler)),
+        (30, 2041, 3, nco_word(prn30_doppler)),
+    ]
+    return write_case(cases, "seek", i_values, q_values, searches)
+
+
 def write_cases(cases=CASES):
-    return workload(cases) + ties(cases) + flip(cases)
+    return workload(cases) + ties(cases) + flip(cases) + seek(cases)
 
 
 if __name__ == "__main__":

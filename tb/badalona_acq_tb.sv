@@ -96,8 +96,11 @@ module badalona_acq_tb;
     .scan_out        (scan_out)
   );
 
+  // In test mode the ring is clocked by core_clk, so the host drives its frames on core_clk too.
+  wire host_clk = test_mode ? core_clk : ring_clk;
+
   acq_ring_host host (
-    .ring_clk   (ring_clk),
+    .ring_clk   (host_clk),
     .rst_n      (rst_n),
     .ring_out   (ring_out),
     .ring_in    (ring_in),
@@ -202,7 +205,7 @@ module badalona_acq_tb;
     #(RING_PERIOD - 43.0);
     outputs_late = {ring_out, done, frontend_enable};
     reset_between = !rst_n || reset_fall_time > edge_time;
-    if (judged && !reset_between && outputs_late !== outputs_early)
+    if (judged && !test_mode && !reset_between && outputs_late !== outputs_early)
       fail($sformatf("ring outputs changed later than 40 ns after the ring clock edge (%03b, then %03b)",
                      outputs_early, outputs_late));
   end
@@ -212,7 +215,7 @@ module badalona_acq_tb;
 
   // scan_out is held at 0 while test_mode is 0
   always @(posedge core_clk) begin
-    if (scan_out !== 8'h00)
+    if (!test_mode && scan_out !== 8'h00)
       fail($sformatf("scan_out is %02h with test_mode low", scan_out));
   end
 
@@ -573,23 +576,33 @@ module badalona_acq_tb;
   int          search_first;
   int          search_count;
   int          search_refused;
+  realtime     search_queue_delay;
   bit          search_request;
 
   always begin
     wait (search_request);
-    search_body(search_first, search_count, search_refused);
+    search_body(search_first, search_count, search_refused, search_queue_delay);
     search_request = 1'b0;
   end
 
   task automatic run_searches(input int first, input int count, input int refused_code);
+    run_queued_late(first, count, refused_code, 0.0);
+  endtask
+
+  // As run_searches, with the SEARCH of the second search latched no earlier than queue_delay after
+  // the first.
+  task automatic run_queued_late(input int first, input int count, input int refused_code,
+                                 input realtime queue_delay);
     search_first = first;
     search_count = count;
     search_refused = refused_code;
+    search_queue_delay = queue_delay;
     search_request = 1'b1;
     wait (!search_request);
   endtask
 
-  task automatic search_body(input int first, input int count, input int refused_code);
+  task automatic search_body(input int first, input int count, input int refused_code,
+                             input realtime queue_delay);
     int          sent;
     int          sent_index;
     int          previous;
@@ -617,6 +630,8 @@ module badalona_acq_tb;
     logic [6:0]  address;
     logic [31:0] data;
     realtime     refusal_time;
+    realtime     queue_time;
+    logic [31:0] tag_before;
     bit          refusal_checked;
     bit          from_idle;
     int          signature_base;
@@ -642,11 +657,15 @@ module badalona_acq_tb;
     program_case_search(first);
     read_status(s);
     from_idle = s[2:0] == STATE_IDLE;
+    if (queue_delay > 0.0)
+      read(REG_SIGNATURE_TAG, tag_before);
     command(CMD_SEARCH, run_start_time);
     searches_started++;
     if (count > 1) begin
       program_case_search(first + 1);
-      send(CMD_SEARCH);
+      if (queue_delay > 0.0)
+        host.hold_until_latch(run_start_time + queue_delay, RING_PERIOD);
+      command(CMD_SEARCH, queue_time);
       searches_started++;
     end
     refusal_checked = refused_code == 0;
@@ -662,6 +681,12 @@ module badalona_acq_tb;
     need_confirm = 1'b0;
     first_seen = 1'b0;
     last_tag = 32'hFFFF_FFFF;
+    // With the queue held back, the first pass may end before polling starts and the queued search
+    // may clear pass_count before STATUS shows it, so its end is found from SIGNATURE_TAG too.
+    if (queue_delay > 0.0) begin
+      first_seen = 1'b1;
+      last_tag = tag_before;
+    end
     unseen = run_start_time;
     last_end = 1.0e12;
     free_run = 0;
@@ -810,6 +835,8 @@ module badalona_acq_tb;
           pass_cycles_read[found - 1] = 1'b1;
           if (found - 1 == 0 && base_passes == 0 && pass_cycles_from_reset)
             check("PASS_CYCLES after the first pass since reset", value, 32'h0);
+          else if (found - 1 > 0 && queue_delay > 0.0 && run_pass_number[found - 1] == 0)
+            check_late_queue(value, queue_time - run_start_time);
           else if (found - 1 > 0)
             check($sformatf("PASS_CYCLES at pass %0d", found - 1), value, 32'(PASS));
         end
@@ -880,6 +907,24 @@ module badalona_acq_tb;
     if (refused_code != 0)
       send(CMD_CLEAR_FLAGS);
   endtask
+
+  // A search queued in the last pass of the running one starts its first pass right after that pass
+  // when the command reaches the core by cycle 3,939, and 158 cycles after the pass otherwise. One that
+  // comes after the pass has ended starts 158 cycles after the command, which reaches the core within
+  // a frame of its latch edge.
+  int late_queue_spacings [$];
+
+  function automatic void check_late_queue(input logic [31:0] spacing, input realtime delay);
+    int late;
+    int latest;
+
+    late = PASS + LEAD_IN - 1;
+    latest = int'((delay + FRAME) / core_period);
+    late_queue_spacings.push_back(int'(spacing));
+    if (spacing != PASS && (spacing < late || (spacing > late && spacing > latest)))
+      fail($sformatf("PASS_CYCLES %0d at the first pass of a search queued %0.1f us after the first",
+                     spacing, delay / 1000.0));
+  endfunction
 
   // WORKLOAD
   // A snapshot at the real sample rate, then two queued searches of four passes each. The pass spacing
@@ -1024,6 +1069,165 @@ module badalona_acq_tb;
     read(REG_BIST, value);
     check("BIST after a whole run", value, 32'h03FF_03FF);
     expect_status("after BIST", S_FLAGS, state_word(STATE_IDLE));
+
+    // aborted in the final read element of the large macros, after which the capture store must
+    // work again
+    command(CMD_BIST, start);
+    host.hold_until_latch(start + 97.0e3, RING_PERIOD);
+    send(CMD_ABORT);
+    read(REG_BIST, value);
+    check("BIST done bits after an ABORT in the final element", value & 32'h03FF_0000, 32'h03FC_0000);
+    load_case("ties");
+    capture_case("capture after an aborted BIST");
+    run_searches(0, 1, 0);
+
+    test_mode_run();
+  endtask
+
+  // Failed macros of a +stuck list, as BIST bits.
+  function automatic logic [9:0] stuck_macros(input string list);
+    string names [10] = '{"u_cap0", "u_cap1", "u_ps0_b0", "u_ps0_b1", "u_ps0_b2", "u_ps0_b3",
+                          "u_ps1_b0", "u_ps1_b1", "u_ps1_b2", "u_ps1_b3"};
+    string entry;
+    string name;
+    int    start;
+    int    colon;
+    bit    known;
+
+    stuck_macros = '0;
+    list = {list, ","};
+    start = 0;
+    for (int i = 0; i < list.len(); i++) begin
+      if (list.getc(i) != ",")
+        continue;
+      entry = list.substr(start, i - 1);
+      start = i + 1;
+      colon = 0;
+      while (colon < entry.len() && entry.getc(colon) != ":")
+        colon++;
+      name = entry.substr(0, colon - 1);
+      known = 1'b0;
+      foreach (names[m]) begin
+        if (names[m] == name) begin
+          stuck_macros[m] = 1'b1;
+          known = 1'b1;
+        end
+      end
+      if (!known)
+        fail({"no macro is named ", name});
+    end
+  endfunction
+
+  // MEMORY BIST WITH FAULTS
+  // The SRAM models hold the bits named by +stuck at the complement of what is written, so exactly
+  // those macros fail.
+  task automatic test_bist_fault();
+    logic [31:0] s;
+    logic [31:0] value;
+    logic [9:0]  failed;
+    logic [9:0]  passed;
+    realtime     start;
+    string       list;
+
+    if (!$value$plusargs("stuck=%s", list)) begin
+      fail("the bist_fault run needs +stuck=NAME:WORD:BIT");
+      return;
+    end
+    failed = stuck_macros(list);
+    passed = ~failed;
+    power_up(FAST_SAMPLE_PERIOD);
+
+    command(CMD_BIST, start);
+    host.hold_until_latch(start + 45.0e3, RING_PERIOD);
+    read(REG_BIST, value);
+    check("BIST of the small macros with stuck bits", value & 32'h03FC_03FC, {16'h03FC, 6'h00, passed & 10'h3FC});
+    wait_status("BIST with stuck bits", S_STATE, state_word(STATE_IDLE), 400.0e3, s);
+    check_status("after BIST with stuck bits", s, S_FLAGS, state_word(STATE_IDLE));
+    read(REG_BIST, value);
+    check("BIST with stuck bits", value, {16'h03FF, 6'h00, passed});
+
+    // a second run gives the same bits
+    command(CMD_BIST, start);
+    wait_status("second BIST with stuck bits", S_STATE, state_word(STATE_IDLE), 400.0e3, s);
+    read(REG_BIST, value);
+    check("second BIST with stuck bits", value, {16'h03FF, 6'h00, passed});
+  endtask
+
+  // TEST MODE
+  // With scan_en low the part works on core_clk alone. The ring pins are driven on core_clk, and the
+  // sample domain takes the trigger and the samples on core_clk.
+  task automatic test_mode_run();
+    logic [31:0] s;
+    logic [31:0] value;
+    realtime     armed;
+
+    test_mode = 1'b1;
+    host.drive_delay = 0.3 * core_period;
+    pulse_reset(1'b1);
+    read(REG_ID, value);
+    check("ID in test mode", value, ID_VALUE);
+    read_status(s);
+    check("STATUS after rst_n in test mode", s, 32'h0);
+    write(REG_SEARCH_OFFSET, 32'h0000_05A3);
+    read(REG_SEARCH_OFFSET, value);
+    check("SEARCH_OFFSET in test mode", value, 32'h0000_05A3);
+
+    command(CMD_ARM, armed);
+    expect_status("ARM in test mode", S_FLAGS, state_word(STATE_ARMED));
+    frontend.trigger_at(armed + 1500.0, 1'b0, 3);
+    status_at(armed + 8000.0, s);
+    check_status("capture in test mode", s, S_FLAGS, state_word(STATE_CAPTURE));
+    send(CMD_ABORT);
+    expect_status("ABORT in test mode", S_FLAGS, state_word(STATE_IDLE));
+
+    // rst_n acts at once on every domain, also while a capture runs
+    command(CMD_ARM, armed);
+    frontend.trigger_at(armed + 1500.0, 1'b0, 3);
+    status_at(armed + 8000.0, s);
+    check_status("second capture in test mode", s, S_FLAGS, state_word(STATE_CAPTURE));
+    pulse_reset(1'b1);
+    read_status(s);
+    check("STATUS after rst_n in a capture in test mode", s, 32'h0);
+    read(REG_SEARCH_OFFSET, value);
+    check("SEARCH_OFFSET after rst_n in test mode", value, 32'h0);
+  endtask
+
+  // QUEUED SEARCHES
+  task automatic test_queue();
+    logic [31:0] s;
+    realtime     start;
+    int          rises;
+    logic [31:0] values [16];
+    realtime     delays [3] = '{4150.0, 4225.0, 4330.0};
+
+    power_up(FAST_SAMPLE_PERIOD);
+    load_case("seek");
+    capture_case("seek capture");
+
+    // a queued search of more than 64 passes runs past its first passes
+    program_case_search(0);
+    command(CMD_SEARCH, start);
+    program_search(32'd30, 32'd2041, 32'd65, case_searches[7][31:0]);
+    send(CMD_SEARCH);
+    searches_started += 2;
+    rises = done_rises;
+    expect_status("65 passes queued", S_FLAGS, state_word(STATE_SEARCH) | S_SNAPSHOT | S_QUEUED);
+    wait_status("queued search of 65 passes", S_STATE | S_QUEUED | S_PASSES,
+                state_word(STATE_SEARCH) | (32'd3 << 16), (LEAD_IN + 6 * PASS) * core_period, s);
+    send(CMD_ABORT);
+    expect_status("ABORT of the search of 65 passes", S_FLAGS, state_word(STATE_IDLE) | S_SNAPSHOT | S_READY);
+    results_received++;
+    read_results(values);
+    for (int n = 0; n < 16; n++)
+      check($sformatf("result word %0d of the search ahead of 65 passes", n), values[n], case_results[n][31:0]);
+    send(CMD_RELEASE);
+    pass_cycles_from_reset = 1'b0;
+
+    // the second search queued late in the last pass of the first, or after it
+    foreach (delays[k])
+      run_queued_late(0, 2, 0, delays[k] * core_period);
+    foreach (late_queue_spacings[k])
+      $display("bench: PASS_CYCLES %0d at the first pass of a late queued search", late_queue_spacings[k]);
   endtask
 
   // PEAK ORDER AND TIES
@@ -1716,6 +1920,8 @@ module badalona_acq_tb;
       "capture":      test_capture();
       "idle":         test_idle();
       "bist":         test_bist();
+      "bist_fault":   test_bist_fault();
+      "queue":        test_queue();
       "ring":         test_ring();
       "reset_chip":   test_reset_chip();
       "reset_core":   test_reset_core();

@@ -1,11 +1,8 @@
 # The sign-off bench check builds without assertions, so the RTL's assertions run here.
 BENCH_BUILD ?= build/bench
 KIT_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref
-BENCH_MODELS := tests/sim/pad_models.v \
-  $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
-  $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-  $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_1P_1024x64_c2_bm_bist.v \
-  $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x48_c2_bm_bist.v
+BENCH_MODELS := tests/sim/pad_models.v tb/sram_1024x64_model.sv tb/sram_256x48_model.sv \
+  $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 BENCH_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 BENCH_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
 
