@@ -1,0 +1,89 @@
+BUILD ?= build/flow
+POWER_BUILD ?= build/power
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+ROUTED_DEF ?= $(BUILD)/7_route.def
+ROUTED_NETLIST ?= $(BUILD)/7_route.v
+POWER_THREADS ?= 4
+POWER_WINDOWS := search capture idle
+POWER_CASES := $(POWER_BUILD)/cases
+POWER_ENV = PLATFORM_DIR=$(PLATFORM_DIR) POWER_DEF=$(ROUTED_DEF) THREADS=$(POWER_THREADS) \
+  POWER_SPEF=$(POWER_BUILD)/route.spef
+power_window = $(POWER_ENV) POWER_VCD=$(1) POWER_REPORT=$(2) openroad -exit -no_init scripts/power_window.tcl > $(3) 2>&1
+power_ratio = python3 scripts/power_ratio.py --search $(POWER_BUILD)/search.rpt --capture $(POWER_BUILD)/capture.rpt \
+  --idle $(1) > $(2)
+ir_scaled = $(POWER_ENV) POWER_VCD=$(POWER_BUILD)/search_window.vcd IR_DIR=$(1) IR_PADS="$(2)" \
+  openroad -exit -no_init scripts/ir_scaled.tcl > $(1)/ir_scaled.log 2>&1
+hold_area = python3 scripts/hold_area.py $(1) --lef-dir $(PLATFORM_DIR)/lef > $(2)
+
+.PHONY: power-ratio power-ratio-fails sram-idle sram-idle-fails ir-scaled ir-scaled-fails hold-area hold-area-fails
+.SECONDARY: $(foreach window,$(POWER_WINDOWS),$(POWER_BUILD)/$(window)_dump.vcd $(POWER_BUILD)/$(window)_window.vcd)
+
+# PARASITICS
+$(POWER_BUILD)/route.spef: $(ROUTED_DEF) scripts/power_rc.tcl scripts/power_design.tcl
+	mkdir -p $(POWER_BUILD)
+	$(POWER_ENV) openroad -exit -no_init scripts/power_rc.tcl > $(POWER_BUILD)/route_rc.log 2>&1 \
+	  || { tail -20 $(POWER_BUILD)/route_rc.log; rm -f $@; false; }
+
+# ACTIVITY
+# Each window is cut out of its own netlist run, and every cell pin gets the activity of its net.
+$(POWER_BUILD)/%_dump.vcd: $(ROUTED_NETLIST) tests/gate/power_tb.sv tests/gate/power.f
+	mkdir -p $(POWER_BUILD) && rm -f $@
+	$(call power_simulation,$<,$*,$@,$(POWER_BUILD)/$*_bench.log,$(POWER_THREADS)) \
+	  || { tail -20 $(POWER_BUILD)/$*_bench.log; rm -f $@; false; }
+	grep -q "POWER-BENCH PASS" $(POWER_BUILD)/$*_bench.log || { rm -f $@; false; }
+
+$(POWER_BUILD)/%_window.vcd: $(POWER_BUILD)/%_dump.vcd $(ROUTED_NETLIST) scripts/vcd_window.py
+	python3 scripts/vcd_window.py $< $(POWER_BUILD)/$*_bench.log $@ --netlist $(ROUTED_NETLIST) \
+	  || { rm -f $@; false; }
+
+# POWER
+$(POWER_BUILD)/%.rpt: $(POWER_BUILD)/%_window.vcd $(POWER_BUILD)/route.spef scripts/power_window.tcl
+	$(call power_window,$<,$@,$(POWER_BUILD)/$*_power.log) || { tail -20 $(POWER_BUILD)/$*_power.log; rm -f $@; false; }
+
+power-ratio: $(foreach window,$(POWER_WINDOWS),$(POWER_BUILD)/$(window).rpt)
+	$(call power_ratio,$(POWER_BUILD)/idle.rpt,$(POWER_BUILD)/power_ratio.txt); \
+	  status=$$?; cat $(POWER_BUILD)/power_ratio.txt; exit $$status
+
+# An idle window that holds the full-search activity must miss the idle limit.
+power-ratio-fails: $(POWER_BUILD)/search.rpt $(POWER_BUILD)/capture.rpt
+	mkdir -p $(POWER_CASES)
+	$(call power_ratio,$(POWER_BUILD)/search.rpt,$(POWER_CASES)/power_ratio_busy.txt); test $$? -eq 1
+	grep "POWER-RATIO FAIL: armed idle" $(POWER_CASES)/power_ratio_busy.txt
+
+# SRAM ENABLES IN IDLE
+sram-idle: $(POWER_BUILD)/idle_window.vcd $(ROUTED_NETLIST)
+	python3 scripts/sram_idle.py $< $(ROUTED_NETLIST) > $(POWER_BUILD)/sram_idle.txt; \
+	  status=$$?; cat $(POWER_BUILD)/sram_idle.txt; exit $$status
+
+# The capture window, in which the capture store is written, must fail as idle.
+sram-idle-fails: $(POWER_BUILD)/capture_window.vcd $(ROUTED_NETLIST)
+	mkdir -p $(POWER_CASES)
+	python3 scripts/sram_idle.py $< $(ROUTED_NETLIST) > $(POWER_CASES)/sram_capture.txt; test $$? -eq 1
+	grep "SRAM-IDLE FAIL: u_core.u_capture.u_cap0.u_macro A_MEN is high" $(POWER_CASES)/sram_capture.txt
+
+# STATIC DROP
+ir-scaled: $(POWER_BUILD)/search_window.vcd $(POWER_BUILD)/route.spef scripts/ir_scaled.tcl
+	mkdir -p $(POWER_BUILD)/ir
+	$(call ir_scaled,$(POWER_BUILD)/ir,); status=$$?; grep "^power:\|^IR-SCALED" $(POWER_BUILD)/ir/ir_scaled.log; \
+	  test $$status -eq 0 || tail -5 $(POWER_BUILD)/ir/ir_scaled.log; exit $$status
+
+# Fed from the east pad pair alone, the grid must miss the limit.
+ir-scaled-fails: $(POWER_BUILD)/search_window.vcd $(POWER_BUILD)/route.spef scripts/ir_scaled.tcl
+	mkdir -p $(POWER_CASES)/ir_east
+	$(call ir_scaled,$(POWER_CASES)/ir_east,u_pad_vdd_east_0 u_pad_vss_east_0); test $$? -eq 1
+	grep "IR-SCALED FAIL: VDD" $(POWER_CASES)/ir_east/ir_scaled.log
+
+# HOLD BUFFERS
+hold-area: $(ROUTED_DEF)
+	mkdir -p $(POWER_BUILD)
+	$(call hold_area,$<,$(POWER_BUILD)/hold_area.txt); status=$$?; cat $(POWER_BUILD)/hold_area.txt; exit $$status
+
+# Every buffer of the routed design, named as a hold buffer, must miss the limit.
+hold-area-fails: $(ROUTED_DEF)
+	mkdir -p $(POWER_CASES)
+	awk '/^COMPONENTS/ {inside = 1} /^END COMPONENTS/ {inside = 0} \
+	  inside && $$1 == "-" && $$3 ~ /^sg13g2_buf_/ {$$2 = "hold" (900000 + NR)} {print}' $< > $(POWER_CASES)/buffers_as_hold.def
+	$(call hold_area,$(POWER_CASES)/buffers_as_hold.def,$(POWER_CASES)/hold_area.txt); test $$? -eq 1
+	grep "HOLD-AREA FAIL" $(POWER_CASES)/hold_area.txt
+
+include tools/power.mk
