@@ -1,6 +1,6 @@
 # ARGUMENTS
 set out_dir [lindex $argv 0]
-set sdc_file [lindex $argv 1]
+set period [lindex $argv 1]
 set rtl_files [lrange $argv 2 end]
 set platform $::env(PLATFORM_DIR)
 set threads $::env(THREADS)
@@ -16,7 +16,7 @@ read_lef -tech $platform/lef/sg13g2_tech.lef
 read_lef -library $platform/lef/sg13g2_stdcell.lef
 
 # Pads would otherwise serve as buffers, and scan flops are put in by the layout flow.
-set_dont_use {sg13g2_IOPad* sg13g2_sdf* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dl*}
+set_dont_use {sg13g2_IOPad* sg13g2_sdf* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dl*}
 set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO} -per_port
 
 # DESIGN
@@ -24,11 +24,19 @@ set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO} -per_port
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
+
+# Leaf clock gates on register enables. Their test enable is tied low here and put on scan_en
+# with the scan flops.
+set_clock_gating -cells sg13g2_slgcp_1
 read_rtl -top badalona_acq {*}$rtl_files
-read_sdc -read_dir [file dirname $sdc_file] $sdc_file
 
 # BUILD
-synthesize -effort medium -stages $out_dir/stages
+# Every register is timed at the core period, with no mode constraints. Gate inference takes no
+# enable on a path that an exception covers, nor one fed by a port through the test clock mux, so
+# under the func constraints it gated nothing (runs/clock_gating.rst). The layout times every mode
+# against its own constraints.
+synthesize -effort medium -period $period -stages $out_dir/stages
+write_hints $out_dir/stages
 write_netlist $out_dir/synth.v
 
 # REPORTS

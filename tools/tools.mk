@@ -6,12 +6,15 @@ EQCHECK ?= eqcheck
 STAGE_ENV = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) FLOW_BUILD=$(BUILD) TMPDIR=/tmp
 
 # SYNTHESIS
-# $(call synthesize,OUT_DIR,SDC,RTL_FILES)
+# $(call synthesize,OUT_DIR,PERIOD_NS,RTL_FILES)
 synthesize = $(STAGE_ENV) $(GATESYN) tools/synth.tcl $(1) $(2) $(3) > $(1)/synth.log 2>&1
 
 # LAYOUT
 # $(call layout,SCRIPT,LOG)
 layout = $(STAGE_ENV) $(LAYPNR) -exit $(1) > $(2) 2>&1
+
+# $(call timing_script,SCRIPT,LOG), with the script's inputs in the environment
+timing_script = $(LAYPNR) -exit $(1) > $(2) 2>&1
 
 # EQUIVALENCE
 # The checker refuses paths through links and inputs in its own folder, so it runs in the
