@@ -8,6 +8,16 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set area [list 0 0 [expr {[$die xMax] / $dbu}] [expr {[$die yMax] / $dbu}]]
+
+# ROUTED LAYOUT
+# Wires, macros and pads as drawn, without the supply grid, which would cover everything else.
+if {[info exists ::env(ROUTED_PNG)]} {
+  gui::set_display_controls "Nets/*" visible true
+  gui::set_display_controls "Nets/Power" visible false
+  gui::set_display_controls "Nets/Ground" visible false
+  save_image -area $area -width 700 $::env(ROUTED_PNG)
+  exit
+}
 gui::set_display_controls "Nets/*" visible false
 
 # Cells are too small to draw at this scale, so the placement shows as its density.

@@ -46,6 +46,39 @@ foreach inst [$block getInsts] {
 }
 puts "scan: $swapped flops swapped"
 
+# CLOCK GATE TEST ENABLES
+# Synthesis ties the test enable of the gates that it infers low. Every gate takes scan_en
+# instead, so that shift clocks every flop, and ties left without a load go.
+set gates 0
+set moved 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $clock_gate} {
+    continue
+  }
+  incr gates
+  set sce [$inst findITerm SCE]
+  set tied [$sce getNet]
+  if {$tied eq $scan_en_net} {
+    continue
+  }
+  $sce disconnect
+  $sce connect $scan_en_net
+  incr moved
+  if {$tied ne "NULL" && [llength [$tied getITerms]] == 1 && [llength [$tied getBTerms]] == 0} {
+    set tie [[lindex [$tied getITerms] 0] getInst]
+    if {[[$tie getMaster] getName] in [list $tie_low $tie_high]} {
+      odb::dbNet_destroy $tied
+      odb::dbInst_destroy $tie
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $clock_gate && [[$inst findITerm SCE] getNet] ne $scan_en_net} {
+    error "clock gate [$inst getName] has its test enable off scan_en"
+  }
+}
+puts "scan: $gates clock gates, $moved moved onto scan_en"
+
 global_connect
 
 # OUTPUT

@@ -68,11 +68,40 @@ set scan_map {
 }
 set lockup_latch sg13g2_dllrq_1
 set scan_out_gate sg13g2_and2_1
+set clock_gate sg13g2_slgcp_1
 set tie_high sg13g2_tiehi
+set tie_low sg13g2_tielo
 set async_inputs {capture_trigger rst_n}
 set scan_band 60.0                    ;# height of the serpentine bands within a chain
 
 # PLACEMENT
 set place_density 0.60
 set signal_layers Metal1-Metal5
-set dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+set dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+
+# CORNERS
+# The slow views come from setup.tcl. The kit's SRAM views have no -40 C corner, so the fast
+# corner takes their -55 C views.
+set fast_libs {sg13g2_stdcell_fast_1p32V_m40C sg13g2_io_fast_1p32V_3p6V_m40C
+  RM_IHPSG13_1P_1024x64_c2_bm_bist_fast_1p32V_m55C RM_IHPSG13_1P_256x48_c2_bm_bist_fast_1p32V_m55C}
+set slow_libs {sg13g2_stdcell_slow_1p08V_125C sg13g2_io_slow_1p08V_3p0V_125C
+  RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C}
+set modes {func shift capture}
+
+# CLOCK TREE
+set cts_mode capture                  ;# every domain on core_clk through the test muxes
+set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_root_buffer sg13g2_buf_16
+set cts_cluster_size 8                ;# the kit's fanout limit
+set cts_cluster_diameter 60.0
+set cts_ndr root_only
+set cts_max_skew 0.3                  ;# half the 0.6 ns limit, the rest for routing and repair
+set setup_margin 0.05
+set hold_margin 0.1                   ;# SRAM inputs hold 0.83 ns at the slow corner
+
+# ROUTING
+# Metal2 carries most pin access and crowds first, so the global router leaves it the most room.
+set layer_adjustments {Metal1 0.65 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_diode sg13g2_antennanp
+set antenna_margin 10                 ;# percent below the allowed ratios
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}   ;# no decap, which breaks M1.b

@@ -165,32 +165,40 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   if {"core_clk" ni $domains && [llength $domains] > 1} {
     error "chain $chain joins [join $domains { and }] with no core flop between them"
   }
-  set order {}
-  foreach domain {sample_clk core_clk ring_clk} {
-    set keyed {}
-    foreach member $members {
-      lassign $member cells x y member_domain
-      if {$member_domain ne $domain} {
-        continue
+  # Either way round, so that the tail domain has a unit that may end the chain. The data
+  # registers of the handshakes count as first stages, and one domain of a strip can hold
+  # nothing else.
+  foreach domain_order {{sample_clk core_clk ring_clk} {ring_clk core_clk sample_clk}} {
+    set order {}
+    foreach domain $domain_order {
+      set keyed {}
+      foreach member $members {
+        lassign $member cells x y member_domain
+        if {$member_domain ne $domain} {
+          continue
+        }
+        set band [expr {int(floor(($core_top - $y) / $scan_band))}]
+        set along [expr {$band % 2 == 0 ? $x : -$x}]
+        lappend keyed [list $band $along $member]
       }
-      set band [expr {int(floor(($core_top - $y) / $scan_band))}]
-      set along [expr {$band % 2 == 0 ? $x : -$x}]
-      lappend keyed [list $band $along $member]
+      foreach entry [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
+        lappend order [lindex $entry 2]
+      }
     }
-    foreach entry [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
-      lappend order [lindex $entry 2]
-    }
-  }
 
-  # Move a unit of the last domain that may end a chain to the tail where needed.
-  if {[lindex $order end 4]} {
-    for {set index [expr {[llength $order] - 2}]} {$index >= 0} {incr index -1} {
-      if {![lindex $order $index 4] && [lindex $order $index 3] eq [lindex $order end 3]} {
-        set member [lindex $order $index]
-        set order [lreplace $order $index $index]
-        lappend order $member
-        break
+    # Move a unit of the last domain that may end a chain to the tail where needed.
+    if {[lindex $order end 4]} {
+      for {set index [expr {[llength $order] - 2}]} {$index >= 0} {incr index -1} {
+        if {![lindex $order $index 4] && [lindex $order $index 3] eq [lindex $order end 3]} {
+          set member [lindex $order $index]
+          set order [lreplace $order $index $index]
+          lappend order $member
+          break
+        }
       }
+    }
+    if {![lindex $order end 4]} {
+      break
     }
   }
   if {[lindex $order end 4]} {

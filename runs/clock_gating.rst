@@ -32,3 +32,5 @@ The synthesis script is back as it was, with no gate inference. The 3.3 points m
 in domains that the root gates do not cover: the ring's configuration and status registers
 and the sequencer. Gating them in the RTL through acq_clock_gate, as the root gates are, is
 the likely way to 90%. Synthesis messages are in ``tools/logs.rst``.
+
+The leaf gates came later, from synthesis without the mode constraints (``runs/leaf_gating.rst``).

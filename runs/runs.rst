@@ -1,10 +1,12 @@
 Runs
 ====
 
-Timing is at the slow corner with ideal clocks and placement wire estimates. Overflow is
-the placer's density overflow and, after the slash, the final overflow of a trial global
-route. Area is the placed cell and macro area. No run has been routed in detail, so no
-DRC count exists yet.
+Up to placement, timing is at the slow corner with ideal clocks and placement wire estimates.
+From the clock tree on, it is the worst over the three modes at the slow and the fast corner,
+with propagated clocks, on placement estimates after the tree and the flow's own extraction
+after routing. Overflow is the placer's density overflow and, after the slash, the final
+overflow of the global route (edges over their adjusted capacity with no free track). DRC is
+the router's violation count. Area is the cell and macro area of the stage.
 
 =======================  =====================  ========  =======  ========  ===========  =====  ================
 Run                      Stage reached          WNS (ns)  TNS      Hold      Overflow     DRC    Area (um2)
@@ -17,7 +19,16 @@ third placement          placement, checks,     +1.04     0        -0.52     0.0
                          equivalence
 synchronizer pairs       placement, checks,     +1.07     0        -0.57     0.099 / 0    -      1,911,598
                          equivalence
+leaf gates inferred      placement, checks,     +1.10     0        -0.58     0.100 / -    -      1,906,371
+                         equivalence
+first clock tree         clock tree, repair     +1.03     0        +0.09     -            -      1,947,648
+first route              detailed route         +0.98     0        +0.10     - / 0        0      1,954,403
+first sign-off           GDS, whole sign-off    +0.966    -        -0.006    -            24     1,954,403
+core metal fill          GDS, drc alone         -         -        -         -            0      1,954,403
 =======================  =====================  ========  =======  ========  ===========  =====  ================
+
+The sign-off row takes its timing from the sign-off parasitics at each corner, and its DRC
+count is the kit's decks' (the router's own count is 0).
 
 Records:
 
@@ -28,3 +39,7 @@ Records:
 - ``clock_gating.rst``: leaf clock gates that synthesis did not infer.
 - ``crossings.rst``: crossing entries, scan chains that kept synchronizer pairs apart, and
   the one design fault left.
+- ``leaf_gating.rst``: what kept synthesis from inferring leaf gates, and the share at 92.6%.
+- ``clock_tree.rst``: the first tree, its insertion and skew in every mode, and hold repair.
+- ``first_route.rst``: global and detailed routing, antennas and timing on the routed wires.
+- ``signoff_first.rst``: the first whole sign-off run on the routed design and its GDS.

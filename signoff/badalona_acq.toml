@@ -1,10 +1,17 @@
 include = "signoff/badalona_acq.limits.toml"
 design = "design.json"
+patience = 2                  # a 2.6 mm die with ten SRAMs takes the decks and extraction long
 
 [files]
 synth = "build/flow/synth/synth.v"
-def = "build/flow/6_final.def"
-gds = "build/flow/6_final.gds"
+def = "build/flow/7_route.def"
+gds = "build/flow/8_final.gds"
+
+# DECKS
+# The extra rules run on one core and would take over an hour on this die, so they are left
+# out as at a release.
+[decks]
+extra_rules = false
 
 # KIT VIEWS
 # The kit's list holds no pad ring cells, so the I/O cells and bond pads are named here.
@@ -48,9 +55,11 @@ extra_lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_fast_1p32V_3p6V_m40C
 # MEMORIES
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+model = ["tb/sram_1024x64_model.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+model = ["tb/sram_256x48_model.sv"]
 
 # PINS BEYOND THEIR LIBERTY LIMITS
 [[timing.macro_pin]]
@@ -88,6 +97,12 @@ stages = 2
 reason = "request and acknowledge toggles of the sample word, command and status handshakes"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_capture.arm_send"]
+stages = 2
+reason = "the capture enable, a level that a core register holds, synchronized in two stages into the sample domain"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_core.u_capture.word_hold"]
 reason = "the sample word stays still from its request toggle until the core's acknowledge returns"
@@ -112,10 +127,10 @@ reason = "in test mode the reset synchronizers are bypassed, so the tester drive
 
 # SCAN
 [[inserted]]
-hold = { scan_en = 0, "u_pad_scan_en.u_cell/p2c" = 0 }
+hold = { scan_en = 0, "sg13g2_sdf*/SCE" = 0, "sg13g2_slgcp_1/SCE" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched by place after the first global placement. The scan enable is also held at the pad output, because the pad cell sits between the port and the flops"
+reason = "scan flops are swapped in after the floorplan and stitched by place after the first global placement, and every clock gate's test enable is moved onto scan_en there. The scan enable pins are also held, because the pad cell sits between the port and the flops"
 
 [[allow]]
 what = "latch"
