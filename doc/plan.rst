@@ -278,7 +278,25 @@ core side                                               about 1,870 um
 die side with pads (180 um), core ring and seal ring    about 2.4 mm
 ======================================================  ==============
 
-The outline is fixed at RTL freeze from the measured cell area.
+The outline is fixed at RTL freeze from the measured cell area. The RTL was frozen at commit 97a36da,
+whose netlist entering the floorplan has 657,689 um2 of standard cells:
+
+======================================================  ==================
+item                                                    value
+======================================================  ==================
+cell area entering the floorplan                        0.6577 mm2
+macro area                                              1.0947 mm2
+(cells + macros) / 0.52                                 3.3700 mm2
+side of that square                                     1,835.75 um
+core side, up to a whole number of 63-site steps        1,844.64 um
+(61 x 30.24 um, also a whole number of rows)
+pads (180 um), seal ring and bond pads (140 um), core   2 x 362.88 um
+ring (42.88 um), on each side
+die side                                                2,570.40 um
+die area                                                6.607 mm2
+======================================================  ==================
+
+After the freeze an RTL change needs a reason from a report, a review or a failing test.
 
 Macro placement
 ~~~~~~~~~~~~~~~
