@@ -97,7 +97,7 @@ set cts_cluster_diameter 60.0
 set cts_ndr root_only
 set cts_max_skew 0.3                  ;# half the 0.6 ns limit, the rest for routing and repair
 set setup_margin 0.05
-set hold_margin 0.1                   ;# SRAM inputs hold 0.83 ns at the slow corner
+set hold_margin 0.2                   ;# the flow reads SRAM input hold at the fast corner 0.11 ns above sign-off
 
 # ROUTING
 # Metal2 carries most pin access and crowds first, so the global router leaves it the most room.

@@ -136,3 +136,9 @@ reason = "scan flops are swapped in after the floorplan and stitched by place af
 what = "latch"
 names = ["scan_lockup*"]
 reason = "lockup latches where a scan chain passes from one clock tree to the next"
+
+# POWER
+# Full search: from the end of pass 0 to the end of pass 7 of the workload, where every unit is busy.
+[power]
+from_ns = "power_from_ns"
+to_ns = "power_to_ns"
