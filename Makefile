@@ -167,10 +167,13 @@ early: place
 # The whole sign-off of the routed design and its GDS, with the project's own checks beside it.
 signoff: gds
 	$(MAKE) clock-tree-routed gating-share
+	$(MAKE) scan-shift PLACED_NETLIST=$(BUILD)/7_route.v
+	$(MAKE) reset-x SYNTH_NETLIST=$(BUILD)/7_route.v
+	$(MAKE) power-ratio sram-idle ir-scaled hold-area
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full -j $(THREADS)
 
 signoff-ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/ci -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci -j $(THREADS)
 
 # What CI runs, in this order.
 test:
