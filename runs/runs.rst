@@ -25,6 +25,7 @@ first clock tree         clock tree, repair     +1.03     0        +0.09     -  
 first route              detailed route         +0.98     0        +0.10     - / 0        0      1,954,403
 first sign-off           GDS, whole sign-off    +0.966    -        -0.006    -            24     1,954,403
 core metal fill          GDS, drc alone         -         -        -         -            0      1,954,403
+hold margin 0.2 ns       GDS, whole sign-off    +0.981    -        +0.047    - / 0        0      2,001,728
 =======================  =====================  ========  =======  ========  ===========  =====  ================
 
 The sign-off row takes its timing from the sign-off parasitics at each corner, and its DRC
@@ -43,3 +44,5 @@ Records:
 - ``clock_tree.rst``: the first tree, its insertion and skew in every mode, and hold repair.
 - ``first_route.rst``: global and detailed routing, antennas and timing on the routed wires.
 - ``signoff_first.rst``: the first whole sign-off run on the routed design and its GDS.
+- ``signoff_second.rst``: the second whole run, after the hold margin and the power window.
+- ``r02_mutants.rst``: the mutation check, the tests that answered its survivors and the six left.

@@ -13,28 +13,30 @@ every sign-off item that is still open.
 
 ## Targets
 
-Figures from the first whole sign-off run (`runs/signoff_first.rst`) and the project's own checks, on the
-layout built from the RTL of commit 97a36da (RTL freeze) by the flow of this commit. The SRAM figures rest
-on the kit's Liberty views.
+Figures from the second whole sign-off run (`runs/signoff_second.rst`, `runs/signoff.csv`) and the
+project's own checks, on the layout built by this commit's flow from the RTL of commit 97a36da (RTL
+freeze). Rows marked (1) come from the first routed design (`runs/signoff_first.rst`), before the hold
+margin changed, and were not measured again. SRAM figures rest on the kit's Liberty views.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| functional clock, slow corner, 5% OCV, 0.3 ns uncertainty | 102.4 MHz (setup slack >= 0) | +0.966 ns | sign-off slack |
-| scan shift and capture clock | 25 MHz | +2.08 ns | sign-off slack |
-| hold, slow and fast corners, every mode | >= 0 | +0.173 ns slow, **-0.006 ns fast** (one BIST address pin) | sign-off slack |
-| core clock insertion from the pad | <= 3.5 ns | 2.53 ns | `make clock-tree-signoff` |
-| core clock skew, all sinks incl. SRAM clock pins | <= 0.6 ns | 0.30 ns | `make clock-tree-signoff` |
+| functional clock, slow corner, 5% OCV, 0.3 ns uncertainty | 102.4 MHz, setup slack >= 0 | +0.981 ns | sign-off slack |
+| scan shift and capture clock | 25 MHz | +2.163 ns | sign-off slack |
+| hold, slow and fast corners, every mode | >= 0 | +0.358 ns slow, +0.047 ns fast | sign-off slack |
+| core clock insertion from the pad (1) | <= 3.5 ns | 2.53 ns | `make clock-tree-signoff` |
+| core clock skew, all sinks incl. SRAM clock pins (1) | <= 0.6 ns | 0.30 ns | `make clock-tree-signoff` |
 | flops behind a clock gate | >= 90% | 92.6% | `make gating-share` |
-| idle standard-cell power / full search | <= 15% | 8.9% (4.76 of 53.31 mW) | `make power-ratio` |
-| capture standard-cell power / full search | <= 25% | 8.8% (4.68 of 53.31 mW) | `make power-ratio` |
-| SRAM enabled or clocked in idle | none | none | `make sram-idle` |
-| static IR drop at 1.25x full-search power, six core pad pairs | <= 2% per rail | 1.625% VDD, 1.342% VSS | `make ir-scaled` |
-| hold buffers | < 8% of cell area | 1.56% | `make hold-area` |
+| idle standard-cell power / full search (1) | <= 15% | 8.9% (4.76 of 53.31 mW) | `make power-ratio` |
+| capture standard-cell power / full search (1) | <= 25% | 8.8% (4.68 of 53.31 mW) | `make power-ratio` |
+| SRAM enabled or clocked in idle (1) | none | none | `make sram-idle` |
+| static IR drop at full-search power | <= 1.6% (locked) | 0.73% | sign-off ir |
+| static IR drop at 1.25x full-search power, six core pad pairs (1) | <= 2% per rail | 1.625% VDD, 1.342% VSS | `make ir-scaled` |
+| hold buffers | < 8% of cell area | 6.72% | `make hold-area` |
 | pass spacing | 4,096 cycles | 4,096 | bench `FIGURE pass_cycles` |
 | synthesized cells (LANES = 8) | about 30,000 (ceiling 60,000) | 33,494 logic, 35,387 in all | sign-off size |
-| utilization at the floorplan | 52% | 51.5% (57.4% routed) | floorplan log, sign-off placement |
-| die | square | 2,570.40 um, 6.607 mm2 | sign-off placement |
-| DRC, LVS | clean | clean after the core metal fill | sign-off drc, lvs |
+| utilization | 52% at the floorplan | 51.5% at the floorplan, 58.8% routed | floorplan log, sign-off placement |
+| die | square, with seal ring and fill | 2,570.40 um, 6.607 mm2 | sign-off placement |
+| DRC, LVS | clean | clean | sign-off drc, lvs |
 | router violations, antennas | 0 | 0, 0 | sign-off routing, antenna |
 | mutants caught | 85% of 30, 70% of 20 | **83.3%**, 95% | sign-off mutants |
 | RTL coverage | 90% lines and branches | 97.5%, 94.3% | sign-off coverage |
@@ -47,12 +49,14 @@ Closed:
   trial synthesis in `runs/r01_lane_count.rst`); the RTL frozen at commit 97a36da, with the outline
   derived in `doc/plan.rst`.
 - The testbench: 12 runs, all passing in the sign-off bench check (27 s of simulation) and with the RTL's
-  assertions enabled; gate-level simulation from random and all-ones starts passes on both netlists.
+  assertions enabled. Gate-level simulation from random and all-ones starts passes on both netlists, and
+  BIST passes there and reports exactly the macros given a stuck bit.
 - Constraints for func, shift and capture; synthesis, floorplan, scan (eight chains of 1,017 to 1,022
   flops), grid, placement, clock tree, routing, fill, seal ring and GDS merge, all driven by `make`.
-- Sign-off checks that pass: design, bench, coverage, gatesim, size, equiv, rtl, structure, crossings
-  (after the fix in `runs/signoff_first.rst`), placement, macros, grid, antenna, power, ir, drc (after the
-  core fill), lvs, corners, parasitics, clocks, electrical, sdc, constrained, exceptions, goals.
+- Sign-off checks that pass in the second whole run: lock, design, bench, coverage, gatesim, size, equiv,
+  rtl, structure, crossings, placement, macros, grid, antenna, power, ir, drc, lvs, corners, parasitics,
+  clocks, electrical, sdc, constrained, exceptions and goals. Slack and record failed there only on
+  their pending rows, under which nothing failed any more, and those rows are now removed.
 - The project's own checks: clock insertion and skew, gating share, power ratios, SRAMs in idle, drop at
   1.25 times full-search power, hold buffer area, scan shift through every chain and the four-state reset
   simulation, each seen to fail on a bad input.
@@ -61,14 +65,12 @@ Open (each row of `signoff/pending`):
 
 - `mutants`: 25 of 30 caught against 26 needed. The six survivors change nothing that a test within the
   specification can see (`runs/r02_mutants.rst`).
-- `slack`: one fast-corner hold end at -6 ps on a BIST address pin in the first whole run. The hold
-  margin of the flow is raised for the next run.
-- `routing:top_layer`: a fault of the check. It counts the 32 signal ports, whose pins are the bond pads
-  on TopMetal2, while no signal wire lies above Metal5.
-- `record`: `runs/signoff.csv` is written by the next whole run with `--record`.
-- Not run yet: the decks' extra rules, the stricter antenna deck, the hand-off views (LEF, Liberty, SPEF
-  and SDC of the die), and the scan shift and reset simulations on the routed netlist (they ran on the
-  placed and synthesized netlists).
+- `routing:top_layer`: a fault of the check, listed as `tool:`. It counts the 32 signal ports, whose pins
+  are the bond pads on TopMetal2, while no signal wire lies above Metal5 (0 um on TopMetal1 and
+  TopMetal2). The locked Metal5 limit cannot be met by any die with this pad ring.
+
+Not run: the decks' extra rules, the stricter antenna deck, the hand-off LEF and Liberty views of the
+die, and the project's power, drop and clock tree checks on the layout after the hold margin changed.
 
 ## Documents
 
