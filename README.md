@@ -4,7 +4,7 @@ Badalona-ACQ is a GNSS snapshot acquisition chip in IHP SG13G2. It captures 8 ms
 from an RF front-end into two SRAMs, searches the snapshot for one GPS C/A PRN at a time with an 8-lane
 partial matched filter and a 128-point FFT across sub-blocks, and keeps the eight strongest code-phase and
 Doppler cells for the host, which reads them through a daisy-chained register ring. The core runs at
-102.4 MHz. The die has about 32,000 logic cells, ten SRAMs and a ring of 52 pads.
+102.4 MHz. The die has about 33,500 logic cells, ten SRAMs and a ring of 52 pads.
 
 <img src="doc/images/routed.png" alt="routed layout" width="360">
 
