@@ -37,7 +37,22 @@ The hold margin cost 47,000 um2 of delay cells, most of them on SRAM inputs, whi
 buffers from 1.6% to 6.7% of cell area, still under the 8% target. The sign-off drop (0.73% at
 full-search power) is lower than the project's own scaled-drop check reads (1.625% at 1.25 times that
 power, about 1.3% at 1.0 times). We have not traced where the two models of the feed and the current
-differ. Both stay within their limits. The scaled-drop figure in the README is from the first routed
-design, before the hold margin changed.
+differ. Both stay within their limits.
+
+The project's own checks, run again on this layout:
+
+=========================================  ==============  ==============  ============
+Figure                                     first layout    this layout     limit
+=========================================  ==============  ==============  ============
+standard-cell power, full search           53.31 mW        54.13 mW        -
+armed idle / full search                   8.9%            8.8%            15%
+capture / full search                      8.8%            8.6%            25%
+drop at 1.25x full search, VDD / VSS       1.625 / 1.342%  1.650 / 1.367%  2%
+clock insertion, worst mode                2.53 ns         2.53 ns         3.5 ns
+clock skew, worst mode                     0.30 ns         0.30 ns         0.6 ns
+=========================================  ==============  ==============  ============
+
+No SRAM is enabled or clocked in 400 us of armed idle, and the scan shift and four-state reset
+simulations pass on the routed netlist.
 
 Not run: the decks' extra rules and the stricter antenna deck.

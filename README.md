@@ -14,23 +14,22 @@ every sign-off item that is still open.
 ## Targets
 
 Figures from the second whole sign-off run (`runs/signoff_second.rst`, `runs/signoff.csv`) and the
-project's own checks, on the layout built by this commit's flow from the RTL of commit 97a36da (RTL
-freeze). Rows marked (1) come from the first routed design (`runs/signoff_first.rst`), before the hold
-margin changed, and were not measured again. SRAM figures rest on the kit's Liberty views.
+project's own checks, all on the layout built by this commit's flow from the RTL of commit 97a36da
+(RTL freeze). SRAM figures rest on the kit's Liberty views.
 
 | target | limit | measured | from |
 |---|---|---|---|
 | functional clock, slow corner, 5% OCV, 0.3 ns uncertainty | 102.4 MHz, setup slack >= 0 | +0.981 ns | sign-off slack |
 | scan shift and capture clock | 25 MHz | +2.163 ns | sign-off slack |
 | hold, slow and fast corners, every mode | >= 0 | +0.358 ns slow, +0.047 ns fast | sign-off slack |
-| core clock insertion from the pad (1) | <= 3.5 ns | 2.53 ns | `make clock-tree-signoff` |
-| core clock skew, all sinks incl. SRAM clock pins (1) | <= 0.6 ns | 0.30 ns | `make clock-tree-signoff` |
+| core clock insertion from the pad | <= 3.5 ns | 2.53 ns | `make clock-tree-signoff` |
+| core clock skew, all sinks incl. SRAM clock pins | <= 0.6 ns | 0.30 ns | `make clock-tree-signoff` |
 | flops behind a clock gate | >= 90% | 92.6% | `make gating-share` |
-| idle standard-cell power / full search (1) | <= 15% | 8.9% (4.76 of 53.31 mW) | `make power-ratio` |
-| capture standard-cell power / full search (1) | <= 25% | 8.8% (4.68 of 53.31 mW) | `make power-ratio` |
-| SRAM enabled or clocked in idle (1) | none | none | `make sram-idle` |
+| idle standard-cell power / full search | <= 15% | 8.8% (4.75 of 54.13 mW) | `make power-ratio` |
+| capture standard-cell power / full search | <= 25% | 8.6% (4.67 of 54.13 mW) | `make power-ratio` |
+| SRAM enabled or clocked in idle | none | none | `make sram-idle` |
 | static IR drop at full-search power | <= 1.6% (locked) | 0.73% | sign-off ir |
-| static IR drop at 1.25x full-search power, six core pad pairs (1) | <= 2% per rail | 1.625% VDD, 1.342% VSS | `make ir-scaled` |
+| static IR drop at 1.25x full-search power, six core pad pairs | <= 2% per rail | 1.650% VDD, 1.367% VSS | `make ir-scaled` |
 | hold buffers | < 8% of cell area | 6.72% | `make hold-area` |
 | pass spacing | 4,096 cycles | 4,096 | bench `FIGURE pass_cycles` |
 | synthesized cells (LANES = 8) | about 30,000 (ceiling 60,000) | 33,494 logic, 35,387 in all | sign-off size |
@@ -69,8 +68,8 @@ Open (each row of `signoff/pending`):
   are the bond pads on TopMetal2, while no signal wire lies above Metal5 (0 um on TopMetal1 and
   TopMetal2). The locked Metal5 limit cannot be met by any die with this pad ring.
 
-Not run: the decks' extra rules, the stricter antenna deck, the hand-off LEF and Liberty views of the
-die, and the project's power, drop and clock tree checks on the layout after the hold margin changed.
+Not run: the decks' extra rules, the stricter antenna deck, and the hand-off LEF and Liberty views of
+the die.
 
 ## Documents
 
