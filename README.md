@@ -14,8 +14,8 @@ every sign-off item that is still open.
 ## Targets
 
 Figures from the second whole sign-off run (`runs/signoff_second.rst`, `runs/signoff.csv`) and the
-project's own checks, all on the layout built by this commit's flow from the RTL of commit 97a36da
-(RTL freeze). SRAM figures rest on the kit's Liberty views.
+project's own checks, all on the layout that the flow of commit 7bd15f9 (unchanged since) built from
+the RTL of commit 97a36da (RTL freeze). SRAM figures rest on the kit's Liberty views.
 
 | target | limit | measured | from |
 |---|---|---|---|
