@@ -68,8 +68,10 @@ Each stands in ``signoff/pending`` with its figure, but for the two mended since
   Metal4 and 22.6% of Metal5. The kit's metal fill keeps 1.5 to 2 um from every wire in
   1 um squares, which leaves little in the routed logic.
 - **routing**: ``top_layer`` counts the 32 signal ports, whose pins are the bond pads on
-  TopMetal2. No signal wire lies above Metal5 (0 um on TopMetal1 and TopMetal2), so the row
-  is marked as a fault of the check.
+  TopMetal2. No signal wire lies above Metal5 (0 um on TopMetal1 and TopMetal2). The row
+  was marked as a fault of the check, which it was not: the check counts ports, as its help
+  says, and the limit misstated the specification for a padded die. The limit now bounds
+  the signal wire on TopMetal1 and TopMetal2 by two goals instead.
 - **mutants**: 25 of 30 caught (83.3%, 85% needed). The survivors are the testbench's to
   catch.
 - **record**: ``runs/signoff.csv`` has no row yet. The next whole run writes it with

@@ -14,7 +14,10 @@ on and ran the whole sign-off with ``--record``, which wrote ``runs/signoff.csv`
 
 Both failures were pending rows under which nothing failed any more (the hold row and the missing
 record), and the rows are now removed. With the remaining list the verdict is open on the mutation
-score and on the routing top-layer check, whose row is a fault of the check.
+score and on the routing top-layer check. That row was first listed as a fault of the check; it was
+not one. The check counts every port, as its help says, and the signal ports of a padded die are its
+bond pads on TopMetal2, so it was the Metal5 limit that misstated the specification for this die. The
+limit now bounds the signal wire on TopMetal1 and TopMetal2 by two goals instead, and the row is gone.
 
 =================================  ==============  ==============  ============
 Figure                             first run       second run      limit

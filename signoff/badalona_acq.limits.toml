@@ -86,8 +86,9 @@ name = ["*"]
 driver = "sg13g2_buf_4"
 load_ff = 10000.0
 
+# Signals route on Metal1 to Metal5. The signal ports of a padded die are its bond pads on TopMetal2,
+# which routing.top_layer would count, so the signal wire above Metal5 is bounded by goals instead.
 [routing]
-top_layer = "Metal5"
 top_supply_layer = "TopMetal2"
 
 [decks]
@@ -96,3 +97,21 @@ density = true
 [[goal]]
 figure = "bench_pass_cycles"
 max = 4096
+
+[[goal]]
+figure = "wire_length_TopMetal1_um"
+max = 0
+
+[[goal]]
+figure = "wire_length_TopMetal2_um"
+max = 0
+
+# Outline fixed at RTL freeze: a square die of 2,570.40 um from the 52% core utilization.
+[[goal]]
+figure = "die_area_um2"
+max = 6606957
+
+[[goal]]
+figure = "die_side_difference_um"
+value = "abs(die_width_um - die_height_um)"
+max = 0

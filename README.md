@@ -64,9 +64,6 @@ Open (each row of `signoff/pending`):
 
 - `mutants`: 25 of 30 caught against 26 needed. The six survivors change nothing that a test within the
   specification can see (`runs/r02_mutants.rst`).
-- `routing:top_layer`: a fault of the check, listed as `tool:`. It counts the 32 signal ports, whose pins
-  are the bond pads on TopMetal2, while no signal wire lies above Metal5 (0 um on TopMetal1 and
-  TopMetal2). The locked Metal5 limit cannot be met by any die with this pad ring.
 
 Not run: the decks' extra rules, the stricter antenna deck, and the hand-off LEF and Liberty views of
 the die.
