@@ -17,9 +17,9 @@ define newline
 
 endef
 
-.PHONY: all synth floorplan scan pdn place cts route gds clock-tree clock-tree-routed \
+.PHONY: all synth floorplan scan pdn place cts route eco gds clock-tree clock-tree-routed \
   clock-tree-signoff clock-tree-fails picture-routed signoff ci-flow check-flow equiv early check-floorplan \
-  check-floorplan-fails picture signoff-ci test clean versions
+  check-floorplan-fails antenna-strict antenna-strict-fails picture signoff-ci test clean versions
 
 .DEFAULT_GOAL := all
 all: place
@@ -36,7 +36,9 @@ PDN_KEY := $(call key,$(SCAN_KEY),$(FLOW_COMMON) flow/pdn.tcl)
 PLACE_KEY := $(call key,$(PDN_KEY),$(FLOW_COMMON) flow/place.tcl flow/stitch.tcl)
 CTS_KEY := $(call key,$(PLACE_KEY),$(FLOW_COMMON) flow/scenes.tcl flow/cts.tcl tools/layout_hooks.tcl)
 ROUTE_KEY := $(call key,$(CTS_KEY),$(FLOW_COMMON) flow/scenes.tcl flow/route.tcl)
-GDS_KEY := $(call key,$(ROUTE_KEY),flow/gds.py flow/fill.py flow/metal_fill.py)
+ECO_KEY := $(call key,$(ROUTE_KEY),$(FLOW_COMMON) flow/scenes.tcl flow/corners.tcl flow/extract.tcl flow/eco.tcl \
+  flow/eco_report.tcl)
+GDS_KEY := $(call key,$(ECO_KEY),flow/gds.py flow/fill.py flow/metal_fill.py)
 stamp = $(BUILD)/stamps/$(1).$(2).sha
 
 # SYNTHESIS
@@ -78,6 +80,23 @@ $(call stamp,route,$(ROUTE_KEY)): $(call stamp,cts,$(CTS_KEY))
 	$(call layout,flow/route.tcl,$(BUILD)/route.log)
 	rm -f $(BUILD)/stamps/route.*.sha && echo $(ROUTE_KEY) > $@
 
+# ECO
+# The last setup and hold ends are repaired on the routed wires, timed on the parasitics that the
+# sign-off's own extraction gives, read at each corner. The router's extraction is not used here,
+# since it reads each bond pad net about 1.8 pF heavier than the sign-off's does.
+FINAL := $(BUILD)/8_eco
+extract = PLATFORM_DIR=$(PLATFORM_DIR) EXTRACT_DEF=$(1) EXTRACT_SPEF=$(2) openroad -exit -no_init flow/extract.tcl > $(3) 2>&1
+
+eco: $(call stamp,eco,$(ECO_KEY))
+$(call stamp,eco,$(ECO_KEY)): $(call stamp,route,$(ROUTE_KEY))
+	rm -rf $(BUILD)/eco && mkdir -p $(BUILD)/eco
+	$(call extract,$(BUILD)/7_route.def,$(BUILD)/eco/route.spef,$(BUILD)/eco/extract_route.log)
+	$(call layout,flow/eco.tcl,$(BUILD)/eco.log)
+	$(call extract,$(FINAL).def,$(BUILD)/eco/eco.spef,$(BUILD)/eco/extract_eco.log)
+	$(call layout,flow/eco_report.tcl,$(BUILD)/eco_report.log)
+	cat $(BUILD)/reports/eco_before.rpt $(BUILD)/reports/eco_after.rpt
+	rm -f $(BUILD)/stamps/eco.*.sha && echo $(ECO_KEY) > $@
+
 # GDS
 # The kit's scripts draw the seal ring and the metal fill. Our own draw the Activ and GatPoly
 # fill, and the Metal2 to Metal5 fill over the core, where the kit's leaves it thin. The stream
@@ -89,17 +108,17 @@ GDS_LEFS = $(foreach lef,sg13g2_tech sg13g2_stdcell sg13g2_io bondpad_70x70 RM_I
   RM_IHPSG13_1P_256x48_c2_bm_bist,$(PLATFORM_DIR)/lef/$(lef).lef)
 GDS_CELLS = $(foreach gds,sg13g2_stdcell sg13g2_io bondpad_70x70 RM_IHPSG13_1P_1024x64_c2_bm_bist \
   RM_IHPSG13_1P_256x48_c2_bm_bist,$(PLATFORM_DIR)/gds/$(gds).gds)
-die_side = $(shell awk '/^DIEAREA/ {print $$7 / 1000; exit}' $(BUILD)/7_route.def)
+die_side = $(shell awk '/^DIEAREA/ {print $$7 / 1000; exit}' $(FINAL).def)
 GDS_WORK = $(abspath $(BUILD))/gds
 
 gds: $(call stamp,gds,$(GDS_KEY))
-$(call stamp,gds,$(GDS_KEY)): $(call stamp,route,$(ROUTE_KEY))
+$(call stamp,gds,$(GDS_KEY)): $(call stamp,eco,$(ECO_KEY))
 	rm -rf $(GDS_WORK) $(BUILD)/8_final.gds && mkdir -p $(GDS_WORK)
 	$(KLAYOUT_ENV) klayout -n sg13g2 -zz -r $(KIT_SCRIPTS)/sealring.py -rd width=$(die_side) -rd height=$(die_side) \
 	  -rd output=$(GDS_WORK)/seal_ring.gds > $(GDS_WORK)/seal_ring.log 2>&1
-	klayout -zz -r flow/fill.py -rd def_file=$(BUILD)/7_route.def -rd seal_file=$(GDS_WORK)/seal_ring.gds \
+	klayout -zz -r flow/fill.py -rd def_file=$(FINAL).def -rd seal_file=$(GDS_WORK)/seal_ring.gds \
 	  -rd out_file=$(GDS_WORK)/feol_fill.gds -rd lef_files="$(GDS_LEFS)" > $(GDS_WORK)/feol_fill.log 2>&1
-	klayout -zz -r flow/gds.py -rd def_file=$(BUILD)/7_route.def -rd out_file=$(GDS_WORK)/merged.gds -rd top=$(TOP) \
+	klayout -zz -r flow/gds.py -rd def_file=$(FINAL).def -rd out_file=$(GDS_WORK)/merged.gds -rd top=$(TOP) \
 	  -rd lef_files="$(GDS_LEFS)" -rd gds_files="$(GDS_CELLS)" -rd map_file=$(PLATFORM_DIR)/sg13g2.map \
 	  -rd extra_files="$(GDS_WORK)/seal_ring.gds $(GDS_WORK)/feol_fill.gds" > $(GDS_WORK)/merge.log 2>&1
 	$(KLAYOUT_ENV) klayout -n sg13g2 -zz -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(GDS_WORK)/metal_fill.gds \
@@ -141,15 +160,15 @@ clock-tree: cts
 	  || { cat $(BUILD)/reports/clock_tree_cts.rpt; false; }
 	cat $(BUILD)/reports/clock_tree_cts.rpt
 
-clock-tree-routed: route
-	$(call clock_tree_check,$(BUILD)/7_route.odb,extracted,$(BUILD)/reports/clock_tree_route.rpt,$(BUILD)/clock_tree_route.log) \
+clock-tree-routed: eco
+	$(call clock_tree_check,$(FINAL).odb,extracted,$(BUILD)/reports/clock_tree_route.rpt,$(BUILD)/clock_tree_route.log) \
 	  || { cat $(BUILD)/reports/clock_tree_route.rpt; false; }
 	cat $(BUILD)/reports/clock_tree_route.rpt
 
 # Once more on the slow parasitics of the last whole sign-off run.
 SIGNOFF_SPEF = $(abspath build/signoff/full/parasitics/slow_1p08V_125C.spef)
-clock-tree-signoff: route
-	$(call clock_tree_check,$(BUILD)/7_route.odb,$(SIGNOFF_SPEF),$(BUILD)/reports/clock_tree_signoff.rpt,$(BUILD)/clock_tree_signoff.log) \
+clock-tree-signoff: eco
+	$(call clock_tree_check,$(FINAL).odb,$(SIGNOFF_SPEF),$(BUILD)/reports/clock_tree_signoff.rpt,$(BUILD)/clock_tree_signoff.log) \
 	  || { cat $(BUILD)/reports/clock_tree_signoff.rpt; false; }
 	cat $(BUILD)/reports/clock_tree_signoff.rpt
 
@@ -157,6 +176,34 @@ clock-tree-fails: place
 	$(call clock_tree_check,$(BUILD)/5_place.odb,placement,$(BUILD)/reports/clock_tree_untreed.rpt,$(BUILD)/clock_tree_untreed.log); \
 	  test $$? -eq 1
 	grep -q "CLOCK-TREE FAIL: func: insertion" $(BUILD)/reports/clock_tree_untreed.rpt
+
+# The kit's antenna deck made stricter, so that a driver joined only by a higher metal no longer
+# protects the layers below it. The I/O cells' LEF has no antenna data, so this is the only check
+# of the nets into the pad cells. The deck is rewritten from the installed kit at run time.
+ANTENNA_DECKS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+ANTENNA_DIR = build/checks/antenna_strict
+antenna-strict: gds
+	rm -rf $(ANTENNA_DIR) && mkdir -p $(ANTENNA_DIR)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $(ANTENNA_DECKS)/antenna.drc > $(ANTENNA_DIR)/strict.drc
+	grep -q '"d" => diode, var =>' $(ANTENNA_DIR)/strict.drc
+	klayout -b -r $(ANTENNA_DIR)/strict.drc -rd input=$(abspath $(BUILD))/8_final.gds -rd topcell=$(TOP) \
+	  -rd report=$(abspath $(ANTENNA_DIR))/antenna.lyrdb > $(ANTENNA_DIR)/antenna.log 2>&1
+	python3 scripts/antenna_report.py $(ANTENNA_DIR)/antenna.lyrdb --log $(ANTENNA_DIR)/antenna.log \
+	  > $(ANTENNA_DIR)/antenna.txt; status=$$?; cat $(ANTENNA_DIR)/antenna.txt; exit $$status
+
+# A gate on a large Metal1 plate must fail the same deck.
+ANTENNA_BAD = build/checks/antenna_plate
+antenna-strict-fails:
+	rm -rf $(ANTENNA_BAD) && mkdir -p $(ANTENNA_BAD)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $(ANTENNA_DECKS)/antenna.drc > $(ANTENNA_BAD)/strict.drc
+	klayout -zz -r tests/cases/antenna_plate.py -rd out_file=$(ANTENNA_BAD)/plate.gds
+	klayout -b -r $(ANTENNA_BAD)/strict.drc -rd input=$(abspath $(ANTENNA_BAD))/plate.gds -rd topcell=plate \
+	  -rd report=$(abspath $(ANTENNA_BAD))/antenna.lyrdb > $(ANTENNA_BAD)/antenna.log 2>&1
+	python3 scripts/antenna_report.py $(ANTENNA_BAD)/antenna.lyrdb --log $(ANTENNA_BAD)/antenna.log \
+	  > $(ANTENNA_BAD)/antenna.txt; test $$? -eq 1
+	grep "Ant.b_Metal1: 1" $(ANTENNA_BAD)/antenna.txt
 
 equiv: place
 	$(call equivalence,$(BUILD)/5_place.v)
@@ -167,8 +214,8 @@ early: place
 # The whole sign-off of the routed design and its GDS, with the project's own checks beside it.
 signoff: gds
 	$(MAKE) clock-tree-routed gating-share
-	$(MAKE) scan-shift PLACED_NETLIST=$(BUILD)/7_route.v
-	$(MAKE) reset-x SYNTH_NETLIST=$(BUILD)/7_route.v
+	$(MAKE) scan-shift PLACED_NETLIST=$(FINAL).v
+	$(MAKE) reset-x SYNTH_NETLIST=$(FINAL).v
 	$(MAKE) power-ratio sram-idle ir-scaled hold-area
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full -j $(THREADS)
 
@@ -190,9 +237,9 @@ picture: place
 	magick $(BUILD)/placed.png -colors 64 doc/images/placed.png
 	magick $(BUILD)/congestion.png -colors 64 doc/images/congestion.png
 
-picture-routed: route
+picture-routed: eco
 	mkdir -p doc/images
-	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(BUILD)/7_route.def ROUTED_PNG=$(BUILD)/routed.png \
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(FINAL).def ROUTED_PNG=$(BUILD)/routed.png \
 	  openroad -gui flow/picture.tcl > $(BUILD)/picture_routed.log 2>&1
 	magick $(BUILD)/routed.png -colors 64 doc/images/routed.png
 

@@ -97,7 +97,7 @@ set cts_cluster_diameter 60.0
 set cts_ndr root_only
 set cts_max_skew 0.3                  ;# half the 0.6 ns limit, the rest for routing and repair
 set setup_margin 0.05
-set hold_margin 0.2                   ;# the flow reads SRAM input hold at the fast corner 0.11 ns above sign-off
+set hold_margin 0.1                   ;# estimates read fast-corner hold 0.05 to 0.17 ns above the extraction
 
 # ROUTING
 # Metal2 carries most pin access and crowds first, so the global router leaves it the most room.
@@ -105,3 +105,7 @@ set layer_adjustments {Metal1 0.65 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.1
 set antenna_diode sg13g2_antennanp
 set antenna_margin 10                 ;# percent below the allowed ratios
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}   ;# no decap, which breaks M1.b
+
+# ECO
+set rc_corner_scale {slow 1.12 fast 0.88}   ;# capacitance of the sign-off's maximum and minimum RC corners
+set eco_hold_margin 0.05              ;# new cells are timed on estimates until the layout is extracted again

@@ -2,10 +2,15 @@ include = "signoff/badalona_acq.limits.toml"
 design = "design.json"
 patience = 2                  # a 2.6 mm die with ten SRAMs takes the decks and extraction long
 
+# LAYOUT
+# A layout built elsewhere is judged with -D layout=FOLDER.
+[vars]
+layout = "build/flow"
+
 [files]
-synth = "build/flow/synth/synth.v"
-def = "build/flow/7_route.def"
-gds = "build/flow/8_final.gds"
+synth = "$layout/synth/synth.v"
+def = "$layout/8_eco.def"
+gds = "$layout/8_final.gds"
 
 # DECKS
 # The extra rules run on one core and would take over an hour on this die, so they are left
