@@ -19,7 +19,7 @@ endef
 
 .PHONY: all synth floorplan scan pdn place cts route eco gds clock-tree clock-tree-routed \
   clock-tree-signoff clock-tree-fails picture-routed signoff ci-flow check-flow equiv early check-floorplan \
-  check-floorplan-fails antenna-strict antenna-strict-fails picture signoff-ci test clean versions
+  check-floorplan-fails antenna-strict antenna-strict-fails hold-correlation picture signoff-ci test clean versions
 
 .DEFAULT_GOAL := all
 all: place
@@ -204,6 +204,24 @@ antenna-strict-fails:
 	python3 scripts/antenna_report.py $(ANTENNA_BAD)/antenna.lyrdb --log $(ANTENNA_BAD)/antenna.log \
 	  > $(ANTENNA_BAD)/antenna.txt; test $$? -eq 1
 	grep "Ant.b_Metal1: 1" $(ANTENNA_BAD)/antenna.txt
+
+# Fast-corner hold at the sign-off's 26 closest ends, read on the routed layout under each of
+# the flow's ways of timing it, against the last whole sign-off run.
+HOLD_CORRELATION = $(BUILD)/hold_correlation
+SIGNOFF_FAST_FACTS = build/signoff/full/timing/func/fast_1p32V_m40C/sta.tsv
+HOLD_CASES = fast_alone:$(abspath build/signoff/full/parasitics/fast_1p32V_m40C.spef) \
+  flow:$(abspath build/signoff/full/parasitics/fast_1p32V_m40C.spef) fast_alone:placement flow:placement \
+  fast_alone:extract fast_alone:extract_scaled
+hold_name = $(HOLD_CORRELATION)/$(1)_$(notdir $(basename $(2)))
+hold_case = PLATFORM_DIR=$(PLATFORM_DIR) HOLD_DB=$(FINAL).odb HOLD_CASE=$(1) HOLD_PARASITICS=$(2) \
+  HOLD_ENDS=$(HOLD_CORRELATION)/ends.txt HOLD_REPORT=$(hold_name).rpt $(call timing_script,scripts/hold_correlation.tcl,$(hold_name).log)
+hold-correlation:
+	rm -rf $(HOLD_CORRELATION) && mkdir -p $(HOLD_CORRELATION)
+	awk -F'\t' '$$1 == "slack" && $$2 == "min" && $$3 == "hold"' $(SIGNOFF_FAST_FACTS) | sort -t'	' -k5 -g \
+	  | awk -F'\t' '!seen[$$6]++ {print $$6, $$5} $$6 !~ /u_macro/ && flops++ >= 6 {exit}' > $(HOLD_CORRELATION)/ends.txt
+	test -s $(HOLD_CORRELATION)/ends.txt
+	$(foreach case,$(HOLD_CASES),$(call hold_case,$(word 1,$(subst :, ,$(case))),$(word 2,$(subst :, ,$(case))))$(newline))
+	tail -n 1 $(HOLD_CORRELATION)/*.rpt
 
 equiv: place
 	$(call equivalence,$(BUILD)/5_place.v)

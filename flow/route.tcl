@@ -52,13 +52,12 @@ detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
 check_antennas -report_file $build_dir/reports/antennas.rpt
 
 # OUTPUT
-# Written before extraction, which drops the router's patches.
 write_db $build_dir/7_route.odb
 write_def $build_dir/7_route.def
 write_verilog -remove_cells [list $bond_pad $pad_corner {*}$pad_fillers {*}$fill_cells] $build_dir/7_route.v
 
 # REPORTS
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+# Still on the global routes' estimates. The ECO stage times the extracted wires.
 report_worst_slack -max > $build_dir/reports/route_slack.rpt
 report_worst_slack -min >> $build_dir/reports/route_slack.rpt
 report_tns >> $build_dir/reports/route_slack.rpt

@@ -57,12 +57,19 @@ if {[catch {
 }
 
 # PARASITICS
-# A SPEF file, the extraction handed straight to the timer, or the placement estimate that the
-# flow's repair stages use, from the kit's layer values.
+# A SPEF file, the router's own extraction as it is or with the capacitance of the minimum RC
+# corner, or the placement estimate that the flow's repair stages use.
 if {[catch {
   switch $parasitics {
-    extract {
-      extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+    extract -
+    extract_scaled {
+      extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+      set spef [file rootname $::env(HOLD_REPORT)].spef
+      write_spef $spef
+      if {$parasitics eq "extract_scaled"} {
+        exec sed -i "0,/^\\*C_UNIT 1 PF/s//*C_UNIT 0.88 PF/" $spef
+      }
+      read_spef $spef
     }
     placement {
       source $platform_dir/setRC.tcl
