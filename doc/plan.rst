@@ -186,6 +186,11 @@ the balanced tree like every other sink. The long path from the sequencer ends a
 short path to the gate keeps most of the cycle. That register is the one cycle that the idle exit gives it.
 At least 90% of all flops sit behind a clock gate.
 
+While the part is armed, the capture root gate stays shut until the first sample word arrives. The word
+request passes one more core register after its synchronizer, and the difference between the two opens the
+gate a cycle ahead of the word and holds it open for the cycle after, in which the capture starts. A word
+therefore reaches the core three core cycles after its request toggles.
+
 Core clock insertion from the pad, first estimate at the slow corner:
 
 ===========================================  =======

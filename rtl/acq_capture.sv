@@ -17,6 +17,7 @@ module acq_capture (
   // sequencer
   input  logic [2:0]  seq_state,
   input  logic        capture_arm,
+  output logic        word_arriving,
   output logic        capture_started,
   output logic        capture_done,
   input  logic        stream_active,
@@ -145,8 +146,11 @@ module acq_capture (
 
   // CORE DOMAIN HANDSHAKE
   // The acknowledge follows the request in every state, also while the core is held in reset, so a
-  // word that nobody takes still completes its handshake.
+  // word that nobody takes still completes its handshake. The request passes one more register
+  // after its synchronizer, so that word_arriving opens the gated capture clock a cycle ahead of
+  // the word and keeps it open for the cycle after, while the sequencer is armed.
   logic req_sync;
+  logic req_late;
   logic word_new;
   logic word_take;
 
@@ -159,14 +163,17 @@ module acq_capture (
 
   always_ff @(posedge clk_core or negedge rst_core_hs_n) begin
     if (!rst_core_hs_n) begin
+      req_late <= 1'b0;
       word_ack <= 1'b0;
     end else begin
-      word_ack <= req_sync;
+      req_late <= req_sync;
+      word_ack <= req_late;
     end
   end
 
-  assign word_new = req_sync ^ word_ack;
+  assign word_new = req_late ^ word_ack;
   assign word_take = word_new & capture_arm;
+  assign word_arriving = (req_sync ^ req_late) | word_new;
 
   // SRAM ACCESS
   logic [1:0]  men;

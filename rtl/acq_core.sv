@@ -70,6 +70,7 @@ module acq_core #(
   logic        en_peak;
   logic        en_bist;
   logic        capture_arm;
+  logic        word_arriving;
   logic        capture_started;
   logic        capture_done;
   logic        bist_start;
@@ -226,6 +227,7 @@ module acq_core #(
     .cfg_passes        (cfg_passes),
     .cfg_nco           (cfg_nco),
     .sample_reset_core (sample_reset_core),
+    .word_arriving     (word_arriving),
     .capture_started   (capture_started),
     .capture_done      (capture_done),
     .bist_all_done     (bist_all_done),
@@ -276,6 +278,7 @@ module acq_core #(
     .capture_trigger   (capture_trigger),
     .seq_state         (st_state),
     .capture_arm       (capture_arm),
+    .word_arriving     (word_arriving),
     .capture_started   (capture_started),
     .capture_done      (capture_done),
     .stream_active     (stream_active),

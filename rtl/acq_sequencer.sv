@@ -15,6 +15,7 @@ module acq_sequencer #(
   input  logic        sample_reset_core,
 
   // unit events
+  input  logic        word_arriving,
   input  logic        capture_started,
   input  logic        capture_done,
   input  logic        bist_all_done,
@@ -467,7 +468,8 @@ module acq_sequencer #(
 
   assign capture_arm = (state == ARMED) | (state == CAPTURE);
 
-  assign en_capture = capture_arm | (state == BIST) | stream_active;
+  // Armed, the capture clock runs only for the cycle that takes the first word and the cycle after.
+  assign en_capture = (state == CAPTURE) | ((state == ARMED) & word_arriving) | (state == BIST) | stream_active;
   assign en_mf = lead_in | in_pass | (draining & (drain_count < MF_TAIL) & (state == SEARCH));
   assign en_psum = search_active | (state == BIST);
   assign en_fft = search_active;
