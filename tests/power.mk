@@ -1,8 +1,8 @@
 BUILD ?= build/flow
 POWER_BUILD ?= build/power
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
-ROUTED_DEF ?= $(BUILD)/7_route.def
-ROUTED_NETLIST ?= $(BUILD)/7_route.v
+ROUTED_DEF ?= $(BUILD)/8_eco.def
+ROUTED_NETLIST ?= $(BUILD)/8_eco.v
 POWER_THREADS ?= 4
 POWER_WINDOWS := search capture idle
 POWER_CASES := $(POWER_BUILD)/cases
