@@ -231,6 +231,7 @@ early: place
 
 # The whole sign-off of the routed design and its GDS, with the project's own checks beside it.
 signoff: gds
+	$(MAKE) handoff pinout
 	$(MAKE) clock-tree-routed gating-share
 	$(MAKE) scan-shift PLACED_NETLIST=$(FINAL).v
 	$(MAKE) reset-x SYNTH_NETLIST=$(FINAL).v
@@ -268,3 +269,7 @@ clean:
 include tests/checks.mk
 include tests/bench.mk
 include tests/power.mk
+
+# Views of the die for chip integration.
+HANDOFF_LAYOUT := $(FINAL)
+include flow/handoff.mk
