@@ -3,16 +3,17 @@ badalona_acq,bench_cycles,35164
 badalona_acq,bench_pass_cycles,4096
 badalona_acq,bench_power_from_ns,8.10635e+06
 badalona_acq,bench_power_to_ns,8.38026e+06
-badalona_acq,cell_area_um2,907037
+badalona_acq,cell_area_um2,862312
 badalona_acq,core_area_um2,3.4027e+06
 badalona_acq,die_area_um2,6.60696e+06
-badalona_acq,excepted_endpoints,15688
+badalona_acq,die_side_difference_um,0
+badalona_acq,excepted_endpoints,15680
 badalona_acq,exceptions,20
-badalona_acq,hold_slack_ns,0.046863
+badalona_acq,hold_slack_ns,0.109199
 badalona_acq,max_delays_ns,9.7
 badalona_acq,period_ns,9.76562
-badalona_acq,power_mw,55.4022
-badalona_acq,setup_slack_ns,0.980567
-badalona_acq,synth_cells,35387
-badalona_acq,timed_endpoints,63711
-badalona_acq,wire_length_um,2.61076e+06
+badalona_acq,power_mw,54.54
+badalona_acq,setup_slack_ns,0.8
+badalona_acq,synth_cells,34420
+badalona_acq,timed_endpoints,63708
+badalona_acq,wire_length_um,2.51092e+06
