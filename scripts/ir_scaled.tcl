@@ -1,74 +1,151 @@
-source scripts/power_design.tcl
+# Exit 1 is a missed limit and 2 a check that could not run.
+proc fail_to_run {message} {
+  puts "POWER ERROR: $message"
+  exit 2
+}
 
-foreach name {POWER_SPEF POWER_VCD IR_DIR} {
+foreach name {PLATFORM_DIR POWER_DEF THREADS IR_POWER IR_DIR} {
   if {![info exists ::env($name)]} {
     fail_to_run "$name is not set"
   }
 }
+set platform_dir $::env(PLATFORM_DIR)
 set ir_dir $::env(IR_DIR)
-set scope [expr {[info exists ::env(POWER_SCOPE)] ? $::env(POWER_SCOPE) : "power_tb/dut"}]
 set power_scale 1.25
 set limit_pct 2.0
-set supply_pads {VDD sg13g2_IOPadVdd VSS sg13g2_IOPadVss}
+set supply_voltage 1.2
+set current_tolerance 0.01
+set supply_pads {VDD sg13g2_IOPadVdd vdd VSS sg13g2_IOPadVss vss}
 set only_pads [expr {[info exists ::env(IR_PADS)] ? $::env(IR_PADS) : ""}]   ;# empty: every supply pad
+set_thread_count $::env(THREADS)
 file mkdir $ir_dir
 
-# FULL-SEARCH ACTIVITY
-read_activity $::env(POWER_SPEF) $::env(POWER_VCD) $scope
+# ROUTED DESIGN
+# No Liberty is read here. With timing views and activity loaded, the grid tool adds the power
+# that it computes itself to the power set below, and the grid carries both.
+set lefs {sg13g2_tech sg13g2_stdcell sg13g2_io bondpad_70x70 RM_IHPSG13_1P_1024x64_c2_bm_bist
+  RM_IHPSG13_1P_256x48_c2_bm_bist}
+if {[catch {
+  foreach lef $lefs {
+    read_lef $platform_dir/lef/$lef.lef
+  }
+  read_def $::env(POWER_DEF)
+} message]} {
+  fail_to_run "cannot load the routed design: $message"
+}
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+foreach name $only_pads {
+  if {[$block findInst $name] eq "NULL"} {
+    fail_to_run "no pad $name"
+  }
+}
 
 # SCALED INSTANCE POWER
 # Every instance draws 1.25 times its full-search power. The pad cells' own current is left
-# out, as the sign-off's drop check leaves it out. The grid tool takes instance names as the
-# database writes them, with brackets escaped.
-set scene [sta::cmd_scene]
+# out, as the sign-off's drop check leaves it out.
 set cell_power 0.0
 set pad_power 0.0
+set count 0
+set rows 0
 if {[catch {
-  foreach inst [get_cells *] {
-    set power [lindex [sta::instance_power $inst $scene] 3]
-    set name [[sta::sta_to_db_inst $inst] getName]
-    if {[string match sg13g2_IOPad* [get_property $inst ref_name]]} {
+  set table [open $::env(IR_POWER)]
+  gets $table
+  while {[gets $table line] >= 0} {
+    incr rows
+    lassign [split $line \t] name master power
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || ![string is double -strict $power]} {
+      error "unknown instance or power in: $line"
+    }
+    if {[string match sg13g2_IOPad* $master]} {
       set pad_power [expr {$pad_power + $power}]
-      set_pdnsim_inst_power -inst $name -power 0.0
     } elseif {$power > 0.0} {
       set cell_power [expr {$cell_power + $power}]
       set_pdnsim_inst_power -inst $name -power [expr {$power_scale * $power}]
+      incr count
     }
   }
+  close $table
 } message]} {
-  fail_to_run "cannot set the instance powers: $message"
-}
-set scaled_power [expr {$power_scale * $cell_power}]
-puts [format "power: full search %.3f mW without pads (pads %.3f mW, left out), scaled by %.2f to %.3f mW, %.2f mA at %.2f V" \
-  [expr {1e3 * $cell_power}] [expr {1e3 * $pad_power}] $power_scale [expr {1e3 * $scaled_power}] \
-  [expr {1e3 * $scaled_power / $supply_voltage}] $supply_voltage]
-if {$cell_power <= 0.0} {
-  fail_to_run "the full-search dump gives no power"
+  fail_to_run "cannot set the instance powers from $::env(IR_POWER): $message"
 }
 
-# SOURCES AND DROP
-# Each net is fed at the bond pads of its supply pads, the pins of the net on the top layer. A
-# source sits on the pin that lies nearest to its pad.
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set misses {}
-foreach {net_name pad_master} $supply_pads {
-  set net [$block findNet $net_name]
-  if {$net eq "NULL"} {
-    fail_to_run "no net $net_name"
-  }
-  set ports {}
-  foreach bterm [$net getBTerms] {
-    foreach bpin [$bterm getBPins] {
-      foreach box [$bpin getBoxes] {
-        lappend ports $box
-      }
+# A table from another layout would leave instances without power.
+if {$rows != [llength [$block getInsts]]} {
+  fail_to_run "$::env(IR_POWER) holds $rows instances and the layout [llength [$block getInsts]]"
+}
+if {$cell_power <= 0.0} {
+  fail_to_run "$::env(IR_POWER) gives no power"
+}
+set scaled_current [expr {$power_scale * $cell_power / $supply_voltage}]
+puts [format "power: full search %.3f mW in %d instances without pads (pads %.3f mW, left out), scaled by %.2f to %.3f mW, %.2f mA at %.2f V" \
+  [expr {1e3 * $cell_power}] $count [expr {1e3 * $pad_power}] $power_scale [expr {1e3 * $power_scale * $cell_power}] \
+  [expr {1e3 * $scaled_current}] $supply_voltage]
+
+# CURRENT INTO THE GRID
+# Sums the segments of the grid tool's current file that leave the feed boxes, a dict of
+# layer name to boxes in um.
+proc feed_current {current_file boxes} {
+  set inside {{boxes layer x y} {
+    if {![dict exists $boxes $layer]} { return 0 }
+    foreach box [dict get $boxes $layer] {
+      lassign $box x0 y0 x1 y1
+      if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} { return 1 }
+    }
+    return 0
+  }}
+  set stream [open $current_file]
+  gets $stream
+  set amps 0.0
+  while {[gets $stream line] >= 0} {
+    lassign [split $line ,] layer0 x0 y0 layer1 x1 y1 current
+    if {[apply $inside $boxes $layer0 $x0 $y0] != [apply $inside $boxes $layer1 $x1 $y1]} {
+      set amps [expr {$amps + abs($current)}]
     }
   }
-  set voltage [expr {$net_name eq "VDD" ? $supply_voltage : 0.0}]
-  set source_file $ir_dir/$net_name.sources
-  set sources [open $source_file w]
+  close $stream
+  return $amps
+}
+
+# Returns the worst drop in volts and the instance and place where it lies.
+proc worst_drop {voltage_file reference} {
+  set stream [open $voltage_file]
+  gets $stream
+  set worst {-1.0 "" 0 0}
+  while {[gets $stream line] >= 0} {
+    lassign [split $line ,] inst terminal layer x y voltage
+    set drop [expr {abs($reference - $voltage)}]
+    if {$drop > [lindex $worst 0]} {
+      set worst [list $drop $inst $x $y]
+    }
+  }
+  close $stream
+  if {[lindex $worst 0] < 0.0} {
+    error "no node in $voltage_file"
+  }
+  return $worst
+}
+
+# FEED
+# Each supply pad delivers its current at its core-side supply pins, the rails that run through
+# every cell of the pad ring. Straps join these rails to the core ring on the east and west
+# sides only, so the current of a north or south pad runs along the rails first. The pins of the
+# chosen pads become the only pins of the net, so the bond pads feed nothing, and the database
+# is never written. The narrow strip where the bond pad meets the pad cell lies in the outer
+# half of the cell and is left out.
+set die [$block getDieArea]
+set die_x [expr {([$die xMin] + [$die xMax]) / 2.0}]
+set die_y [expr {([$die yMin] + [$die yMax]) / 2.0}]
+set misses {}
+foreach {net_name pad_master pin_name} $supply_pads {
+  set net [$block findNet $net_name]
+  if {$net eq "NULL" || [llength [$net getBTerms]] == 0} {
+    fail_to_run "no net $net_name with a block pin"
+  }
+  set boxes {}
   set pads {}
+  set shapes {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $pad_master} {
       continue
@@ -76,54 +153,79 @@ foreach {net_name pad_master} $supply_pads {
     if {$only_pads ne "" && [lsearch -exact $only_pads [$inst getName]] < 0} {
       continue
     }
+    set iterm [$inst findITerm $pin_name]
+    if {$iterm eq "NULL"} {
+      fail_to_run "[$inst getName] has no pin $pin_name"
+    }
     set pad_box [$inst getBBox]
-    set pad_x [expr {([$pad_box xMin] + [$pad_box xMax]) / 2.0}]
-    set pad_y [expr {([$pad_box yMin] + [$pad_box yMax]) / 2.0}]
-    set nearest ""
-    set nearest_distance 1e30
-    foreach box $ports {
-      set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
-      set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
-      set distance [expr {hypot($x - $pad_x, $y - $pad_y)}]
-      if {$distance < $nearest_distance} {
-        set nearest $box
-        set nearest_distance $distance
+    set pad_distance [expr {hypot(([$pad_box xMin] + [$pad_box xMax]) / 2.0 - $die_x, \
+      ([$pad_box yMin] + [$pad_box yMax]) / 2.0 - $die_y)}]
+    set found 0
+    foreach geometry [$iterm getGeometries] {
+      lassign $geometry layer rect
+      set distance [expr {hypot([$rect xCenter] - $die_x, [$rect yCenter] - $die_y)}]
+      if {$distance >= $pad_distance} {
+        continue
       }
+      lappend shapes [list $layer [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+      dict lappend boxes [$layer getName] [list [expr {[$rect xMin] / double($dbu)}] [expr {[$rect yMin] / double($dbu)}] \
+        [expr {[$rect xMax] / double($dbu)}] [expr {[$rect yMax] / double($dbu)}]]
+      incr found
     }
-    if {$nearest eq "" || $nearest_distance > 200.0 * $dbu} {
-      fail_to_run "no pin of $net_name within 200 um of [$inst getName]"
+    if {$found == 0} {
+      fail_to_run "[$inst getName] has no core-side shape of $pin_name"
     }
-    set size [expr {min([$nearest getDX], [$nearest getDY]) / double($dbu)}]
-    puts $sources [format "%.3f, %.3f, %.3f, %.3f" \
-      [expr {([$nearest xMin] + [$nearest xMax]) / 2.0 / $dbu}] \
-      [expr {([$nearest yMin] + [$nearest yMax]) / 2.0 / $dbu}] $size $voltage]
     lappend pads [$inst getName]
   }
-  close $sources
   if {[llength $pads] == 0} {
     fail_to_run "no $pad_master pad feeds $net_name"
   }
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      odb::dbBPin_destroy $bpin
+    }
+  }
+  set feed_pin [odb::dbBPin_create [lindex [$net getBTerms] 0]]
+  foreach shape $shapes {
+    odb::dbBox_create $feed_pin {*}$shape
+  }
+  $feed_pin setPlacementStatus FIRM
 
+  # DROP
+  set voltage [expr {$net_name eq "VDD" ? $supply_voltage : 0.0}]
+  set voltage_file $ir_dir/$net_name.voltage.csv
+  set current_file $ir_dir/$net_name.current.csv
+  file delete -force $voltage_file $current_file
   set_pdnsim_net_voltage -net $net_name -voltage $voltage
   utl::redirectStringBegin
   set failed [catch {
-    analyze_power_grid -net $net_name -vsrc $source_file -voltage_file $ir_dir/$net_name.voltage.csv \
+    analyze_power_grid -net $net_name -voltage_file $voltage_file -enable_em -em_outfile $current_file \
       -error_file $ir_dir/$net_name.errors.rpt
   } message]
   set grid_report [utl::redirectStringEnd]
   set report [open $ir_dir/$net_name.rpt w]
-  puts $report "sources [join $pads {, }]"
+  puts $report "fed at the core-side $pin_name pins of [join $pads {, }]"
   puts $report $grid_report
   close $report
   if {$failed} {
     fail_to_run "analyze_power_grid on $net_name: $message\n$grid_report"
   }
-  if {![regexp {Worstcase IR drop: *([-+0-9.eE]+) *V} $grid_report -> drop]} {
-    fail_to_run "no worst-case drop in the report of $net_name:\n$grid_report"
+  if {[catch {
+    lassign [worst_drop $voltage_file $voltage] drop worst_inst worst_x worst_y
+    set grid_current [feed_current $current_file $boxes]
+  } message]} {
+    fail_to_run "cannot read the results of $net_name: $message"
   }
-  set drop_pct [expr {100.0 * abs($drop) / $supply_voltage}]
-  puts [format "power: %s worst drop %.2f mV (%.3f%%), limit %.1f%%, fed at %s" \
-    $net_name [expr {1e3 * abs($drop)}] $drop_pct $limit_pct [join $pads {, }]]
+
+  # The grid must carry the current of the power set above, and no more.
+  if {abs($grid_current - $scaled_current) > $current_tolerance * $scaled_current} {
+    fail_to_run [format "%s carries %.2f mA into the grid, and the scaled power draws %.2f mA" \
+      $net_name [expr {1e3 * $grid_current}] [expr {1e3 * $scaled_current}]]
+  }
+  set drop_pct [expr {100.0 * $drop / $supply_voltage}]
+  puts [format "power: %s worst drop %.2f mV (%.3f%%) at %s (%s, %s), limit %.1f%%, %.2f mA fed at %s" \
+    $net_name [expr {1e3 * $drop}] $drop_pct $worst_inst $worst_x $worst_y $limit_pct [expr {1e3 * $grid_current}] \
+    [join $pads {, }]]
   if {$drop_pct > $limit_pct} {
     lappend misses [format "%s drops %.3f%% at %.2f times full-search power, above %.1f%%" \
       $net_name $drop_pct $power_scale $limit_pct]

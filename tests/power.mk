@@ -11,11 +11,12 @@ POWER_ENV = PLATFORM_DIR=$(PLATFORM_DIR) POWER_DEF=$(ROUTED_DEF) THREADS=$(POWER
 power_window = $(POWER_ENV) POWER_VCD=$(1) POWER_REPORT=$(2) openroad -exit -no_init scripts/power_window.tcl > $(3) 2>&1
 power_ratio = python3 scripts/power_ratio.py --search $(POWER_BUILD)/search.rpt --capture $(POWER_BUILD)/capture.rpt \
   --idle $(1) > $(2)
-ir_scaled = $(POWER_ENV) POWER_VCD=$(POWER_BUILD)/search_window.vcd IR_DIR=$(1) IR_PADS="$(2)" \
+IR_POWER ?= $(POWER_BUILD)/ir/search_power.tsv
+ir_scaled = $(POWER_ENV) IR_POWER=$(IR_POWER) IR_DIR=$(1) IR_PADS="$(2)" \
   openroad -exit -no_init scripts/ir_scaled.tcl > $(1)/ir_scaled.log 2>&1
 hold_area = python3 scripts/hold_area.py $(1) --lef-dir $(PLATFORM_DIR)/lef > $(2)
 
-.PHONY: power-ratio power-ratio-fails sram-idle sram-idle-fails ir-scaled ir-scaled-fails hold-area hold-area-fails
+.PHONY: power-ratio power-ratio-fails sram-idle sram-idle-fails ir-scaled ir-scaled-fails ir-map hold-area hold-area-fails
 .SECONDARY: $(foreach window,$(POWER_WINDOWS),$(POWER_BUILD)/$(window)_dump.vcd $(POWER_BUILD)/$(window)_window.vcd)
 
 # PARASITICS
@@ -62,16 +63,30 @@ sram-idle-fails: $(POWER_BUILD)/capture_window.vcd $(ROUTED_NETLIST)
 	grep "SRAM-IDLE FAIL: u_core.u_capture.u_cap0.u_macro A_MEN is high" $(POWER_CASES)/sram_capture.txt
 
 # STATIC DROP
-ir-scaled: $(POWER_BUILD)/search_window.vcd $(POWER_BUILD)/route.spef scripts/ir_scaled.tcl
+# The drop check reads no timing views, so the instance powers of the full-search window are
+# written to a table first.
+$(IR_POWER): $(POWER_BUILD)/search_window.vcd $(POWER_BUILD)/route.spef scripts/ir_power.tcl scripts/power_design.tcl
+	mkdir -p $(@D)
+	$(POWER_ENV) POWER_VCD=$< IR_POWER=$@ openroad -exit -no_init scripts/ir_power.tcl > $(@D)/ir_power.log 2>&1 \
+	  || { tail -20 $(@D)/ir_power.log; rm -f $@; false; }
+
+ir-scaled: $(IR_POWER) $(ROUTED_DEF) scripts/ir_scaled.tcl
 	mkdir -p $(POWER_BUILD)/ir
 	$(call ir_scaled,$(POWER_BUILD)/ir,); status=$$?; grep "^power:\|^IR-SCALED" $(POWER_BUILD)/ir/ir_scaled.log; \
 	  test $$status -eq 0 || tail -5 $(POWER_BUILD)/ir/ir_scaled.log; exit $$status
 
-# Fed from the east pad pair alone, the grid must miss the limit.
-ir-scaled-fails: $(POWER_BUILD)/search_window.vcd $(POWER_BUILD)/route.spef scripts/ir_scaled.tcl
-	mkdir -p $(POWER_CASES)/ir_east
-	$(call ir_scaled,$(POWER_CASES)/ir_east,u_pad_vdd_east_0 u_pad_vss_east_0); test $$? -eq 1
-	grep "IR-SCALED FAIL: VDD" $(POWER_CASES)/ir_east/ir_scaled.log
+# Fed from the second north pad pair alone, the grid must miss the limit. No strap joins the
+# north pads to the core ring, so their current runs along the pad ring's rails to the east and
+# west sides. The east pair alone stays within the limit.
+ir-scaled-fails: $(IR_POWER) $(ROUTED_DEF) scripts/ir_scaled.tcl
+	mkdir -p $(POWER_CASES)/ir_north
+	$(call ir_scaled,$(POWER_CASES)/ir_north,u_pad_vdd_north_1 u_pad_vss_north_1); test $$? -eq 1
+	grep "IR-SCALED FAIL: VDD" $(POWER_CASES)/ir_north/ir_scaled.log
+
+ir-map: ir-scaled scripts/ir_map.py
+	mkdir -p doc/images
+	python3 scripts/ir_map.py $(POWER_BUILD)/ir/VDD.voltage.csv $(ROUTED_DEF) --lef-dir $(PLATFORM_DIR)/lef \
+	  --output doc/images/ir_vdd.png
 
 # HOLD BUFFERS
 hold-area: $(ROUTED_DEF)
