@@ -101,4 +101,37 @@ hold-area-fails: $(ROUTED_DEF)
 	$(call hold_area,$(POWER_CASES)/buffers_as_hold.def,$(POWER_CASES)/hold_area.txt); test $$? -eq 1
 	grep "HOLD-AREA FAIL" $(POWER_CASES)/hold_area.txt
 
+# POWER BY UNIT
+# $(call power_units,WINDOW VCD,WINDOW REPORT,UNIT TABLE,UNITS FILE,LOG)
+power_units = $(POWER_ENV) POWER_VCD=$(1) POWER_WINDOW_REPORT=$(2) POWER_UNIT_TABLE=$(3) POWER_UNITS=$(4) \
+  openroad -exit -no_init scripts/power_units.tcl > $(5) 2>&1
+
+.PHONY: power-units power-units-fails
+.SECONDARY: $(foreach window,$(POWER_WINDOWS),$(POWER_BUILD)/$(window).rpt)
+
+$(POWER_BUILD)/units_%.txt: $(POWER_BUILD)/%_window.vcd $(POWER_BUILD)/%.rpt $(POWER_BUILD)/route.spef \
+  scripts/power_units.tcl scripts/power_units.map
+	$(call power_units,$<,$(POWER_BUILD)/$*.rpt,scripts/power_units.map,$@,$(POWER_BUILD)/units_$*.log) \
+	  || { grep "^POWER" $(POWER_BUILD)/units_$*.log || tail -20 $(POWER_BUILD)/units_$*.log; rm -f $@; false; }
+
+power-units: $(foreach window,$(POWER_WINDOWS),$(POWER_BUILD)/units_$(window).txt)
+	grep -H "^POWER-UNITS" $^
+
+# A table without the FFT's line and with the sequencer's twice leaves the FFT's cells in no unit and
+# the sequencer's in two, so the units miss the total. Held to the full-search report, the idle
+# window misses that report's total.
+power-units-fails: $(POWER_BUILD)/idle_window.vcd $(POWER_BUILD)/idle.rpt $(POWER_BUILD)/search.rpt \
+  $(POWER_BUILD)/route.spef scripts/power_units.tcl scripts/power_units.map
+	mkdir -p $(POWER_CASES)
+	grep -v "^fft " scripts/power_units.map > $(POWER_CASES)/units_broken.map
+	grep "^sequencer " scripts/power_units.map | sed 's/^sequencer /sequencer_again /' >> $(POWER_CASES)/units_broken.map
+	$(call power_units,$<,$(POWER_BUILD)/idle.rpt,$(POWER_CASES)/units_broken.map,$(POWER_CASES)/units_broken.txt,$(POWER_CASES)/units_broken.log); \
+	  test $$? -eq 1
+	grep "POWER-UNITS FAIL: [0-9]* instances in no unit, such as u_core\.u_fft\." $(POWER_CASES)/units_broken.log
+	grep "POWER-UNITS FAIL: [0-9]* instances in two units or more, such as u_core\.u_sequencer\." $(POWER_CASES)/units_broken.log
+	grep "POWER-UNITS FAIL: units add up to" $(POWER_CASES)/units_broken.log
+	$(call power_units,$<,$(POWER_BUILD)/search.rpt,scripts/power_units.map,$(POWER_CASES)/units_foreign.txt,$(POWER_CASES)/units_foreign.log); \
+	  test $$? -eq 1
+	grep "POWER-UNITS FAIL: the total of $(POWER_BUILD)/search.rpt is" $(POWER_CASES)/units_foreign.log
+
 include tools/power.mk
