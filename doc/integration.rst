@@ -1,32 +1,44 @@
 Integration notes
 =================
 
-Badalona-ACQ is delivered as a complete pad-ring die, ``badalona_acq``, with its seal ring and fill. These
-notes cover what the board and the chip integration need beyond ``doc/interface.rst``.
+Badalona-ACQ is delivered as a complete pad-ring die, ``badalona_acq``, 2,570.4 um square with its seal
+ring and fill, in release 1.0. These notes cover what the board and the chip integration need beyond
+``doc/interface.rst``. Figures come from the closing run of ``runs/signoff_closing.rst`` (the layout of
+the flow at commit b743a7f) unless a line says otherwise.
 
-Pinout
-------
+Pads and supplies
+-----------------
 
-Pads are listed from the southwest corner: west and east sides from south to north, north and south sides
-from west to east. ``VDD`` and ``VSS`` are the 1.2 V core supply, ``IOVDD`` and ``IOVSS`` the 3.3 V pad
-supply.
+The die has 52 pads: 32 signal pads and 20 supply pads. ``doc/pinout.rst`` gives each pad's side,
+position counted counter-clockwise from the southwest corner, bond pad centre, pad cell and net. It is
+written from the routed layout by ``make pinout``. In that order:
 
-=====  ======================================================================================
-side   pads in order
-=====  ======================================================================================
-west   rst_n, capture_trigger, VDD, VSS, sample_clk, sample_i[0], IOVDD, IOVSS, sample_i[1],
-       sample_q[0], sample_q[1]
-north  ring_clk, ring_in, VDD, VSS, ring_latch, IOVDD, IOVSS, ring_out, VDD, VSS, done,
-       frontend_enable
-east   scan_in[0], scan_in[1], scan_in[2], VDD, VSS, scan_in[3], scan_in[4], scan_in[5], IOVDD,
-       IOVSS, scan_in[6], scan_in[7], scan_en, test_mode
+=====  =====================================================================================
+side   pads
+=====  =====================================================================================
 south  core_clk, scan_out[0], VDD, VSS, scan_out[1], scan_out[2], IOVDD, IOVSS, scan_out[3],
        scan_out[4], scan_out[5], VDD, VSS, scan_out[6], scan_out[7]
-=====  ======================================================================================
+east   scan_in[0], scan_in[1], scan_in[2], VDD, VSS, scan_in[3], scan_in[4], scan_in[5], IOVDD,
+       IOVSS, scan_in[6], scan_in[7], scan_en, test_mode
+north  frontend_enable, done, VSS, VDD, ring_out, IOVSS, IOVDD, ring_latch, VSS, VDD, ring_in,
+       ring_clk
+west   sample_q[1], sample_q[0], sample_i[1], IOVSS, IOVDD, sample_i[0], sample_clk, VSS, VDD,
+       capture_trigger, rst_n
+=====  =====================================================================================
 
-The ``core_clk`` pad sits at the southwest corner, where the previous part had it. Inputs use
-sg13g2_IOPadIn. Outputs use an sg13g2_IOPadOut cell whose delay tables cover the board load of up to
-10 pF, which is above the cell's own capacitance limit but within its tables.
+==========  ======  ==========  ==============================================
+supply      pads    voltage     pad cell
+==========  ======  ==========  ==============================================
+VDD, VSS    6 + 6   1.2 V       sg13g2_IOPadVdd, sg13g2_IOPadVss (core)
+IOVDD,      4 + 4   3.3 V       sg13g2_IOPadIOVdd, sg13g2_IOPadIOVss (pad ring)
+IOVSS
+==========  ======  ==========  ==============================================
+
+Every core supply pad must be bonded, because the static drop is checked with all six pairs feeding
+the core ring (``doc/power.rst``). Inputs use sg13g2_IOPadIn. Outputs use sg13g2_IOPadOut16mA, whose
+delay tables cover the board load of up to 10 pF, above the cell's own capacitance limit of 2.1 pF.
+Total power is 54.88 mW in full search, 4.57 mW in capture and 2.95 mW armed at the typical corner
+(``doc/power.rst``).
 
 Board
 -----
@@ -44,18 +56,145 @@ Board
 - The ring can be daisy-chained with the front-end's: ``ring_out`` of one part drives ``ring_in`` of
   the next, and ``ring_latch`` and ``ring_clk`` are shared.
 
-Test
-----
+Test access
+-----------
 
-In test mode all three domains run on ``core_clk`` at up to 25 MHz, and the eight scan chains run from
-``scan_in[i]`` to ``scan_out[i]``. The reset synchronizers are bypassed, so ``rst_n`` resets every
-register directly. The memory BIST is started through the ring in functional mode (command ``BIST``), and
-its pass and done bits are read from the ``BIST`` register.
+In test mode all three domains run on ``core_clk`` at up to 25 MHz through ``acq_clock_mux``, and the
+eight scan chains (1,017 to 1,024 flops) run from ``scan_in[i]`` to ``scan_out[i]``. The reset
+synchronizers are bypassed, so ``rst_n`` resets every register directly, and every clock gate follows
+``scan_en``. A lockup latch sits wherever a chain passes from one clock tree to another. The memory BIST
+is started through the ring in functional mode (command ``BIST``), and its pass and done bits and the
+failing macros are read from the ``BIST`` register.
 
-Hand-off views
---------------
+Views
+-----
 
-``make gds`` builds the GDS with seal ring and fill (``build/flow/8_final.gds``) and the routed netlist
-(``build/flow/7_route.v``). The SDC of each mode is in ``constraints/``, and a whole sign-off run writes
-the SPEF of each corner under ``build/signoff/full/parasitics/``. A LEF abstract and Liberty timing views
-of the die are not built yet. The pinout above is the one the floorplan places.
+``make handoff`` writes every view of the die into ``build/handoff/`` from the ECO stage's routed
+database and the GDS, and checks that they all name the same 52 pads and 32 signal ports with the same
+directions. ``make signoff`` runs it before the sign-off. ``runs/handoff_views.rst`` describes how each
+view is made.
+
+=========================  ======================================  ======================================
+view                       file                                    contents
+=========================  ======================================  ======================================
+GDS                        ``badalona_acq.gds``                    layout with seal ring and fill
+LEF abstract               ``badalona_acq.lef``                    outline, 52 bond pad pins on
+                                                                   TopMetal2, obstructions elsewhere
+netlist                    ``badalona_acq.v``                      routed netlist without supplies
+netlist with supplies      ``badalona_acq_pg.v``                   adds VDD, VSS, IOVDD, IOVSS
+Liberty, one per corner    ``badalona_acq_CORNER.lib``             func mode, one session per corner
+SPEF, one per corner       ``badalona_acq_CORNER.spef``            capacitance scaled as the sign-off's
+SDC, one per mode          ``func.sdc``, ``shift.sdc``,            as the sign-off reads them
+                           ``capture.sdc``
+SDC of the Liberty views   ``func_liberty.sdc``                    ``func.sdc`` without the board drivers
+=========================  ======================================  ======================================
+
+Corners and modes
+-----------------
+
+==================  =======  =======  ============  ===================================
+corner              VDD      IOVDD    temperature   RC (capacitance scale)
+==================  =======  =======  ============  ===================================
+slow_1p08V_125C     1.08 V   3.0 V    125 C         1.12
+typ_1p20V_25C       1.20 V   3.3 V    25 C          1.00
+fast_1p32V_m40C     1.32 V   3.6 V    -40 C         0.88
+==================  =======  =======  ============  ===================================
+
+=======  ===========================================  ==========================================
+mode     clocks                                       use
+=======  ===========================================  ==========================================
+func     core_clk 9.765625 ns, sample_clk 244.14 ns,  normal operation
+         ring_clk 100 ns
+shift    core_clk 40 ns, all domains on it            scan shift, ``scan_en`` high
+capture  core_clk 40 ns, all domains on it            scan capture, ``scan_en`` low
+=======  ===========================================  ==========================================
+
+Every mode has 0.3 ns of setup and 0.05 ns of hold uncertainty and a 5% early and late derate. The
+crossings between the func clocks are bounded by ``set_max_delay 9.7 -ignore_clock_latency``, each with
+its reason in ``constraints/func.sdc``.
+
+Timing at hand-off
+------------------
+
+Worst slack of the sign-off's slack check in the closing run (``build/signoff/full/timing``), over
+setup, recovery and latch checks for the setup column:
+
+=======  ===========  ==========================================================  ======================================================
+mode     corner       setup                                                       hold
+=======  ===========  ==========================================================  ======================================================
+func     slow         +0.800 ns, FFT rotator ``factor_sum[1]`` to                 +0.319 ns, capture ``din[52]`` to SRAM u_cap0
+                      ``product_re[25]``                                          ``A_DIN[52]``
+func     fast         +3.793 ns, capture ``din[10]`` to lockup latch              +0.109 ns, ring ``copy_mag[5][12]`` to the scan input
+                      ``scan_lockup_2_5``                                         of ``copy_mag[4][14]``
+shift    slow         +1.792 ns, recovery from ``rst_n`` at the partial-sum       +0.319 ns, as func
+                      store
+shift    fast         +6.322 ns, as slow                                          +0.109 ns, as func
+capture  slow         +1.792 ns, as shift                                         +0.318 ns, as func
+capture  fast         +6.322 ns, as shift                                         +0.109 ns, as func
+=======  ===========  ==========================================================  ======================================================
+
+The core clock tree, from ``make clock-tree-signoff`` on the sign-off's slow parasitics, has an
+insertion delay of 2.727 ns from the pad and a skew of 0.347 ns over all 7,495 func sinks, the 20 SRAM
+clock pins included, against limits of 3.5 ns and 0.6 ns. The sign-off's clock check passes in every
+mode and corner, with a port register skew of at most 0.169 ns.
+
+Port budgets
+~~~~~~~~~~~~
+
+``make handoff-budgets`` reads the slow Liberty view in a top of its own and compares it with flat
+timing of the routed die on the same slow SPEF. Worst slack in ns, on the closing layout:
+
+===============  ============  ==================  ========  ========  ===========  ===============
+port             check         flat, board driver  flat      view      view - flat  view, no derate
+===============  ============  ==================  ========  ========  ===========  ===============
+ring_in          input setup   +51.372             +51.536   +51.536   +0.000       +51.536
+ring_in          input hold    +1.453              +1.534    +1.534    +0.000       +1.534
+ring_latch       input setup   +45.683             +45.848   +45.848   +0.000       +45.848
+ring_latch       input hold    +0.933              +1.015    +1.015    +0.000       +1.015
+sample_i[0]      input setup   +130.120            +130.286  +130.286  +0.000       +130.286
+sample_i[0]      input hold    +2.005              +2.082    +2.082    +0.000       +2.082
+sample_i[1]      input setup   +129.868            +130.035  +130.035  +0.000       +130.035
+sample_i[1]      input hold    +2.334              +2.412    +2.412    +0.000       +2.412
+sample_q[0]      input setup   +130.062            +130.230  +130.230  +0.000       +130.230
+sample_q[0]      input hold    +2.162              +2.241    +2.241    +0.000       +2.241
+sample_q[1]      input setup   +130.699            +130.864  +130.864  +0.000       +130.864
+sample_q[1]      input hold    +1.704              +1.778    +1.778    +0.000       +1.778
+capture_trigger  input setup   +8.221              +8.647    +9.835    +1.188       +9.835
+ring_out         output setup  +50.636             +50.980   +50.973   -0.007       +51.388
+ring_out         output hold   +7.346              +7.087    +7.086    -0.001       +7.462
+done             output setup  +50.574             +50.918   +50.911   -0.007       +51.329
+done             output hold   +7.701              +7.441    +7.441    +0.000       +7.835
+frontend_enable  output setup  +50.149             +50.492   +50.486   -0.006       +50.924
+frontend_enable  output hold   +7.974              +7.714    +7.714    +0.000       +8.122
+===============  ============  ==================  ========  ========  ===========  ===============
+
+The view gives the ring and sample inputs exactly their flat budgets and the outputs within 7 ps. At
+the top level, note that:
+
+- ``capture_trigger`` has no input delay and is bounded by the 9.7 ns crossing bound. The view folds the
+  sample_clk arrival at the first synchronizer stage into its setup arc, so it reads 1.188 ns optimistic.
+  Bound this input at 8.5 ns on the view, or leave it to the die's own sign-off. ``rst_n`` has the same
+  kind of bound and was not compared.
+- The view's input checks carry the 5% derates, but its clock-to-output arcs do not. Without derates
+  the outputs gain 0.42 to 0.44 ns of setup and 0.38 to 0.41 ns of hold slack, so the top must keep the
+  derates on the die's cell.
+- With the board's sg13g2_buf_4 on every input, inputs lose 0.16 to 0.17 ns of setup, outputs lose
+  0.34 ns of setup and gain 0.26 ns of hold, and ``capture_trigger`` loses 0.43 ns. The Liberty views are
+  written without these drivers, so that the integration's own drivers are not counted twice.
+
+Sign-off status
+---------------
+
+The closing run of the sign-off command ended ``SIGNOFF OPEN``: 28 checks pass, and the only open item
+is the mutation score of the testbench, 83.3% of 30 mutants caught against 85% (``signoff/pending``,
+``runs/r02_mutants.rst``). It concerns the testbench, not the layout, and the project's own checks
+(clock tree, gating share, power ratios, SRAMs in idle, scaled drop, hold buffer area, scan shift and
+reset simulation) pass on the same layout. The design is therefore not signed off.
+
+Not covered
+-----------
+
+- The Liberty views hold the func mode only. Only the slow view was read back against flat timing.
+- The netlist with supplies has not been through LVS, and the abstract's obstructions were compared
+  with the GDS only at the pin labels.
+- The stricter antenna run on the pad cells' core-side pins is in ``runs/signoff_closing.rst``.

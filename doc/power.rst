@@ -215,4 +215,28 @@ Not checked
 Static drop
 -----------
 
-The drop figures follow from ``runs/ir_trace.rst``.
+The core supply enters through six VDD and VSS pad pairs. The sign-off's drop check loads the
+full-search power and feeds each net at its bond pads. ``make ir-scaled`` loads 1.25 times the
+full-search power of ``build/power/search_window.vcd`` and feeds each net at the core-side supply pins
+of its six pad cells. Both use the kit's LEF layer resistances at 1.2 V and leave the pads' own current
+out. ``runs/ir_trace.rst`` traces the two models term by term.
+
+====  ==========================  ==========================  ====================================
+Rail  sign-off, full search       ``make ir-scaled``, 1.25x   worst place
+====  ==========================  ==========================  ====================================
+VDD   8.45 mV (0.704%), max 1.6%  10.59 mV (0.883%), max 2%   cell block between the upper SRAMs,
+                                                              x 1384 to 1393 um, y 1568 um
+VSS   7.13 mV (0.595%), max 1.6%  8.87 mV (0.739%), max 2%    same block, x 1571 to 1590 um,
+                                                              y 1595 um
+====  ==========================  ==========================  ====================================
+
+The sign-off figures come from the closing run (``runs/signoff_closing.rst``), ours from
+``make ir-scaled`` on the same layout. Our check is the pessimistic one, because it loads 25% more
+current. At equal current the two agree within 0.08 mV. The straps join the core ring to the pad
+ring on the east and west sides only, so the current of the north and south pads runs along the pad
+ring's rails first. Fed from the second north pair alone, the drop reaches 2.6%
+(``make ir-scaled-fails``), so every core supply pad must be bonded.
+
+.. image:: images/ir_vdd.png
+
+The VDD drop at 1.25 times full-search power (``make ir-map``), with the VDD pads in black.

@@ -26,6 +26,9 @@ first route              detailed route         +0.98     0        +0.10     - /
 first sign-off           GDS, whole sign-off    +0.966    -        -0.006    -            24     1,954,403
 core metal fill          GDS, drc alone         -         -        -         -            0      1,954,403
 hold margin 0.2 ns       GDS, whole sign-off    +0.981    -        +0.047    - / 0        0      2,001,728
+hold margin 0.1 ns, ECO  GDS, sign-off timing   +0.966    -        +0.107    - / 0        -      1,957,627
+                         and layout checks
+closing run              GDS, whole sign-off    +0.800    -        +0.109    0.100 / 0    0      1,957,003
 =======================  =====================  ========  =======  ========  ===========  =====  ================
 
 The sign-off row takes its timing from the sign-off parasitics at each corner, and its DRC
@@ -45,4 +48,11 @@ Records:
 - ``first_route.rst``: global and detailed routing, antennas and timing on the routed wires.
 - ``signoff_first.rst``: the first whole sign-off run on the routed design and its GDS.
 - ``signoff_second.rst``: the second whole run, after the hold margin and the power window.
-- ``r02_mutants.rst``: the mutation check, the tests that answered its survivors and the six left.
+- ``r02_mutants.rst``: the mutation check, three attempts at its survivors, and those left.
+- ``hold_eco.rst``: why the flow's hold differed from the sign-off's at the SRAM pins, the ECO stage
+  and the 0.1 ns margin it allows.
+- ``power_idle.rst``: capture power read below armed idle, the flop clock tables, and the capture
+  clock gated while armed.
+- ``ir_trace.rst``: the sign-off's drop model against ours, term by term, and the pad pair feed.
+- ``handoff_views.rst``: how each hand-off view is made and checked, and the port budgets.
+- ``signoff_closing.rst``: the closing whole run, on the layout of the flow at b743a7f.
