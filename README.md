@@ -72,8 +72,11 @@ Closed:
 
 Open (each row of `signoff/pending`):
 
-- `mutants`: 25 of 30 caught against 26 needed, after three attempts. The survivors and the argument
-  for each are in `runs/r02_mutants.rst`.
+- `mutants`: 25 of 30 caught against 26 needed, after three attempts. The third added no test: each
+  survivor was simulated alone at the limits of the specification (latest queued search, farthest
+  seek, extreme code NCO words, aborts and resets during capture) and gave the same port values in
+  every cycle as the design. Survivors 3, 11, 21, 28 and 31 of the draw over all modules, and 91 and 99
+  of the control draw, are argued in `runs/r02_mutants.rst`.
 
 Not run: the decks' extra rules (over an hour on one core), and the Liberty views of the shift and
 capture modes.
