@@ -56,3 +56,5 @@ Records:
 - ``ir_trace.rst``: the sign-off's drop model against ours, term by term, and the pad pair feed.
 - ``handoff_views.rst``: how each hand-off view is made and checked, and the port budgets.
 - ``signoff_closing.rst``: the closing whole run, on the layout of the flow at b743a7f.
+- ``release_1_0.rst``: ``make signoff`` from a fresh clone, compared with the README, and the
+  ``--release`` run.

@@ -11,7 +11,9 @@ Doppler cells for the host, which reads them through a daisy-chained register ri
 The design is **not signed off**. Release 1.0 is the layout of the closing sign-off run, built by the
 flow of commit b743a7f (RTL, constraints and layout scripts unchanged since). That run gave
 `SIGNOFF OPEN`: every sign-off check passes but the testbench's mutation score, which stays open in
-`signoff/pending`. The project's own checks all pass on the same layout.
+`signoff/pending`. The project's own checks all pass on the same layout. `make signoff` from a fresh
+clone rebuilt the same layout and the same figures, and the `--release` run fails on the open
+mutation score alone (`runs/release_1_0.rst`).
 
 ## Targets
 
