@@ -141,8 +141,12 @@ mode and corner, with a port register skew of at most 0.169 ns.
 Port budgets
 ~~~~~~~~~~~~
 
-``make handoff-budgets`` reads the slow Liberty view in a top of its own and compares it with flat
-timing of the routed die on the same slow SPEF. Worst slack in ns, on the closing layout:
+``make handoff-budgets`` reads each corner's Liberty view in a top of its own and compares it with flat
+timing of the routed die on that corner's SPEF, with that corner's cell, pad and SRAM libraries. Every
+run has a session of its own, because with two corners loaded every cell takes its delays from the
+library read last. Worst slack in ns, from that target on the closing layout (``build/flow/8_eco``).
+
+Slow corner, ``slow_1p08V_125C``:
 
 ===============  ============  ==================  ========  ========  ===========  ===============
 port             check         flat, board driver  flat      view      view - flat  view, no derate
@@ -168,18 +172,74 @@ frontend_enable  output setup  +50.149             +50.492   +50.486   -0.006   
 frontend_enable  output hold   +7.974              +7.714    +7.714    +0.000       +8.122
 ===============  ============  ==================  ========  ========  ===========  ===============
 
-The view gives the ring and sample inputs exactly their flat budgets and the outputs within 7 ps. At
-the top level, note that:
+Typical corner, ``typ_1p20V_25C``:
 
-- ``capture_trigger`` has no input delay and is bounded by the 9.7 ns crossing bound. The view folds the
-  sample_clk arrival at the first synchronizer stage into its setup arc, so it reads 1.188 ns optimistic.
-  Bound this input at 8.5 ns on the view, or leave it to the die's own sign-off. ``rst_n`` has the same
-  kind of bound and was not compared.
+===============  ============  ==================  ========  ========  ===========  ===============
+port             check         flat, board driver  flat      view      view - flat  view, no derate
+===============  ============  ==================  ========  ========  ===========  ===============
+ring_in          input setup   +52.668             +52.782   +52.782   +0.000       +52.782
+ring_in          input hold    +0.853              +0.903    +0.903    +0.000       +0.903
+ring_latch       input setup   +49.168             +49.282   +49.282   +0.000       +49.282
+ring_latch       input hold    +0.526              +0.577    +0.577    +0.000       +0.577
+sample_i[0]      input setup   +131.537            +131.652  +131.652  +0.000       +131.652
+sample_i[0]      input hold    +1.220              +1.270    +1.270    +0.000       +1.270
+sample_i[1]      input setup   +131.426            +131.541  +131.541  +0.000       +131.541
+sample_i[1]      input hold    +1.392              +1.442    +1.442    +0.000       +1.442
+sample_q[0]      input setup   +131.546            +131.660  +131.660  +0.000       +131.660
+sample_q[0]      input hold    +1.279              +1.330    +1.330    +0.000       +1.330
+sample_q[1]      input setup   +131.940            +132.056  +132.056  +0.000       +132.056
+sample_q[1]      input hold    +0.975              +1.023    +1.023    +0.000       +1.023
+capture_trigger  input setup   +8.777              +9.050    +9.812    +0.762       +9.812
+ring_out         output setup  +54.130             +54.340   +54.338   -0.002       +54.593
+ring_out         output hold   +4.316              +4.158    +4.158    +0.000       +4.379
+done             output setup  +54.122             +54.332   +54.331   -0.001       +54.586
+done             output hold   +4.511              +4.353    +4.352    -0.001       +4.584
+frontend_enable  output setup  +53.850             +54.059   +54.058   -0.001       +54.327
+frontend_enable  output hold   +4.684              +4.525    +4.525    +0.000       +4.766
+===============  ============  ==================  ========  ========  ===========  ===============
+
+Fast corner, ``fast_1p32V_m40C``:
+
+===============  ============  ==================  ========  ========  ===========  ===============
+port             check         flat, board driver  flat      view      view - flat  view, no derate
+===============  ============  ==================  ========  ========  ===========  ===============
+ring_in          input setup   +53.384             +53.480   +53.480   +0.000       +53.480
+ring_in          input hold    +0.558              +0.589    +0.589    +0.000       +0.589
+ring_latch       input setup   +51.065             +51.161   +51.161   +0.000       +51.161
+ring_latch       input hold    +0.317              +0.348    +0.348    +0.000       +0.348
+sample_i[0]      input setup   +132.321            +132.417  +132.417  +0.000       +132.417
+sample_i[0]      input hold    +0.822              +0.853    +0.853    +0.000       +0.853
+sample_i[1]      input setup   +132.269            +132.365  +132.365  +0.000       +132.365
+sample_i[1]      input hold    +0.902              +0.934    +0.934    +0.000       +0.934
+sample_q[0]      input setup   +132.343            +132.439  +132.439  +0.000       +132.439
+sample_q[0]      input hold    +0.836              +0.867    +0.867    +0.000       +0.867
+sample_q[1]      input setup   +132.622            +132.718  +132.718  +0.000       +132.718
+sample_q[1]      input hold    +0.603              +0.634    +0.634    +0.000       +0.634
+capture_trigger  input setup   +9.111              +9.309    +9.821    +0.512       +9.821
+ring_out         output setup  +55.963             +56.095   +56.095   +0.000       +56.267
+ring_out         output hold   +2.832              +2.731    +2.731    +0.000       +2.878
+done             output setup  +55.941             +56.073   +56.073   +0.000       +56.246
+done             output hold   +2.944              +2.843    +2.843    +0.000       +2.995
+frontend_enable  output setup  +55.775             +55.907   +55.906   -0.001       +56.087
+frontend_enable  output hold   +3.052              +2.951    +2.950    -0.001       +3.108
+===============  ============  ==================  ========  ========  ===========  ===============
+
+At every corner the view gives the ring and sample inputs exactly their flat budgets, hold included,
+and the outputs within 7 ps. At the top level, note that:
+
+- ``capture_trigger`` has no input delay, and so no hold check, and is bounded by the 9.7 ns crossing
+  bound. The view folds the sample_clk arrival at the first synchronizer stage into its setup arc, so
+  it reads optimistic by that arrival (early arrival at the flop 1.19 ns slow, 0.76 ns typical and
+  0.51 ns fast). Bound this input at 8.5 ns on the view, which covers the slow corner and is
+  pessimistic at the other two, or leave it to the die's own sign-off. ``rst_n`` has the same kind of
+  bound and was not compared.
 - The view's input checks carry the 5% derates, but its clock-to-output arcs do not. Without derates
-  the outputs gain 0.42 to 0.44 ns of setup and 0.38 to 0.41 ns of hold slack, so the top must keep the
-  derates on the die's cell.
-- With the board's sg13g2_buf_4 on every input, inputs lose 0.16 to 0.17 ns of setup, outputs lose
-  0.34 ns of setup and gain 0.26 ns of hold, and ``capture_trigger`` loses 0.43 ns. The Liberty views are
+  the outputs gain 0.42 to 0.44 ns of setup and 0.38 to 0.41 ns of hold slack at the slow corner, and
+  0.17 to 0.18 ns and 0.15 to 0.16 ns at the fast one, so the top must keep the derates on the die's
+  cell.
+- With the board's sg13g2_buf_4 on every input, at the slow corner inputs lose 0.16 to 0.17 ns of
+  setup, outputs lose 0.34 ns of setup and gain 0.26 ns of hold, and ``capture_trigger`` loses
+  0.43 ns. At the fast corner these shrink to 0.10, 0.13, 0.10 and 0.20 ns. The Liberty views are
   written without these drivers, so that the integration's own drivers are not counted twice.
 
 Sign-off status
@@ -194,7 +254,8 @@ reset simulation) pass on the same layout. The design is therefore not signed of
 Not covered
 -----------
 
-- The Liberty views hold the func mode only. Only the slow view was read back against flat timing.
+- The Liberty views hold the func mode only. They were read back against flat timing at the ten ports
+  of "Port budgets" alone, not at ``rst_n`` or the scan and test ports.
 - The netlist with supplies has not been through LVS, and the abstract's obstructions were compared
   with the GDS only at the pin labels.
 - The stricter antenna run on the pad cells' core-side pins is in ``runs/signoff_closing.rst``.

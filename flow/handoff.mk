@@ -70,27 +70,33 @@ handoff-fails: handoff
 	grep "HANDOFF FAIL: missing view: .*/$(TOP).lef" $(HANDOFF_CASES)/missing.log
 
 # BUDGETS
-# The slow view read back in a top of its own, against flat timing of the routed design on the
-# same parasitics. Pins inside the die are left out of the top's constraints. The last run
-# reads the view without the derates, to show which of its arcs already hold them.
+# Each corner's view read back in a top of its own, against flat timing of the routed design
+# with that corner's libraries and parasitics, one corner a session. Pins inside the die are
+# left out of the top's constraints. The last run of a corner reads the view without the
+# derates, to show which of its arcs already hold them.
 BUDGET_DIR = $(HANDOFF_PROBE)/budgets
 BUDGET_PORTS = ring_in ring_latch sample_i[0] sample_i[1] sample_q[0] sample_q[1] capture_trigger \
   ring_out done frontend_enable
-budget_run = BUDGET_VIEW=$(1) BUDGET_SDC=$(2) BUDGET_REPORT=$(BUDGET_DIR)/$(3).tsv BUDGET_PORTS='$(BUDGET_PORTS)' \
-  BUDGET_DB=$(HANDOFF_LAYOUT).odb BUDGET_SPEF=$(HANDOFF_DIR)/$(TOP)_slow_1p08V_125C.spef \
+BUDGET_RUNS = flat_board flat view view_underated
+budget_run = BUDGET_CORNER=$(1) BUDGET_VIEW=$(2) BUDGET_SDC=$(3) BUDGET_REPORT=$(BUDGET_DIR)/$(1)_$(4).tsv \
+  BUDGET_PORTS='$(BUDGET_PORTS)' BUDGET_DB=$(HANDOFF_LAYOUT).odb BUDGET_SPEF=$(HANDOFF_DIR)/$(TOP)_$(1).spef \
   BUDGET_NETLIST=$(HANDOFF_DIR)/$(TOP).v $(HANDOFF_ENV) \
-  $(call timing_script,flow/handoff_budgets.tcl,$(BUDGET_DIR)/$(3).log) || { tail -20 $(BUDGET_DIR)/$(3).log; false; }
+  $(call timing_script,flow/handoff_budgets.tcl,$(BUDGET_DIR)/$(1)_$(4).log) || { tail -20 $(BUDGET_DIR)/$(1)_$(4).log; false; }
+
+define budget_corner
+$(call budget_run,$(1),,$(HANDOFF_DIR)/$(HANDOFF_MODE).sdc,flat_board)
+$(call budget_run,$(1),,$(HANDOFF_DIR)/$(HANDOFF_MODE)_liberty.sdc,flat)
+$(call budget_run,$(1),$(HANDOFF_DIR)/$(TOP)_$(1).lib,$(BUDGET_DIR)/top.sdc,view)
+$(call budget_run,$(1),$(HANDOFF_DIR)/$(TOP)_$(1).lib,$(BUDGET_DIR)/top_underated.sdc,view_underated)
+python3 scripts/budget_table.py $(foreach run,$(BUDGET_RUNS),$(BUDGET_DIR)/$(1)_$(run).tsv) > $(BUDGET_DIR)/$(1).rst
+endef
 
 handoff-budgets: handoff
 	rm -rf $(BUDGET_DIR) && mkdir -p $(BUDGET_DIR)
 	grep -v -e 'get_pins' -e 'get_cells' -e 'get_nets' $(HANDOFF_DIR)/$(HANDOFF_MODE)_liberty.sdc > $(BUDGET_DIR)/top.sdc
 	grep -v '^set_timing_derate ' $(BUDGET_DIR)/top.sdc > $(BUDGET_DIR)/top_underated.sdc
-	$(call budget_run,,$(HANDOFF_DIR)/$(HANDOFF_MODE).sdc,flat_board)
-	$(call budget_run,,$(HANDOFF_DIR)/$(HANDOFF_MODE)_liberty.sdc,flat)
-	$(call budget_run,$(HANDOFF_DIR)/$(TOP)_slow_1p08V_125C.lib,$(BUDGET_DIR)/top.sdc,view)
-	$(call budget_run,$(HANDOFF_DIR)/$(TOP)_slow_1p08V_125C.lib,$(BUDGET_DIR)/top_underated.sdc,view_underated)
-	python3 scripts/budget_table.py $(foreach run,flat_board flat view view_underated,$(BUDGET_DIR)/$(run).tsv) \
-	  > $(BUDGET_DIR)/budgets.rst
+	$(foreach corner,$(HANDOFF_CORNERS),$(call budget_corner,$(corner))$(newline))
+	cat $(foreach corner,$(HANDOFF_CORNERS),$(BUDGET_DIR)/$(corner).rst) > $(BUDGET_DIR)/budgets.rst
 	cat $(BUDGET_DIR)/budgets.rst
 
 # PINOUT

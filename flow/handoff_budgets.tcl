@@ -1,20 +1,33 @@
 source flow/settings.tcl
+set corner $::env(BUDGET_CORNER)
 set view $::env(BUDGET_VIEW)
 set report_file $::env(BUDGET_REPORT)
 set ports $::env(BUDGET_PORTS)
 set_thread_count $threads
 
+# CORNER
+# One corner a session. With two loaded, every cell takes its delays from the one read last.
+set typ_libs {sg13g2_stdcell_typ_1p20V_25C sg13g2_io_typ_1p2V_3p3V_25C
+  RM_IHPSG13_1P_1024x64_c2_bm_bist_typ_1p20V_25C RM_IHPSG13_1P_256x48_c2_bm_bist_typ_1p20V_25C}
+set corner_libs [dict create slow_1p08V_125C $slow_libs typ_1p20V_25C $typ_libs fast_1p32V_m40C $fast_libs]
+if {![dict exists $corner_libs $corner]} {
+  error "no libraries for corner $corner"
+}
+
 # DESIGN
-# Flat: the routed database with the slow libraries and SPEF. View: one instance of the die's
-# Liberty cell in a top of its own, with the same port names.
+# Flat: the routed database with the corner's libraries and SPEF. View: one instance of the
+# die's Liberty cell of that corner in a top of its own, with the same port names.
 if {$view eq ""} {
-  foreach lib $slow_libs {
+  foreach lib [dict get $corner_libs $corner] {
     read_liberty $platform_dir/lib/$lib.lib
   }
   read_db $::env(BUDGET_DB)
   read_spef $::env(BUDGET_SPEF)
 } else {
   read_liberty $view
+  if {[llength [get_libs -quiet ${top}_$corner]] != 1} {
+    error "$view is not the view of $corner"
+  }
   set netlist [open $::env(BUDGET_NETLIST)]
   set declarations {}
   set names {}
@@ -55,12 +68,13 @@ foreach port $ports {
   foreach delay {max min} {
     set ends [find_timing_paths $side $object -path_delay $delay -group_path_count 1 -sort_by_slack]
     if {[llength $ends] == 0} {
-      puts $report "$port\t$direction\t$delay\t-\t-"
+      puts $report "$corner\t$port\t$direction\t$delay\t-\t-"
       continue
     }
     set end [lindex $ends 0]
     set inner [expr {$side eq "-from" ? [get_property $end endpoint] : [get_property $end startpoint]}]
-    puts $report [format "%s\t%s\t%s\t%.3f\t%s" $port $direction $delay [get_property $end slack] [get_full_name $inner]]
+    puts $report [format "%s\t%s\t%s\t%s\t%.3f\t%s" $corner $port $direction $delay [get_property $end slack] \
+      [get_full_name $inner]]
   }
 }
 close $report

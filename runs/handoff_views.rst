@@ -201,6 +201,22 @@ Flat timing on the sign-off's own slow SPEF (``flow/handoff_budgets.tcl`` with
 ``BUDGET_SPEF`` set to ``build/signoff/full/parasitics/slow_1p08V_125C.spef``) stays within
 0.037 ns of the flat column at every port above (``ring_latch`` hold, +1.386 ns).
 
+The target now reads back the typical and fast views too, each corner in sessions of its own
+with that corner's libraries and SPEF. On the release layout (``build/flow/8_eco``) with 4
+threads it took 18 s with the views, against 14 s for the slow corner alone. The views match
+flat timing within 7 ps at every corner, hold included, but ``capture_trigger`` reads 1.188,
+0.762 and 0.512 ns optimistic at the slow, typical and fast corners, the early sample_clk
+arrival at its first synchronizer stage at each (``doc/integration.rst`` has the tables). A view
+of another corner stops its session, and ``scripts/budget_table.py`` refuses runs of different
+corners::
+
+   Error: handoff_budgets.tcl, 55 build/handoff_c/badalona_acq_slow_1p08V_125C.lib is not the view of fast_1p32V_m40C
+   BUDGETS ERROR: the runs are of different corners: slow_1p08V_125C fast_1p32V_m40C fast_1p32V_m40C fast_1p32V_m40C
+
+By hand, with the fast libraries read before the slow ones in one session, flat timing on the
+fast SPEF read ``ring_latch`` hold at +1.030 ns instead of +0.348 ns, because every cell takes
+its delays from the library read last.
+
 Pinout
 ------
 

@@ -13,19 +13,23 @@ def fail_to_run(message):
 
 def read(path):
     rows = {}
+    corners = set()
     try:
         lines = open(path).read().splitlines()
     except OSError as error:
         fail_to_run(str(error))
     for line in lines:
         fields = line.split("\t")
-        if len(fields) != 5 or (fields[1], fields[2]) not in CHECKS:
+        if len(fields) != 6 or (fields[2], fields[3]) not in CHECKS:
             fail_to_run(f"{path}: unparsed line: {line}")
-        port, direction, delay, slack, inner = fields
+        corner, port, direction, delay, slack, inner = fields
+        corners.add(corner)
         rows[(port, direction, delay)] = None if slack == "-" else float(slack)
     if not rows:
         fail_to_run(f"{path} is empty")
-    return rows
+    if len(corners) != 1:
+        fail_to_run(f"{path} mixes corners {' '.join(sorted(corners))}")
+    return corners.pop(), rows
 
 
 def main():
@@ -35,7 +39,9 @@ def main():
     parser.add_argument("view", help="the Liberty view")
     parser.add_argument("view_underated", help="the Liberty view without the derates")
     args = parser.parse_args()
-    runs = [read(path) for path in (args.flat_board, args.flat, args.view, args.view_underated)]
+    corners, runs = zip(*(read(path) for path in (args.flat_board, args.flat, args.view, args.view_underated)))
+    if len(set(corners)) != 1:
+        fail_to_run(f"the runs are of different corners: {' '.join(corners)}")
     if any(run.keys() != runs[1].keys() for run in runs):
         fail_to_run("the runs time different ports")
 
@@ -51,12 +57,15 @@ def main():
                       cell(underated)))
     widths = [max(len(row[column]) for row in [header] + table) for column in range(len(header))]
     rule = "  ".join("=" * width for width in widths)
+    print(f"{corners[0]}, worst slack in ns:")
+    print()
     print(rule)
     print("  ".join(text.ljust(width) for text, width in zip(header, widths)).rstrip())
     print(rule)
     for row in table:
         print("  ".join(text.ljust(width) for text, width in zip(row, widths)).rstrip())
     print(rule)
+    print()
 
 
 if __name__ == "__main__":
