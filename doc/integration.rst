@@ -133,10 +133,31 @@ capture  slow         +1.792 ns, as shift                                       
 capture  fast         +6.322 ns, as shift                                         +0.109 ns, as func
 =======  ===========  ==========================================================  ======================================================
 
-The core clock tree, from ``make clock-tree-signoff`` on the sign-off's slow parasitics, has an
-insertion delay of 2.727 ns from the pad and a skew of 0.347 ns over all 7,495 func sinks, the 20 SRAM
-clock pins included, against limits of 3.5 ns and 0.6 ns. The sign-off's clock check passes in every
-mode and corner, with a port register skew of at most 0.169 ns.
+The core clock tree has an insertion delay of 2.727 ns from the core_clk pad, against a limit of 3.5 ns,
+from ``make clock-tree-signoff`` on the release layout (``build/flow/8_eco``) with the slow SPEF of the
+last whole sign-off run. Its skew is read in two ways. The project's check takes the late arrival of the
+rising edge at every flop and SRAM clock pin of core_clk and finds 0.347 ns in each mode, against the
+0.6 ns limit. The sign-off's ``clock_skew_ns`` takes the midpoint of the early and late arrival at each
+register's active edge, over flops and latches but no SRAM pins, and reports the widest spread of any
+one clock in any mode and corner. Its 0.728 ns comes from the seven scan lockup latches, which open on
+the falling edge of ``GATE_N``. In shift the falling edge reaches every sink 0.47 to 0.70 ns after the
+rising edge, most of it in the core_clk pad cell, while the latches' rising edge lies within the flops'
+spread. The sign-off sets no limit on this figure. Its clock check passes in every mode and corner, with
+a port register skew of at most 0.169 ns. All rows read the release layout with the sign-off's own SPEF,
+and the steps between the two measures are in ``runs/clock_tree.rst``.
+
+=================================  ==========================  ==========================  ==========  ===========  ===========  ========
+run                                measure                     pins                        clocks      mode         corner       skew
+=================================  ==========================  ==========================  ==========  ===========  ===========  ========
+``make clock-tree-signoff``        late arrival of the         flops and SRAM clock pins   core_clk    each         slow         0.347 ns
+                                   rising edge                 (7,495 in func)
+sign-off, ``build/signoff/full``   midpoint of early and late  flops and lockup latches    each        all, widest  all, widest  0.728 ns
+                                   at the active edge          (8,159 in shift)            (core_clk   in shift     in slow
+                                                                                           widest)     and capture
+sign-off, ``build/signoff/full``   as above                    flops and 3 lockup latches  core_clk    func         slow         0.684 ns
+                                                               (7,478)
+OpenROAD's timer on ``8_eco.def``  as above                    flops (7,475)               core_clk    func         slow         0.330 ns
+=================================  ==========================  ==========================  ==========  ===========  ===========  ========
 
 Port budgets
 ~~~~~~~~~~~~

@@ -63,5 +63,31 @@ Not yet checked
   limit all the same.
 - The flow's own extraction reads the clock about 0.5 ns faster than the sign-off
   parasitics (``make clock-tree-signoff`` reads the latter), so its routed figures are
-  optimistic. Sign-off reports a clock skew of 0.74 ns by a measure of its own, which we
-  have not traced against ours; its clocks check passed.
+  optimistic.
+- The sign-off's ``clock_skew_ns`` of 0.728 ns in the last whole run (``build/signoff/full``)
+  is traced to our 0.347 ns below, one change per row, on the release layout with the
+  sign-off's slow SPEF. The rows are from OpenROAD's timer on ``8_eco.def``, and the last
+  row from the layout tool's timer on ``8_eco.odb`` as ``make clock-tree-signoff`` runs it.
+
+  ========  =======  ==========================================================
+  skew      sinks    core_clk at the slow corner
+  ========  =======  ==========================================================
+  0.728 ns  8,159    sign-off measure in shift, midpoint of early and late
+                     arrival at each register's active edge, lockup latches at
+                     the falling edge of ``GATE_N``, no SRAM pins
+  0.339 ns  8,159    lockup latches at the rising edge
+  0.330 ns  8,152    lockup latches left out
+  0.346 ns  8,152    late arrival in place of the midpoint
+  0.346 ns  8,172    SRAM clock pins added
+  0.346 ns  7,495    func mode in place of shift
+  0.347 ns  7,495    layout tool's timer on ``8_eco.odb``
+  ========  =======  ==========================================================
+
+  The extremes of the first row are ``root_capture`` at 2.241 ns and the falling edge at
+  ``scan_lockup_0_0/GATE_N`` at 2.969 ns. In shift the falling edge reaches every sink
+  0.47 to 0.70 ns after the rising edge, mostly because the core_clk pad cell passes a fall
+  more slowly (late arrival at its core-side pin 0.948 ns against 0.466 ns for a rise). In
+  func, where three of the seven latches are on core_clk, the sign-off's measure gives
+  0.684 ns. Late arrival at the active edge over flops, latches and SRAM pins gives
+  0.769 ns in shift and 0.720 ns in func, and 0.356 ns with the latches at their rising
+  edge. Whether a latch's opening edge counts against the 0.6 ns limit is not yet settled.
