@@ -28,41 +28,69 @@ in the window dumps (``build/power/*_window.vcd``).
 ===========  =============  =============  ==========  ==================  ===================
 Window       start (ns)     end (ns)       length      core clock cycles   sample clock cycles
 ===========  =============  =============  ==========  ==================  ===================
-full search  1,397,198.170  1,667,071.920  269.874 us  27,634              1,106
+full search  1,389,618.789  1,669,629.541  280.011 us  28,672              1,147
 capture      13,964.790     413,964.790    400.000 us  40,958              1,638
 armed idle   14,853.170     414,853.170    400.000 us  40,958              1,639
 ===========  =============  =============  ==========  ==================  ===================
 
-All three run the sample clock at its real period of 244.140625 ns. The bench's core half period is
-rounded to the simulator's 1 ps precision, so the simulated core clock runs at 9.766 ns and a pass lasts
-40,001.536 ns instead of 40 us.
+All three windows come from one run of the bench. The capture and armed idle reports equal those of the
+bench's earlier version to the digits given here. All three run the sample clock at its real period of
+244.140625 ns. The bench's core half period is rounded to the simulator's 1 ps precision, so the
+simulated core clock runs at 9.766 ns and a pass lasts 40,001.536 ns instead of 40 us.
 
 Full search
 ~~~~~~~~~~~
 
 The bench captures the workload snapshot with a 40 ns sample clock, returns the sample clock to its real
-period and queues the workload's two searches of four passes each, eight passes in all. A pass is 4,096
-core cycles (the design's ``bench_pass_cycles``). The bench sees pass ends only through STATUS reads on
-the ring. It opens the window at the read that first shows pass 0 ended, and closes it at the latch of
-the last read that had not yet seen pass 7 end, less the 80-cycle copy latency of the ring's status.
+period and queues the workload's two searches of four passes each. The second search starts at the edge
+that ends the first, and the eight passes run back to back. A pass is 4,096 core cycles (the design's
+``bench_pass_cycles``).
 
-We found the pass boundaries in ``build/power/search_dump.vcd`` from the sequencer's cycle counter,
-which returns to 0 at every pass start. Pass 2 starts at 1,429,620.325 ns and pass 7 ends at
-1,669,629.541 ns, exactly 4,096 cycles apart each.
+The window covers passes 1 to 7, seven whole passes or 28,672 core cycles. Pass 0 is left out because
+the FFT has no finished pass to transform while it runs. From pass 1 on the
+FFT transforms the pass before, and the transform of pass 7 falls in the drain after the window. We
+read the eight search passes of the specification as the bench's run, from which the window takes the
+seven passes in which every unit works. Adding pass 0 would average in a pass without the FFT and
+understate the power behind the drop limit.
 
-- The window opens at cycle 776 of pass 1, 7.58 us after pass 0 ended.
-- It closes at cycle 3,834 of pass 7, 262 cycles (2.56 us) before pass 7 ends.
-- It spans 3,320 + 5 x 4,096 + 3,834 = 27,634 core cycles, or 6.75 pass times.
+The bench finds the pass boundaries in the routed netlist from the sequencer's cycle counter
+(``u_core.u_sequencer.cycle[11:0]``), which it reads half a core cycle after each edge. The counter wraps
+from 4,095 to 0 at the edge that starts a pass, and once more at the edge that ends pass 7, where
+``in_pass`` falls. The window opens at the edge that starts pass 1 and closes at the edge that ends
+pass 7. From ``build/power/search_bench.log``::
 
-The window therefore covers neither whole passes nor all eight. The plan's window, from the end of pass 0
-to the end of pass 7, is seven pass times (28,672 cycles), and this one is 1,038 cycles (3.6%) shorter.
-Pass 0 is left out on purpose, since the FFT has no finished pass to transform while it runs. The
-window also holds the bench's STATUS polling, 65 ring frames.
+   bench: pass 0 starts at 1349617.253 ns, core cycle 138196
+   bench: pass 1 starts at 1389618.789 ns, core cycle 142292
+   bench: pass 7 ends at 1669629.541 ns, core cycle 170964
+   bench: window of passes 1 to 7, 28672 core cycles
 
-To see what the cut costs, we cut a window of the whole passes 2 to 7 (24,576 cycles, from 1,429,620.000
-to 1,669,629.000 ns) out of the same dump with ``scripts/vcd_window.py`` and ran
-``scripts/power_window.tcl`` on it by hand. Its standard-cell power is 53.444 mW, 0.4% above the 53.231 mW
-of the bench's window, and the ratios below move by less than 0.1 point.
+The bench fails (POWER-BENCH FAIL) unless it finds all nine edges within ten pass times and 100 us
+after the searches are queued, every pass lasts exactly 4,096 core cycles, ``in_pass`` is high after the
+first eight edges and low after the last, and the window spans a whole number of passes (seven). After
+the window it waits for the search to end and checks that STATUS reads idle with four passes ended. The
+window dump leaves out the changes at the closing edge (``scripts/vcd_window.py``) and holds 28,672
+rising core clock edges.
+
+Both searches are queued during pass 0 and STATUS is read again only after the window. Like the
+capture and idle windows, this one therefore holds no ring traffic, although the ring clock runs.
+
+``make power-bench-fails`` runs the bench on two copies of the netlist in which the counter's top flop
+and its loads move to a new net, which leaves the design's function unchanged. With the probed net left open the bench
+finds no boundary. Fed from the next lower bit, it sees passes of 2,048 cycles and a window of 14,336
+cycles. Both runs must fail.
+
+The bench used to open and close the window at STATUS reads on the ring. That window spanned 6.75 pass
+times (from cycle 776 of pass 1 to cycle 3,834 of pass 7) and held 65 STATUS frames. Both columns come
+from ``make power-ratio`` on the same layout:
+
+============================  =============  ===========
+Full search                   STATUS reads   passes 1-7
+============================  =============  ===========
+core clock cycles             27,634         28,672
+standard cells (mW)           53.231         53.319
+pads (mW)                     0.161          0.015
+total (mW)                    54.879         54.828
+============================  =============  ===========
 
 Capture and armed idle
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -83,13 +111,13 @@ estimate.
 ======================  ===========  =======  ==========
 Group                   full search  capture  armed idle
 ======================  ===========  =======  ==========
-sequential              36.097       2.931    1.882
-combinational           4.202        0.014    0.010
+sequential              36.167       2.931    1.882
+combinational           4.219        0.014    0.010
 clock                   12.933       1.607    1.040
-standard cells          53.231       4.552    2.932
-macro (estimate)        1.488        0.006    0.003
-pad                     0.161        0.015    0.015
-total                   54.879       4.573    2.950
+standard cells          53.319       4.552    2.932
+macro (estimate)        1.493        0.006    0.003
+pad                     0.015        0.015    0.015
+total                   54.828       4.573    2.950
 ======================  ===========  =======  ==========
 
 The full-search report reads::
@@ -97,9 +125,9 @@ The full-search report reads::
    Group                   Internal   Switching     Leakage       Total
                               Power       Power       Power       Power (Watts)
    --------------------------------------------------------------------
-   Sequential           3.45843e-02 1.50682e-03 5.76053e-06 3.60969e-02  65.8%
-   Combinational        1.48348e-03 2.71390e-03 4.22934e-06 4.20161e-03   7.7%
-   Clock                6.11321e-03 6.81870e-03 8.17510e-07 1.29327e-02  23.6%
+   Sequential           3.46427e-02 1.51850e-03 5.75878e-06 3.61670e-02  66.0%
+   Combinational        1.49013e-03 2.72511e-03 4.22859e-06 4.21947e-03   7.7%
+   Clock                6.11339e-03 6.81876e-03 8.17501e-07 1.29330e-02  23.6%
 
 Power by unit
 -------------
@@ -125,37 +153,37 @@ Total power in mW. The SRAM rows are estimates from the Liberty views.
 Unit                       full search  capture  armed idle
 =========================  ===========  =======  ==========
 capture                    1.439        1.097    0.050
-code generators            2.351        0.000    0.000
+code generators            2.347        0.000    0.000
 matched filter             1.710        0.000    0.000
 partial-sum store          3.474        0.001    0.001
-FFT                        22.548       0.003    0.003
-peak                       2.825        0.001    0.001
-sequencer                  1.207        1.258    1.258
-ring                       0.485        0.518    0.517
+FFT                        22.631       0.003    0.003
+peak                       2.824        0.001    0.001
+sequencer                  1.206        1.258    1.258
+ring                       0.476        0.518    0.517
 BIST                       0.004        0.000    0.000
 clocks                     12.982       1.654    1.087
-pads                       0.161        0.015    0.015
-top level rest             4.208        0.022    0.015
-SRAM u_cap0                0.580        0.002    0.001
-SRAM u_cap1                0.625        0.002    0.001
-SRAM u_ps0_b0              0.036        0.000    0.000
-SRAM u_ps0_b1              0.036        0.000    0.000
-SRAM u_ps0_b2              0.036        0.000    0.000
-SRAM u_ps0_b3              0.042        0.000    0.000
-SRAM u_ps1_b0              0.033        0.000    0.000
-SRAM u_ps1_b1              0.033        0.000    0.000
+pads                       0.015        0.015    0.015
+top level rest             4.226        0.022    0.015
+SRAM u_cap0                0.602        0.002    0.001
+SRAM u_cap1                0.602        0.002    0.001
+SRAM u_ps0_b0              0.040        0.000    0.000
+SRAM u_ps0_b1              0.040        0.000    0.000
+SRAM u_ps0_b2              0.040        0.000    0.000
+SRAM u_ps0_b3              0.040        0.000    0.000
+SRAM u_ps1_b0              0.032        0.000    0.000
+SRAM u_ps1_b1              0.032        0.000    0.000
 SRAM u_ps1_b2              0.033        0.000    0.000
-SRAM u_ps1_b3              0.033        0.000    0.000
-sum of units               54.880       4.573    2.950
+SRAM u_ps1_b3              0.032        0.000    0.000
+sum of units               54.828       4.573    2.950
 =========================  ===========  =======  ==========
 
 The units of the full-search run end with::
 
-   sum of units                  36096.8        4201.7   12932.7    1487.7     160.6    54879.6
-   reported                      36096.9        4201.6   12932.7    1487.7     160.6    54879.2
+   sum of units                  36167.1        4219.5   12933.0    1493.2      15.2    54828.0
+   reported                      36167.0        4219.5   12933.0    1493.2      15.2    54827.6
 
    clock tree cells placed in clocks by the nets they drive: 2023 from top, 2 from capture, 8 from psum
-   POWER-UNITS PASS: 22 units, 149772 instances, units add up to 54879.6 uW of 54879.2 uW reported
+   POWER-UNITS PASS: 22 units, 149772 instances, units add up to 54828.0 uW of 54827.6 uW reported
 
 Standard-cell power in capture exceeds armed idle by 1.621 mW, of which the capture unit takes 1.047 mW
 and the clocks 0.567 mW. The capture clock stays gated while armed until the first word arrives, so the
@@ -171,12 +199,12 @@ Ratios
 The limits compare standard-cell power in capture and in armed idle with standard-cell power in full
 search. From ``build/power/power_ratio.txt``::
 
-   POWER-RATIO PASS: capture 8.6% (limit 25%), armed idle 5.5% (limit 15%)
+   POWER-RATIO PASS: capture 8.5% (limit 25%), armed idle 5.5% (limit 15%)
 
 ==========  ===================  =====  =====
 Window      standard cells (mW)  ratio  limit
 ==========  ===================  =====  =====
-capture     4.552                8.6%   25%
+capture     4.552                8.5%   25%
 armed idle  2.932                5.5%   15%
 ==========  ===================  =====  =====
 
@@ -191,7 +219,7 @@ toggles was set to duty 0 and its Q pin to duty 1, with their densities kept.
 ===========================  ===========  ===============  ===============
 Figure                       as reported  clock once       flops forced
 ===========================  ===========  ===============  ===============
-standard cells, full search  53.231 mW    42.950 mW        8,004
+standard cells, full search  53.319 mW    43.055 mW        8,004
 standard cells, capture      4.552 mW     3.173 mW (7.4%)  963
 standard cells, armed idle   2.932 mW     2.020 mW (4.7%)  613
 ===========================  ===========  ===============  ===============
@@ -206,11 +234,10 @@ Not checked
   other model of the macros.
 - The combinational logic was not assigned to the core units, so their figures cover little beyond
   their flops.
-- The whole-pass window and the clock-once estimate were run by hand and have no make target. The
-  estimate leaves the conditioned power of the D and Q pins, the lockup latches and the clock gates as
-  reported.
-- The windows were not simulated again for this note. The figures come from the dumps and reports of the
-  last ``make power-ratio`` run in ``build/power``.
+- The clock-once estimate was run by hand and has no make target. It leaves the conditioned power of
+  the D and Q pins, the lockup latches and the clock gates as reported.
+- The static drop below was not run again on the whole-pass window. Its figures rest on the earlier
+  full-search window of 6.75 pass times.
 
 Static drop
 -----------
@@ -231,7 +258,11 @@ VSS   7.13 mV (0.595%), max 1.6%  8.87 mV (0.739%), max 2%    same block, x 1571
 ====  ==========================  ==========================  ====================================
 
 The sign-off figures come from the closing run (``runs/signoff_closing.rst``), ours from
-``make ir-scaled`` on the same layout. Our check is the pessimistic one, because it loads 25% more
+``make ir-scaled`` on the same layout. The sign-off takes its full-search activity from the
+testbench's own window (``FIGURE power_from_ns`` and ``power_to_ns`` of ``tb/badalona_acq_tb.sv``), from
+8,106,345.089 to 8,380,263.839 ns in the closing run, where it reads 54.54 mW. That window still opens
+and closes at STATUS reads and is not cut on whole passes. The testbench is frozen, so the window
+stays as it is. Our check is the pessimistic one, because it loads 25% more
 current. At equal current the two agree within 0.08 mV. The straps join the core ring to the pad
 ring on the east and west sides only, so the current of the north and south pads runs along the pad
 ring's rails first. Fed from the second north pair alone, the drop reaches 2.6%

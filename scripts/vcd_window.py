@@ -170,6 +170,8 @@ def main():
 
     # VALUE CHANGES
     # Values are followed from the start, so the window opens with every signal at its value then.
+    # Changes at the closing time are left out, because a window cut on clock edges would otherwise
+    # count one edge more than it spans.
     start = round(from_ns * 1e6 / tick_fs)
     stop = round(to_ns * 1e6 / tick_fs)
     values = {}
@@ -186,7 +188,7 @@ def main():
     for line in source:
         if line.startswith("#"):
             time = int(line[1:])
-            if time > stop:
+            if time >= stop:
                 break
             if time > start and not opened and not values:
                 fail_to_run(f"{args.vcd} starts at #{time}, after the window opens at #{start}")

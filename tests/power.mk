@@ -37,6 +37,27 @@ $(POWER_BUILD)/%_window.vcd: $(POWER_BUILD)/%_dump.vcd $(ROUTED_NETLIST) scripts
 	python3 scripts/vcd_window.py $< $(POWER_BUILD)/$*_bench.log $@ --netlist $(ROUTED_NETLIST) \
 	  || { rm -f $@; false; }
 
+# The search bench finds the pass boundaries from the sequencer's cycle counter. In these copies of the
+# netlist the counter's top flop and its loads move to a new net, and the design runs as before. With the
+# probed net left open the bench must find no boundary, and fed from the bit below it must see passes of
+# 2,048 cycles.
+.PHONY: power-bench-fails
+power-bench-fails: $(ROUTED_NETLIST) tests/gate/power_tb.sv tests/gate/power.f
+	mkdir -p $(POWER_CASES)
+	sed -e 's/(\\u_core\.u_sequencer\.cycle\[11\] )/(\\u_core.u_sequencer.cycle_moved[11] )/' \
+	  -e 's/^ *wire \\u_core\.u_sequencer\.cycle\[11\] ;$$/&\n wire \\u_core.u_sequencer.cycle_moved[11] ;/' \
+	  $< > $(POWER_CASES)/counter_open.v
+	sed 's/^ *wire \\u_core\.u_sequencer\.cycle_moved\[11\] ;$$/&\n assign \\u_core.u_sequencer.cycle[11] = \\u_core.u_sequencer.cycle[10] ;/' \
+	  $(POWER_CASES)/counter_open.v > $(POWER_CASES)/counter_short.v
+	$(call power_simulation,$(POWER_CASES)/counter_open.v,search,/dev/null,$(POWER_CASES)/counter_open.log,$(POWER_THREADS)); \
+	  test $$? -eq 1
+	grep "POWER-BENCH FAIL: 0 of 9 pass boundaries found" $(POWER_CASES)/counter_open.log
+	$(call power_simulation,$(POWER_CASES)/counter_short.v,search,/dev/null,$(POWER_CASES)/counter_short.log,$(POWER_THREADS)); \
+	  test $$? -eq 1
+	grep "POWER-BENCH FAIL: pass 0 lasts 2048 core cycles, expected 4096" $(POWER_CASES)/counter_short.log
+	grep "POWER-BENCH FAIL: the window lasts 14336 core cycles, not 7 whole passes" $(POWER_CASES)/counter_short.log
+	! grep -q "POWER-BENCH PASS" $(POWER_CASES)/counter_open.log $(POWER_CASES)/counter_short.log
+
 # POWER
 $(POWER_BUILD)/%.rpt: $(POWER_BUILD)/%_window.vcd $(POWER_BUILD)/route.spef scripts/power_window.tcl
 	$(call power_window,$<,$@,$(POWER_BUILD)/$*_power.log) || { tail -20 $(POWER_BUILD)/$*_power.log; rm -f $@; false; }

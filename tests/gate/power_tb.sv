@@ -26,9 +26,10 @@ module power_tb;
   localparam real FAST_SAMPLE_PERIOD = 40.0;    // a quarter of the core clock, for the capture ahead of a search
   localparam real RESET_NS = 1000.0;
   localparam int  PASS = 4096;
-  localparam int  COPY_LATENCY = 80;            // core cycles for the ring's copy of the status
   localparam int  SEARCHES = 2;
-  localparam int  WINDOW_PASSES = 8;            // from the end of pass 0 to the end of pass 7
+  localparam int  SEARCH_PASSES = 8;            // over both searches
+  localparam int  FIRST_WINDOW_PASS = 1;        // pass 0 has no finished pass for the FFT
+  localparam int  DRAIN_CYCLES = 4352;
 
   logic       core_clk = 1'b0;
   logic       ring_clk = 1'b0;
@@ -185,9 +186,12 @@ module power_tb;
   string   vcd_file;
   realtime window_ns;
 
-  task automatic dump_from(input realtime from);
+  task automatic start_dump();
     $dumpfile(vcd_file);
     $dumpvars(1, dut);
+  endtask
+
+  task automatic open_window(input realtime from);
     $display("FIGURE power_from_ns %0.3f", from);
   endtask
 
@@ -212,7 +216,8 @@ module power_tb;
     command(CMD_ARM, armed);
     from = armed + 5000.0;
     #(from - $realtime);
-    dump_from(from);
+    start_dump();
+    open_window(from);
     #(window_ns);
     close_window($realtime);
     if (done !== 1'b0 || frontend_enable !== 1'b1) begin
@@ -233,19 +238,54 @@ module power_tb;
     start_capture(first_sample);
     from = first_sample + 2000.0;
     #(from - $realtime);
-    dump_from(from);
+    start_dump();
+    open_window(from);
     #(window_ns);
     close_window($realtime);
     expect_state("after the capture window", STATE_CAPTURE);
     end_run();
   endtask
 
+  // PASS BOUNDARIES
+  // The sequencer's cycle counter wraps from 4095 to 0 at the core clock edge that starts a pass, and
+  // once more at the edge that ends the last pass with no search queued. Its flops are read from the
+  // routed netlist half a cycle after each edge, when they have settled, and the edge is recorded.
+  wire [11:0] pass_cycle = {
+    dut.\u_core.u_sequencer.cycle[11] , dut.\u_core.u_sequencer.cycle[10] ,
+    dut.\u_core.u_sequencer.cycle[9] , dut.\u_core.u_sequencer.cycle[8] ,
+    dut.\u_core.u_sequencer.cycle[7] , dut.\u_core.u_sequencer.cycle[6] ,
+    dut.\u_core.u_sequencer.cycle[5] , dut.\u_core.u_sequencer.cycle[4] ,
+    dut.\u_core.u_sequencer.cycle[3] , dut.\u_core.u_sequencer.cycle[2] ,
+    dut.\u_core.u_sequencer.cycle[1] , dut.\u_core.u_sequencer.cycle[0] };
+  wire        in_pass = dut.\u_core.u_sequencer.in_pass ;
+
+  int          core_cycles;
+  realtime     core_rise;
+  logic [11:0] last_pass_cycle;
+  int          boundaries;
+  realtime     boundary_ns [SEARCH_PASSES + 1];
+  int          boundary_cycle [SEARCH_PASSES + 1];
+  logic        boundary_in_pass [SEARCH_PASSES + 1];
+
+  always @(posedge core_clk) begin
+    core_cycles++;
+    core_rise = $realtime;
+  end
+
+  always @(negedge core_clk) begin
+    if (last_pass_cycle == 12'd4095 && pass_cycle == 12'd0 && boundaries <= SEARCH_PASSES) begin
+      boundary_ns[boundaries] = core_rise;
+      boundary_cycle[boundaries] = core_cycles;
+      boundary_in_pass[boundaries] = in_pass;
+      boundaries++;
+    end
+    last_pass_cycle = pass_cycle;
+  end
+
   // SEARCH
-  // Pass ends are found from STATUS.pass_count, which restarts with each search. The last count of a
-  // search shows only during the lead-in of the queued one, shorter than a frame, so a count that
-  // falls adds the passes of the search that ended. The window opens when a read has shown pass 0
-  // ended, and closes at the latch of the last read that had not yet seen pass 7 end, less the copy
-  // latency. The dump runs one read past the window and the tail is cut later.
+  // The window runs from the start of pass 1 to the end of pass 7, all whole passes, with the FFT
+  // transforming the pass before in each. The dump starts in pass 0 and runs past the window, whose
+  // ends are cut later. No ring traffic falls inside the window.
   task automatic program_search(input int search);
     write(REG_SEARCH_PRN, searches[4 * search][31:0]);
     write(REG_SEARCH_OFFSET, searches[4 * search + 1][31:0]);
@@ -257,14 +297,19 @@ module power_tb;
     realtime first_sample;
     realtime latched;
     realtime limit;
-    realtime unseen;
-    int      base;
-    int      search;
-    int      count;
-    int      last_count;
-    int      ended;
+    int      passes;
+    int      spacing;
+    int      window_cycles;
 
     load_workload();
+    passes = 0;
+    for (int search = 0; search < SEARCHES; search++)
+      passes += int'(searches[4 * search + 2][31:0]);
+    if (passes != SEARCH_PASSES) begin
+      $error("POWER-BENCH FAIL: the workload queues %0d passes, expected %0d", passes, SEARCH_PASSES);
+      $finish;
+    end
+
     power_up(FAST_SAMPLE_PERIOD);
     start_capture(first_sample);
     wait_state(STATE_IDLE, 32768 * FAST_SAMPLE_PERIOD + 50.0e3);
@@ -280,47 +325,63 @@ module power_tb;
     command(CMD_SEARCH, latched);
     program_search(1);
     command(CMD_SEARCH, latched);
-
-    base = 0;
-    search = 0;
-    last_count = 0;
-    ended = 0;
-    unseen = latched;
-    limit = $realtime + (WINDOW_PASSES + 2) * PASS * CORE_PERIOD + 100.0e3;
-    access(1'b0, REG_STATUS, 32'h0);
-    while (ended < WINDOW_PASSES) begin
-      if ($realtime > limit) begin
-        $error("POWER-BENCH FAIL: %0d pass ends seen by %0.0f ns", ended, $realtime);
-        errors++;
-        break;
-      end
-      access(1'b0, REG_STATUS, 32'h0);
-      if (!response_valid)
-        continue;
-      count = int'(response[24:16]);
-      if (count < last_count) begin
-        base += int'(searches[4 * search + 2][31:0]);
-        search++;
-      end
-      last_count = count;
-      if (base + count > ended) begin
-        if (ended == 0 && base + count == 1)
-          dump_from($realtime);
-        else if (ended == 0) begin
-          $error("POWER-BENCH FAIL: the first pass end seen already counts %0d passes", base + count);
-          errors++;
-        end
-        ended = base + count;
-        $display("bench: %0d passes ended by %0.3f ns, STATUS %08h", ended, response_time, response);
-      end
-      if (ended < WINDOW_PASSES)
-        unseen = response_time;
-    end
-    if (response[2:0] != 3'(STATE_SEARCH) && response[2:0] != 3'(STATE_IDLE)) begin
-      $error("POWER-BENCH FAIL: STATUS %08h at the end of the window", response);
+    if (boundaries > FIRST_WINDOW_PASS) begin
+      $error("POWER-BENCH FAIL: pass %0d had started before the second search was queued", boundaries - 1);
       errors++;
     end
-    close_window(unseen - COPY_LATENCY * CORE_PERIOD);
+    start_dump();
+
+    limit = (SEARCH_PASSES + 2) * PASS * CORE_PERIOD + 100.0e3;
+    fork
+      wait (boundaries > SEARCH_PASSES);
+      #(limit);
+    join_any
+    disable fork;
+    if (boundaries <= SEARCH_PASSES) begin
+      $error("POWER-BENCH FAIL: %0d of %0d pass boundaries found by %0.0f ns", boundaries, SEARCH_PASSES + 1,
+             $realtime);
+      errors++;
+      end_run();
+      return;
+    end
+
+    for (int boundary = 0; boundary <= SEARCH_PASSES; boundary++) begin
+      if (boundary < SEARCH_PASSES)
+        $display("bench: pass %0d starts at %0.3f ns, core cycle %0d", boundary, boundary_ns[boundary],
+                 boundary_cycle[boundary]);
+      else
+        $display("bench: pass %0d ends at %0.3f ns, core cycle %0d", boundary - 1, boundary_ns[boundary],
+                 boundary_cycle[boundary]);
+      if (boundary_in_pass[boundary] !== (boundary < SEARCH_PASSES)) begin
+        $error("POWER-BENCH FAIL: in_pass %b after pass boundary %0d", boundary_in_pass[boundary], boundary);
+        errors++;
+      end
+      if (boundary > 0) begin
+        spacing = boundary_cycle[boundary] - boundary_cycle[boundary - 1];
+        if (spacing != PASS) begin
+          $error("POWER-BENCH FAIL: pass %0d lasts %0d core cycles, expected %0d", boundary - 1, spacing, PASS);
+          errors++;
+        end
+      end
+    end
+
+    window_cycles = boundary_cycle[SEARCH_PASSES] - boundary_cycle[FIRST_WINDOW_PASS];
+    if (window_cycles % PASS != 0 || window_cycles / PASS != SEARCH_PASSES - FIRST_WINDOW_PASS) begin
+      $error("POWER-BENCH FAIL: the window lasts %0d core cycles, not %0d whole passes", window_cycles,
+             SEARCH_PASSES - FIRST_WINDOW_PASS);
+      errors++;
+    end
+    $display("bench: window of passes %0d to %0d, %0d core cycles", FIRST_WINDOW_PASS, SEARCH_PASSES - 1,
+             window_cycles);
+    open_window(boundary_ns[FIRST_WINDOW_PASS]);
+    close_window(boundary_ns[SEARCH_PASSES]);
+
+    wait_state(STATE_IDLE, DRAIN_CYCLES * CORE_PERIOD + 50.0e3);
+    if (response[24:16] != searches[4 * (SEARCHES - 1) + 2][8:0]) begin
+      $error("POWER-BENCH FAIL: STATUS %08h after the search, expected %0d passes ended", response,
+             searches[4 * (SEARCHES - 1) + 2][8:0]);
+      errors++;
+    end
     end_run();
   endtask
 
