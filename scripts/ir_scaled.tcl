@@ -17,6 +17,7 @@ set supply_voltage 1.2
 set current_tolerance 0.01
 set supply_pads {VDD sg13g2_IOPadVdd vdd VSS sg13g2_IOPadVss vss}
 set only_pads [expr {[info exists ::env(IR_PADS)] ? $::env(IR_PADS) : ""}]   ;# empty: every supply pad
+set below [expr {[info exists ::env(IR_BELOW)] ? $::env(IR_BELOW) : ""}]      ;# net and percent, drop must stay under
 set_thread_count $::env(THREADS)
 file mkdir $ir_dir
 
@@ -127,14 +128,70 @@ proc worst_drop {voltage_file reference} {
   return $worst
 }
 
+# PAD RING EDGE
+# The inner edge of the pad ring is the box inside every pad cell. A grid segment that crosses
+# it carries current between the pad ring and the core ring, and it belongs to the pad whose
+# cell it leaves, if any.
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set inner [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_IOPad* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  lassign $inner x0 y0 x1 y1
+  if {[$box yMin] >= [$core yMax]} {
+    set y1 [expr {min($y1, [$box yMin])}]
+  } elseif {[$box yMax] <= [$core yMin]} {
+    set y0 [expr {max($y0, [$box yMax])}]
+  } elseif {[$box xMin] >= [$core xMax]} {
+    set x1 [expr {min($x1, [$box xMin])}]
+  } elseif {[$box xMax] <= [$core xMin]} {
+    set x0 [expr {max($x0, [$box xMax])}]
+  }
+  set inner [list $x0 $y0 $x1 $y1]
+}
+set inner [lmap value $inner {expr {$value / double($dbu)}}]
+
+# Returns a dict of pad name (or "other") to the current in A that crosses the pad ring's inner
+# edge through it, and the total under "total". The grid tool writes unsigned currents.
+proc edge_currents {current_file inner pad_boxes} {
+  lassign $inner x0 y0 x1 y1
+  set currents [dict create total 0.0 other 0.0]
+  dict for {pad box} $pad_boxes {
+    dict set currents $pad 0.0
+  }
+  set stream [open $current_file]
+  gets $stream
+  while {[gets $stream line] >= 0} {
+    lassign [split $line ,] layer0 ax ay layer1 bx by current
+    set a_in [expr {$ax > $x0 && $ax < $x1 && $ay > $y0 && $ay < $y1}]
+    set b_in [expr {$bx > $x0 && $bx < $x1 && $by > $y0 && $by < $y1}]
+    if {$a_in == $b_in} {
+      continue
+    }
+    lassign [expr {$a_in ? [list $bx $by] : [list $ax $ay]}] px py
+    set owner other
+    dict for {pad box} $pad_boxes {
+      lassign $box bx0 by0 bx1 by1
+      if {$px >= $bx0 && $px <= $bx1 && $py >= $by0 && $py <= $by1} {
+        set owner $pad
+        break
+      }
+    }
+    dict set currents $owner [expr {[dict get $currents $owner] + abs($current)}]
+    dict set currents total [expr {[dict get $currents total] + abs($current)}]
+  }
+  close $stream
+  return $currents
+}
+
 # FEED
 # Each supply pad delivers its current at its core-side supply pins, the rails that run through
-# every cell of the pad ring. Straps join these rails to the core ring on the east and west
-# sides only, so the current of a north or south pad runs along the rails first. The pins of the
-# chosen pads become the only pins of the net, so the bond pads feed nothing, and the database
-# is never written. The narrow strip where the bond pad meets the pad cell lies in the outer
-# half of the cell and is left out.
-set die [$block getDieArea]
+# every cell of the pad ring. The pins of the chosen pads become the only pins of the net, so
+# the bond pads feed nothing, and the database is never written. The narrow strip where the
+# bond pad meets the pad cell lies in the outer half of the cell and is left out.
 set die_x [expr {([$die xMin] + [$die xMax]) / 2.0}]
 set die_y [expr {([$die yMin] + [$die yMax]) / 2.0}]
 set misses {}
@@ -146,10 +203,15 @@ foreach {net_name pad_master pin_name} $supply_pads {
   set boxes {}
   set pads {}
   set shapes {}
+  set pad_boxes [dict create]
+  set pad_feeds [dict create]
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $pad_master} {
       continue
     }
+    set cell [$inst getBBox]
+    dict set pad_boxes [$inst getName] [lmap value [list [$cell xMin] [$cell yMin] [$cell xMax] [$cell yMax]] \
+      {expr {$value / double($dbu)}}]
     if {$only_pads ne "" && [lsearch -exact $only_pads [$inst getName]] < 0} {
       continue
     }
@@ -168,8 +230,10 @@ foreach {net_name pad_master pin_name} $supply_pads {
         continue
       }
       lappend shapes [list $layer [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
-      dict lappend boxes [$layer getName] [list [expr {[$rect xMin] / double($dbu)}] [expr {[$rect yMin] / double($dbu)}] \
+      set feed_box [list [expr {[$rect xMin] / double($dbu)}] [expr {[$rect yMin] / double($dbu)}] \
         [expr {[$rect xMax] / double($dbu)}] [expr {[$rect yMax] / double($dbu)}]]
+      dict lappend boxes [$layer getName] $feed_box
+      dict lappend pad_feeds [$inst getName] [$layer getName] $feed_box
       incr found
     }
     if {$found == 0} {
@@ -213,6 +277,15 @@ foreach {net_name pad_master pin_name} $supply_pads {
   if {[catch {
     lassign [worst_drop $voltage_file $voltage] drop worst_inst worst_x worst_y
     set grid_current [feed_current $current_file $boxes]
+    set crossing [edge_currents $current_file $inner $pad_boxes]
+    set fed [dict create]
+    dict for {pad feed_boxes} $pad_feeds {
+      set pad_boxes_by_layer [dict create]
+      foreach {layer box} $feed_boxes {
+        dict lappend pad_boxes_by_layer $layer $box
+      }
+      dict set fed $pad [feed_current $current_file $pad_boxes_by_layer]
+    }
   } message]} {
     fail_to_run "cannot read the results of $net_name: $message"
   }
@@ -222,6 +295,24 @@ foreach {net_name pad_master pin_name} $supply_pads {
     fail_to_run [format "%s carries %.2f mA into the grid, and the scaled power draws %.2f mA" \
       $net_name [expr {1e3 * $grid_current}] [expr {1e3 * $scaled_current}]]
   }
+  # STRAP CURRENTS
+  # Current through each pad's own edge of the pad ring, against the current that its pins
+  # feed. Whatever crosses the edge outside the supply pads has run along the pad ring's rails.
+  set total [dict get $crossing total]
+  set table [open $ir_dir/$net_name.straps.tsv w]
+  puts $table "pad\tfed_ma\tstrap_ma\tstrap_share_pct"
+  dict for {pad box} $pad_boxes {
+    set fed_ma [expr {[dict exists $fed $pad] ? 1e3 * [dict get $fed $pad] : 0.0}]
+    set strap_ma [expr {1e3 * [dict get $crossing $pad]}]
+    puts $table [format "%s\t%.2f\t%.2f\t%.1f" $pad $fed_ma $strap_ma [expr {100.0 * $strap_ma / (1e3 * $total)}]]
+  }
+  set other_ma [expr {1e3 * [dict get $crossing other]}]
+  puts $table [format "other pad cells\t0.00\t%.2f\t%.1f" $other_ma [expr {100.0 * $other_ma / (1e3 * $total)}]]
+  puts $table [format "total\t%.2f\t%.2f\t100.0" [expr {1e3 * $grid_current}] [expr {1e3 * $total}]]
+  close $table
+  puts [format "power: %s crosses the pad ring's inner edge with %.2f mA, %.2f mA (%.1f%%) of it outside the supply pads' own cells" \
+    $net_name [expr {1e3 * $total}] $other_ma [expr {100.0 * $other_ma / (1e3 * $total)}]]
+
   set drop_pct [expr {100.0 * $drop / $supply_voltage}]
   puts [format "power: %s worst drop %.2f mV (%.3f%%) at %s (%s, %s), limit %.1f%%, %.2f mA fed at %s" \
     $net_name [expr {1e3 * $drop}] $drop_pct $worst_inst $worst_x $worst_y $limit_pct [expr {1e3 * $grid_current}] \
@@ -229,6 +320,10 @@ foreach {net_name pad_master pin_name} $supply_pads {
   if {$drop_pct > $limit_pct} {
     lappend misses [format "%s drops %.3f%% at %.2f times full-search power, above %.1f%%" \
       $net_name $drop_pct $power_scale $limit_pct]
+  }
+  if {[dict exists $below $net_name] && [format %.3f $drop_pct] >= [dict get $below $net_name]} {
+    lappend misses [format "%s drops %.3f%% at %.2f times full-search power, not below %s%%" \
+      $net_name $drop_pct $power_scale [dict get $below $net_name]]
   }
 }
 

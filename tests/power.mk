@@ -12,7 +12,8 @@ power_window = $(POWER_ENV) POWER_VCD=$(1) POWER_REPORT=$(2) openroad -exit -no_
 power_ratio = python3 scripts/power_ratio.py --search $(POWER_BUILD)/search.rpt --capture $(POWER_BUILD)/capture.rpt \
   --idle $(1) > $(2)
 IR_POWER ?= $(POWER_BUILD)/ir/search_power.tsv
-ir_scaled = $(POWER_ENV) IR_POWER=$(IR_POWER) IR_DIR=$(1) IR_PADS="$(2)" \
+# $(call ir_scaled,DIR,PADS,[DEF],[NET PERCENT ... that the drop must stay under])
+ir_scaled = $(POWER_ENV) $(if $(3),POWER_DEF=$(3)) IR_POWER=$(IR_POWER) IR_DIR=$(1) IR_PADS="$(2)" IR_BELOW="$(4)" \
   openroad -exit -no_init scripts/ir_scaled.tcl > $(1)/ir_scaled.log 2>&1
 hold_area = python3 scripts/hold_area.py $(1) --lef-dir $(PLATFORM_DIR)/lef > $(2)
 
