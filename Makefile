@@ -18,7 +18,7 @@ define newline
 endef
 
 .PHONY: all synth floorplan scan pdn place cts route eco gds clock-tree clock-tree-routed \
-  clock-tree-signoff clock-tree-fails picture-routed signoff ci-flow check-flow equiv early check-floorplan \
+  clock-tree-signoff clock-skew-steps clock-tree-fails picture-routed signoff ci-flow check-flow equiv early check-floorplan \
   check-floorplan-fails antenna-strict antenna-strict-fails hold-correlation picture signoff-ci test clean versions
 
 .DEFAULT_GOAL := all
@@ -108,25 +108,29 @@ GDS_LEFS = $(foreach lef,sg13g2_tech sg13g2_stdcell sg13g2_io bondpad_70x70 RM_I
   RM_IHPSG13_1P_256x48_c2_bm_bist,$(PLATFORM_DIR)/lef/$(lef).lef)
 GDS_CELLS = $(foreach gds,sg13g2_stdcell sg13g2_io bondpad_70x70 RM_IHPSG13_1P_1024x64_c2_bm_bist \
   RM_IHPSG13_1P_256x48_c2_bm_bist,$(PLATFORM_DIR)/gds/$(gds).gds)
-die_side = $(shell awk '/^DIEAREA/ {print $$7 / 1000; exit}' $(FINAL).def)
+die_side = $(shell awk '/^DIEAREA/ {print $$7 / 1000; exit}' $(1))
 GDS_WORK = $(abspath $(BUILD))/gds
+
+# $(call gds_stream,DEF,WORK_DIR,GDS)
+define gds_stream
+rm -rf $(2) $(3) && mkdir -p $(2)
+$(KLAYOUT_ENV) klayout -n sg13g2 -zz -r $(KIT_SCRIPTS)/sealring.py -rd width=$(call die_side,$(1)) \
+  -rd height=$(call die_side,$(1)) -rd output=$(2)/seal_ring.gds > $(2)/seal_ring.log 2>&1
+klayout -zz -r flow/fill.py -rd def_file=$(1) -rd seal_file=$(2)/seal_ring.gds \
+  -rd out_file=$(2)/feol_fill.gds -rd lef_files="$(GDS_LEFS)" > $(2)/feol_fill.log 2>&1
+klayout -zz -r flow/gds.py -rd def_file=$(1) -rd out_file=$(2)/merged.gds -rd top=$(TOP) \
+  -rd lef_files="$(GDS_LEFS)" -rd gds_files="$(GDS_CELLS)" -rd map_file=$(PLATFORM_DIR)/sg13g2.map \
+  -rd extra_files="$(2)/seal_ring.gds $(2)/feol_fill.gds" > $(2)/merge.log 2>&1
+$(KLAYOUT_ENV) klayout -n sg13g2 -zz -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(2)/metal_fill.gds \
+  -rd no_activ $(2)/merged.gds > $(2)/metal_fill.log 2>&1
+klayout -zz -r flow/gds.py -rd in_file=$(2)/metal_fill.gds -rd out_file=$(2)/flat.gds \
+  -rd flatten='.*_FILL_CELL' > $(2)/flatten.log 2>&1
+klayout -zz -r flow/metal_fill.py -rd in_file=$(2)/flat.gds -rd out_file=$(3) > $(2)/metal_top_up.log 2>&1
+endef
 
 gds: $(call stamp,gds,$(GDS_KEY))
 $(call stamp,gds,$(GDS_KEY)): $(call stamp,eco,$(ECO_KEY))
-	rm -rf $(GDS_WORK) $(BUILD)/8_final.gds && mkdir -p $(GDS_WORK)
-	$(KLAYOUT_ENV) klayout -n sg13g2 -zz -r $(KIT_SCRIPTS)/sealring.py -rd width=$(die_side) -rd height=$(die_side) \
-	  -rd output=$(GDS_WORK)/seal_ring.gds > $(GDS_WORK)/seal_ring.log 2>&1
-	klayout -zz -r flow/fill.py -rd def_file=$(FINAL).def -rd seal_file=$(GDS_WORK)/seal_ring.gds \
-	  -rd out_file=$(GDS_WORK)/feol_fill.gds -rd lef_files="$(GDS_LEFS)" > $(GDS_WORK)/feol_fill.log 2>&1
-	klayout -zz -r flow/gds.py -rd def_file=$(FINAL).def -rd out_file=$(GDS_WORK)/merged.gds -rd top=$(TOP) \
-	  -rd lef_files="$(GDS_LEFS)" -rd gds_files="$(GDS_CELLS)" -rd map_file=$(PLATFORM_DIR)/sg13g2.map \
-	  -rd extra_files="$(GDS_WORK)/seal_ring.gds $(GDS_WORK)/feol_fill.gds" > $(GDS_WORK)/merge.log 2>&1
-	$(KLAYOUT_ENV) klayout -n sg13g2 -zz -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(GDS_WORK)/metal_fill.gds \
-	  -rd no_activ $(GDS_WORK)/merged.gds > $(GDS_WORK)/metal_fill.log 2>&1
-	klayout -zz -r flow/gds.py -rd in_file=$(GDS_WORK)/metal_fill.gds -rd out_file=$(GDS_WORK)/flat.gds \
-	  -rd flatten='.*_FILL_CELL' > $(GDS_WORK)/flatten.log 2>&1
-	klayout -zz -r flow/metal_fill.py -rd in_file=$(GDS_WORK)/flat.gds -rd out_file=$(BUILD)/8_final.gds \
-	  > $(GDS_WORK)/metal_top_up.log 2>&1
+	$(call gds_stream,$(FINAL).def,$(GDS_WORK),$(BUILD)/8_final.gds)
 	rm -f $(BUILD)/stamps/gds.*.sha && echo $(GDS_KEY) > $@
 
 # CHECKS
@@ -165,12 +169,25 @@ clock-tree-routed: eco
 	  || { cat $(BUILD)/reports/clock_tree_route.rpt; false; }
 	cat $(BUILD)/reports/clock_tree_route.rpt
 
-# Once more on the slow parasitics of the last whole sign-off run.
-SIGNOFF_SPEF = $(abspath build/signoff/full/parasitics/slow_1p08V_125C.spef)
-clock-tree-signoff: eco
-	$(call clock_tree_check,$(FINAL).odb,$(SIGNOFF_SPEF),$(BUILD)/reports/clock_tree_signoff.rpt,$(BUILD)/clock_tree_signoff.log) \
+# Once more on the slow parasitics of the last whole sign-off run of release 1.1.
+SIGNOFF_SPEF = $(abspath build/signoff/straps/parasitics/slow_1p08V_125C.spef)
+clock-tree-signoff: pad-straps
+	test -s $(SIGNOFF_SPEF)
+	$(call clock_tree_check,$(STRAPS_DB).odb,$(SIGNOFF_SPEF),$(BUILD)/reports/clock_tree_signoff.rpt,$(BUILD)/clock_tree_signoff.log) \
 	  || { cat $(BUILD)/reports/clock_tree_signoff.rpt; false; }
 	cat $(BUILD)/reports/clock_tree_signoff.rpt
+
+# The skew of the same parasitics under the sign-off's measure and under ours, one change a row.
+CLOCK_SKEW_DIR = build/checks/clock_skew
+clock_arrivals = PLATFORM_DIR=$(PLATFORM_DIR) CLOCK_MODE=$(1) CLOCK_DEF=$(STRAPS_DB).def CLOCK_SPEF=$(SIGNOFF_SPEF) \
+  CLOCK_OUT=$(CLOCK_SKEW_DIR)/$(1).tsv openroad -exit -no_init scripts/clock_arrivals.tcl > $(CLOCK_SKEW_DIR)/$(1).log 2>&1 \
+  || { tail -5 $(CLOCK_SKEW_DIR)/$(1).log; false; }
+clock-skew-steps: pad-straps
+	test -s $(SIGNOFF_SPEF)
+	rm -rf $(CLOCK_SKEW_DIR) && mkdir -p $(CLOCK_SKEW_DIR)
+	$(foreach mode,$(MODES),$(call clock_arrivals,$(mode))$(newline))
+	python3 scripts/clock_skew_steps.py $(CLOCK_SKEW_DIR) > $(CLOCK_SKEW_DIR)/steps.txt; status=$$?; \
+	  cat $(CLOCK_SKEW_DIR)/steps.txt; exit $$status
 
 clock-tree-fails: place
 	$(call clock_tree_check,$(BUILD)/5_place.odb,placement,$(BUILD)/reports/clock_tree_untreed.rpt,$(BUILD)/clock_tree_untreed.log); \
@@ -229,14 +246,21 @@ equiv: place
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/5_place.def --out build/signoff/early -j $(THREADS)
 
-# The whole sign-off of the routed design and its GDS, with the project's own checks beside it.
+# The whole sign-off of release 1.0 and of release 1.1, its pad strap ECO, with the project's
+# own checks beside them. The clock tree is checked last, on the parasitics of the sign-off.
 signoff: gds
+	$(MAKE) pad-straps-gds
 	$(MAKE) handoff pinout
 	$(MAKE) clock-tree-routed gating-share
 	$(MAKE) scan-shift PLACED_NETLIST=$(FINAL).v
 	$(MAKE) reset-x SYNTH_NETLIST=$(FINAL).v
 	$(MAKE) power-ratio sram-idle ir-scaled hold-area
+	$(MAKE) pad-straps-check gds-frozen straps-ir
+	$(MAKE) -j 3 straps-unbonded
+	$(MAKE) straps-currents
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full -j $(THREADS)
+	signoff run $(STRAPS_CONFIG) --out build/signoff/straps -j $(THREADS)
+	$(MAKE) clock-tree-signoff clock-skew-steps
 
 signoff-ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci -j $(THREADS)
@@ -270,6 +294,10 @@ include tests/checks.mk
 include tests/bench.mk
 include tests/power.mk
 
-# Views of the die for chip integration.
-HANDOFF_LAYOUT := $(FINAL)
+# Release 1.1, the pad strap ECO on release 1.0.
+include eco/eco.mk
+
+# Views of the die for chip integration, from release 1.1.
+HANDOFF_LAYOUT := $(STRAPS_DB)
+HANDOFF_GDS := $(STRAPS_GDS)
 include flow/handoff.mk

@@ -325,8 +325,28 @@ Power grid
 ~~~~~~~~~~
 
 The grid has Metal1 followpins, horizontal Metal5 stripes, which also cross the SRAMs' Metal4 supply pins,
-and vertical TopMetal1 stripes. The core ring and the pad straps are on TopMetal2. Signals route on Metal1
-to Metal5.
+and vertical TopMetal1 stripes. The core ring is 10 um wide, VDD outside and VSS inside, on TopMetal2 along
+the north and south sides and on TopMetal1 along the east and west sides. Signals route on Metal1 to Metal5.
+
+Every core supply pad has a strap of its own from its core-side supply pin straight to its ring, within
+the pad's own width, so that no core current has to run along the pad ring's rails:
+
+- A VDD pad's TopMetal2 pin meets the outer ring directly on TopMetal2, or through TopVia2 on the east and
+  west sides.
+- A VSS pad's pin is the TopMetal1 rail of the pad cell. Its strap runs on TopMetal2 over the pad and on
+  TopMetal1 beside it, and on the north and south sides only TopMetal1 passes under the VDD ring. It rises
+  into the VSS ring through TopVia2.
+- On the east and west sides the grid builder also draws straps from the ring to the rails of every pad
+  cell. These stay.
+
+The straps are 20 um wide. The current sets no width here. At 1.25 times full-search power with one pad
+pair unbonded, the largest strap carries about 19 mA, which 1.2 um of TopMetal2 (16 mA/um) or two TopVia2
+cuts (10 mA each) would carry. A strap of 60 um and 20 um width is 0.05 ohm on TopMetal2, under 1 mV at
+that current against a budget of 24 mV. The width is held below the 30 um at which wide top metal needs
+slits, and it must fit in the 28.5 um between two core TopMetal1 stripes where a VSS strap passes under
+the VDD ring, with 3 um of space to each. Straps keep 5 um from other TopMetal2, the spacing for wide
+lines on long runs. The release 1.1 ECO draws them on the routed database (``eco/pad_straps.tcl``), and
+the figures are in ``runs/pad_straps.rst``.
 
 Static drop is linear in current, so 2% at 1.25 times the full-search power is 1.6% at that power. The
 limit is therefore 1.6%, measured on the full-search workload at the typical corner and fed from the six

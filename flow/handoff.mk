@@ -14,7 +14,9 @@ HANDOFF_CORNERS := $(foreach pair,$(HANDOFF_RC),$(firstword $(subst :, ,$(pair))
 
 # Each mode's SDC files, as the sign-off's configuration lists them, in a Tcl dict.
 signoff_modes = $(shell python3 -c "import tomllib; \
-  [print($(1)) for mode in tomllib.load(open('$(SIGNOFF_CONFIG)', 'rb'))['mode']]")
+  includes = lambda data: [data['include']] if isinstance(data.get('include'), str) else data.get('include', []); \
+  load = lambda data: [mode for path in includes(data) for mode in load(tomllib.load(open(path, 'rb')))] + data.get('mode', []); \
+  [print($(1)) for mode in load(tomllib.load(open('$(SIGNOFF_CONFIG)', 'rb')))]")
 HANDOFF_MODES = $(call signoff_modes,'%s {%s}' % (mode['name']$(comma) ' '.join(mode['sdc'])))
 HANDOFF_MODE_NAMES = $(call signoff_modes,mode['name'])
 HANDOFF_ENV = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(HANDOFF_THREADS) FLOW_BUILD=$(BUILD) TMPDIR=/tmp \
