@@ -13,7 +13,8 @@ RELEASE_1_0 := $(call stamp,gds,$(GDS_KEY))
 straps_stamp = $(STRAPS)/stamps/$(1).$(2).sha
 
 .PHONY: pad-straps pad-straps-gds pad-straps-check pad-straps-check-fails gds-frozen gds-frozen-fails \
-  straps-ir straps-ir-fails straps-unbonded straps-unbonded-fails straps-currents straps-signoff picture-straps
+  straps-ir straps-ir-fails straps-unbonded straps-unbonded-fails straps-currents straps-signoff picture-straps \
+  handoff-compare straps-ir-map
 
 pad-straps: $(call straps_stamp,straps,$(STRAPS_KEY))
 $(call straps_stamp,straps,$(STRAPS_KEY)): $(call stamp,eco,$(ECO_KEY))
@@ -75,6 +76,12 @@ straps-ir: $(IR_POWER) pad-straps scripts/ir_scaled.tcl
 	$(call ir_scaled,$(STRAPS)/ir,,$(STRAPS_DB).def,$(STRAPS_BELOW)); status=$$?; \
 	  grep "^power:\|^IR-SCALED" $(STRAPS)/ir/ir_scaled.log; exit $$status
 
+straps-ir-map: scripts/ir_map.py
+	test -s $(STRAPS)/ir/VDD.voltage.csv
+	mkdir -p doc/images
+	python3 scripts/ir_map.py $(STRAPS)/ir/VDD.voltage.csv $(STRAPS_DB).def --lef-dir $(PLATFORM_DIR)/lef \
+	  --output doc/images/ir_vdd.png
+
 # Release 1.0 itself is not below its own figures.
 straps-ir-fails: $(IR_POWER) $(RELEASE_1_0) scripts/ir_scaled.tcl
 	mkdir -p $(STRAPS)/cases/ir_release_1_0
@@ -121,3 +128,17 @@ picture-straps: pad-straps
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(STRAPS_DB).def STRAPS_PNG=$(STRAPS)/pad_straps.png \
 	  openroad -gui eco/picture.tcl > $(STRAPS)/picture.log 2>&1
 	magick $(STRAPS)/pad_straps.png -colors 64 doc/images/pad_straps.png
+
+# VIEWS OF BOTH RELEASES
+# Release 1.0's views are written again from its own database, and every view of release 1.1
+# is compared with its namesake byte for byte.
+RELEASE_1_0_VIEWS := build/handoff_1_0
+handoff-compare: $(RELEASE_1_0)
+	test -d $(HANDOFF_DIR)
+	$(MAKE) handoff HANDOFF_DIR=$(RELEASE_1_0_VIEWS) HANDOFF_LAYOUT=$(FINAL) HANDOFF_GDS=$(RELEASE_1_0_GDS)
+	for view in $$(cd $(HANDOFF_DIR) && ls *.gds *.lef *.v *.lib *.spef *.sdc); do \
+	  test -e $(RELEASE_1_0_VIEWS)/$$view || { echo "HANDOFF-COMPARE ERROR: release 1.0 has no $$view"; exit 2; }; \
+	  if cmp -s $(HANDOFF_DIR)/$$view $(RELEASE_1_0_VIEWS)/$$view; then echo "same     $$view"; \
+	  else echo "differs  $$view"; fi; \
+	done > $(STRAPS)/handoff_compare.txt
+	cat $(STRAPS)/handoff_compare.txt
