@@ -196,15 +196,17 @@ clock-tree-fails: place
 
 # The kit's antenna deck made stricter, so that a driver joined only by a higher metal no longer
 # protects the layers below it. The I/O cells' LEF has no antenna data, so this is the only check
-# of the nets into the pad cells. The deck is rewritten from the installed kit at run time.
+# of the nets into the pad cells. The deck is rewritten from the installed kit at run time, and
+# reads the GDS of release 1.1.
 ANTENNA_DECKS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 ANTENNA_DIR = build/checks/antenna_strict
-antenna-strict: gds
+ANTENNA_GDS = $(STRAPS_GDS)
+antenna-strict: gds pad-straps-gds
 	rm -rf $(ANTENNA_DIR) && mkdir -p $(ANTENNA_DIR)
 	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
 	  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $(ANTENNA_DECKS)/antenna.drc > $(ANTENNA_DIR)/strict.drc
 	grep -q '"d" => diode, var =>' $(ANTENNA_DIR)/strict.drc
-	klayout -b -r $(ANTENNA_DIR)/strict.drc -rd input=$(abspath $(BUILD))/8_final.gds -rd topcell=$(TOP) \
+	klayout -b -r $(ANTENNA_DIR)/strict.drc -rd input=$(abspath $(ANTENNA_GDS)) -rd topcell=$(TOP) \
 	  -rd report=$(abspath $(ANTENNA_DIR))/antenna.lyrdb > $(ANTENNA_DIR)/antenna.log 2>&1
 	python3 scripts/antenna_report.py $(ANTENNA_DIR)/antenna.lyrdb --log $(ANTENNA_DIR)/antenna.log \
 	  > $(ANTENNA_DIR)/antenna.txt; status=$$?; cat $(ANTENNA_DIR)/antenna.txt; exit $$status
