@@ -2,9 +2,11 @@ Integration notes
 =================
 
 Badalona-ACQ is delivered as a complete pad-ring die, ``badalona_acq``, 2,570.4 um square with its seal
-ring and fill, in release 1.0. These notes cover what the board and the chip integration need beyond
-``doc/interface.rst``. Figures come from the closing run of ``runs/signoff_closing.rst`` (the layout of
-the flow at commit b743a7f) unless a line says otherwise.
+ring and fill, in release 1.1. Release 1.1 is release 1.0 (the layout of the flow at commit b743a7f)
+with straps from every core supply pad to its core ring drawn as a metal-only ECO
+(``runs/pad_straps.rst``). These notes cover what the board and the chip integration need beyond
+``doc/interface.rst``. Figures come from ``make signoff`` on a fresh clone (``runs/release_1_1.rst``)
+unless a line says otherwise.
 
 Pads and supplies
 -----------------
@@ -34,11 +36,14 @@ IOVDD,      4 + 4   3.3 V       sg13g2_IOPadIOVdd, sg13g2_IOPadIOVss (pad ring)
 IOVSS
 ==========  ======  ==========  ==============================================
 
-Every core supply pad must be bonded, because the static drop is checked with all six pairs feeding
-the core ring (``doc/power.rst``). Inputs use sg13g2_IOPadIn. Outputs use sg13g2_IOPadOut16mA, whose
-delay tables cover the board load of up to 10 pF, above the cell's own capacitance limit of 2.1 pF.
-Total power is 54.88 mW in full search, 4.57 mW in capture and 2.95 mW armed at the typical corner
-(``doc/power.rst``).
+Each core supply pad has a strap of its own from its core-side pin to its core ring, so the core
+does not depend on the pad ring's rails for its current. All six core pairs should be bonded. With any
+one pair left unbonded the static drop at 1.25 times full-search power stays at or below 0.571% on VDD
+and 0.595% on VSS, against 2% (``make straps-unbonded``, ``doc/power.rst``), so a single unbonded pair,
+or a single failed bond, is tolerated. Cases with two pairs unbonded were not run. Inputs use
+sg13g2_IOPadIn. Outputs use sg13g2_IOPadOut16mA, whose delay tables cover the board load of up to
+10 pF, above the cell's own capacitance limit of 2.1 pF. Total power is 54.83 mW in full search,
+4.57 mW in capture and 2.95 mW armed at the typical corner (``doc/power.rst``).
 
 Board
 -----
@@ -69,10 +74,10 @@ failing macros are read from the ``BIST`` register.
 Views
 -----
 
-``make handoff`` writes every view of the die into ``build/handoff/`` from the ECO stage's routed
-database and the GDS, and checks that they all name the same 52 pads and 32 signal ports with the same
-directions. ``make signoff`` runs it before the sign-off. ``runs/handoff_views.rst`` describes how each
-view is made.
+``make handoff`` writes every view of the die into ``build/handoff/`` from the release 1.1 database
+and GDS, and checks that they all name the same 52 pads and 32 signal ports with the same directions.
+``make signoff`` runs it before the sign-off. ``runs/handoff_views.rst`` describes how each view is
+made.
 
 =========================  ======================================  ======================================
 view                       file                                    contents
@@ -88,6 +93,17 @@ SDC, one per mode          ``func.sdc``, ``shift.sdc``,            as the sign-o
                            ``capture.sdc``
 SDC of the Liberty views   ``func_liberty.sdc``                    ``func.sdc`` without the board drivers
 =========================  ======================================  ======================================
+
+``make handoff-compare`` writes release 1.0's views again from its own database and compares each
+with release 1.1's byte for byte:
+
+- The netlists, ``badalona_acq.v`` and ``badalona_acq_pg.v``, the four SDC files and the LEF abstract
+  are the same. The abstract does not change, because the new straps lie inside its obstructions.
+- The GDS differs on TopMetal1, TopVia2 and TopMetal2 alone (``make gds-frozen``).
+- The three SPEF files differ on three nets, the core-side inputs of the ``done``, ``scan_out[1]`` and
+  ``scan_out[2]`` pads, which run beside the new straps and gain up to 0.53 fF (0.75%). The three
+  Liberty views differ accordingly, by at most 2.7 ps at the slow corner, 1.5 ps typical and 0.8 ps
+  fast.
 
 Corners and modes
 -----------------
@@ -134,29 +150,31 @@ capture  fast         +6.322 ns, as shift                                       
 =======  ===========  ==========================================================  ======================================================
 
 The core clock tree has an insertion delay of 2.727 ns from the core_clk pad, against a limit of 3.5 ns,
-from ``make clock-tree-signoff`` on the release layout (``build/flow/8_eco``) with the slow SPEF of the
-last whole sign-off run. Its skew is read in two ways. The project's check takes the late arrival of the
+from ``make clock-tree-signoff`` on release 1.1 (``build/eco_straps/9_straps``) with the slow SPEF of
+its sign-off run (``build/signoff/straps``). Its skew is read in two ways. The project's check takes the late arrival of the
 rising edge at every flop and SRAM clock pin of core_clk and finds 0.347 ns in each mode, against the
 0.6 ns limit. The sign-off's ``clock_skew_ns`` takes the midpoint of the early and late arrival at each
 register's active edge, over flops and latches but no SRAM pins, and reports the widest spread of any
 one clock in any mode and corner. Its 0.728 ns comes from the seven scan lockup latches, which open on
 the falling edge of ``GATE_N``. In shift the falling edge reaches every sink 0.47 to 0.70 ns after the
 rising edge, most of it in the core_clk pad cell, while the latches' rising edge lies within the flops'
-spread. The sign-off sets no limit on this figure. Its clock check passes in every mode and corner, with
-a port register skew of at most 0.169 ns. All rows read the release layout with the sign-off's own SPEF,
-and the steps between the two measures are in ``runs/clock_tree.rst``.
+spread. The sign-off sets no limit on this figure, and its clock check passes in every mode and corner, with
+a port register skew of at most 0.169 ns. Since the latches are core clock sinks too, the core clock's
+skew by this measure is listed as open in ``signoff/pending`` (``core_clock_skew``). All rows read
+release 1.1 with the sign-off's own slow SPEF, and ``make clock-skew-steps`` gives the steps between the
+two measures, which ``runs/clock_tree.rst`` explains.
 
 =================================  ==========================  ==========================  ==========  ===========  ===========  ========
 run                                measure                     pins                        clocks      mode         corner       skew
 =================================  ==========================  ==========================  ==========  ===========  ===========  ========
 ``make clock-tree-signoff``        late arrival of the         flops and SRAM clock pins   core_clk    each         slow         0.347 ns
                                    rising edge                 (7,495 in func)
-sign-off, ``build/signoff/full``   midpoint of early and late  flops and lockup latches    each        all, widest  all, widest  0.728 ns
+sign-off run of release 1.1        midpoint of early and late  flops and lockup latches    each        all, widest  all, widest  0.728 ns
                                    at the active edge          (8,159 in shift)            (core_clk   in shift     in slow
                                                                                            widest)     and capture
-sign-off, ``build/signoff/full``   as above                    flops and 3 lockup latches  core_clk    func         slow         0.684 ns
+sign-off run of release 1.1        as above                    flops and 3 lockup latches  core_clk    func         slow         0.684 ns
                                                                (7,478)
-OpenROAD's timer on ``8_eco.def``  as above                    flops (7,475)               core_clk    func         slow         0.330 ns
+``make clock-skew-steps``          as above                    flops (7,475)               core_clk    func         slow         0.330 ns
 =================================  ==========================  ==========================  ==========  ===========  ===========  ========
 
 Port budgets
@@ -165,7 +183,7 @@ Port budgets
 ``make handoff-budgets`` reads each corner's Liberty view in a top of its own and compares it with flat
 timing of the routed die on that corner's SPEF, with that corner's cell, pad and SRAM libraries. Every
 run has a session of its own, because with two corners loaded every cell takes its delays from the
-library read last. Worst slack in ns, from that target on the closing layout (``build/flow/8_eco``).
+library read last. Worst slack in ns, from that target on release 1.1 (``build/eco_straps/9_straps``).
 
 Slow corner, ``slow_1p08V_125C``:
 
@@ -185,10 +203,11 @@ sample_q[0]      input hold    +2.162              +2.241    +2.241    +0.000   
 sample_q[1]      input setup   +130.699            +130.864  +130.864  +0.000       +130.864
 sample_q[1]      input hold    +1.704              +1.778    +1.778    +0.000       +1.778
 capture_trigger  input setup   +8.221              +8.647    +9.835    +1.188       +9.835
+capture_trigger  input hold    none                none      none      none         none
 ring_out         output setup  +50.636             +50.980   +50.973   -0.007       +51.388
 ring_out         output hold   +7.346              +7.087    +7.086    -0.001       +7.462
-done             output setup  +50.574             +50.918   +50.911   -0.007       +51.329
-done             output hold   +7.701              +7.441    +7.441    +0.000       +7.835
+done             output setup  +50.571             +50.915   +50.908   -0.007       +51.327
+done             output hold   +7.702              +7.443    +7.442    -0.001       +7.837
 frontend_enable  output setup  +50.149             +50.492   +50.486   -0.006       +50.924
 frontend_enable  output hold   +7.974              +7.714    +7.714    +0.000       +8.122
 ===============  ============  ==================  ========  ========  ===========  ===============
@@ -211,10 +230,11 @@ sample_q[0]      input hold    +1.279              +1.330    +1.330    +0.000   
 sample_q[1]      input setup   +131.940            +132.056  +132.056  +0.000       +132.056
 sample_q[1]      input hold    +0.975              +1.023    +1.023    +0.000       +1.023
 capture_trigger  input setup   +8.777              +9.050    +9.812    +0.762       +9.812
+capture_trigger  input hold    none                none      none      none         none
 ring_out         output setup  +54.130             +54.340   +54.338   -0.002       +54.593
 ring_out         output hold   +4.316              +4.158    +4.158    +0.000       +4.379
-done             output setup  +54.122             +54.332   +54.331   -0.001       +54.586
-done             output hold   +4.511              +4.353    +4.352    -0.001       +4.584
+done             output setup  +54.121             +54.330   +54.329   -0.001       +54.585
+done             output hold   +4.512              +4.353    +4.353    +0.000       +4.585
 frontend_enable  output setup  +53.850             +54.059   +54.058   -0.001       +54.327
 frontend_enable  output hold   +4.684              +4.525    +4.525    +0.000       +4.766
 ===============  ============  ==================  ========  ========  ===========  ===============
@@ -237,10 +257,11 @@ sample_q[0]      input hold    +0.836              +0.867    +0.867    +0.000   
 sample_q[1]      input setup   +132.622            +132.718  +132.718  +0.000       +132.718
 sample_q[1]      input hold    +0.603              +0.634    +0.634    +0.000       +0.634
 capture_trigger  input setup   +9.111              +9.309    +9.821    +0.512       +9.821
+capture_trigger  input hold    none                none      none      none         none
 ring_out         output setup  +55.963             +56.095   +56.095   +0.000       +56.267
 ring_out         output hold   +2.832              +2.731    +2.731    +0.000       +2.878
-done             output setup  +55.941             +56.073   +56.073   +0.000       +56.246
-done             output hold   +2.944              +2.843    +2.843    +0.000       +2.995
+done             output setup  +55.940             +56.073   +56.072   -0.001       +56.245
+done             output hold   +2.945              +2.843    +2.843    +0.000       +2.995
 frontend_enable  output setup  +55.775             +55.907   +55.906   -0.001       +56.087
 frontend_enable  output hold   +3.052              +2.951    +2.950    -0.001       +3.108
 ===============  ============  ==================  ========  ========  ===========  ===============
@@ -266,11 +287,14 @@ and the outputs within 7 ps. At the top level, note that:
 Sign-off status
 ---------------
 
-The closing run of the sign-off command ended ``SIGNOFF OPEN``: 28 checks pass, and the only open item
-is the mutation score of the testbench, 83.3% of 30 mutants caught against 85% (``signoff/pending``,
-``runs/r02_mutants.rst``). It concerns the testbench, not the layout, and the project's own checks
-(clock tree, gating share, power ratios, SRAMs in idle, scaled drop, hold buffer area, scan shift and
-reset simulation) pass on the same layout. The design is therefore not signed off.
+Both releases end ``SIGNOFF OPEN`` under their own configurations, release 1.0 under
+``signoff/badalona_acq.toml`` and release 1.1 under ``signoff/badalona_acq_straps.toml``, which adds the
+frozen check against release 1.0. Every check passes but the mutation score of the testbench, 83.3% of
+30 mutants caught against 85% (``signoff/pending``, ``runs/r02_mutants.rst``). The core clock's skew by
+the sign-off's measure, 0.728 ns with the scan lockup latches, is listed as open too. The project's own
+checks (clock tree, gating share, power ratios, SRAMs in idle, scaled drop, pad straps, frozen GDS
+layers, the unbonded cases, hold buffer area, scan shift and reset simulation) pass on release 1.1.
+The design is therefore not signed off.
 
 Not covered
 -----------
@@ -279,4 +303,6 @@ Not covered
   of "Port budgets" alone, not at ``rst_n`` or the scan and test ports.
 - The netlist with supplies has not been through LVS, and the abstract's obstructions were compared
   with the GDS only at the pin labels.
-- The stricter antenna run on the pad cells' core-side pins is in ``runs/signoff_closing.rst``.
+- The stricter antenna deck on the pad cells' core-side pins (``runs/signoff_closing.rst``) finds no
+  marker on release 1.1's GDS either (``make antenna-strict``, 31 rules, 0 markers).
+- The drop was not run with two or more pad pairs unbonded.

@@ -4,8 +4,10 @@ Power
 Badalona-ACQ takes its core power from the 1.2 V supply, and most of it goes into the flops and the clock
 trees of the 102.4 MHz core clock. We estimate power from gate-level activity of the routed netlist in
 three windows (full search, capture and armed idle) and report standard cells, SRAM macros and pads
-apart. Unless a figure says otherwise, it comes from ``make power-ratio power-units`` on the layout of the
-flow at commit b743a7f (``build/flow/8_eco``, after the ECO stage).
+apart. Unless a figure says otherwise, it comes from ``make power-ratio power-units`` in ``make signoff`` on
+a fresh clone of commit 40c1171 (``runs/release_1_1.rst``), on the routed netlist and parasitics of
+``build/flow/8_eco``. Release 1.1 changes only supply metal, so its netlist and activity are release
+1.0's.
 
 Corner and activity
 -------------------
@@ -236,38 +238,58 @@ Not checked
   their flops.
 - The clock-once estimate was run by hand and has no make target. It leaves the conditioned power of
   the D and Q pins, the lockup latches and the clock gates as reported.
-- The static drop below was not run again on the whole-pass window. Its figures rest on the earlier
-  full-search window of 6.75 pass times.
 
 Static drop
 -----------
 
-The core supply enters through six VDD and VSS pad pairs. The sign-off's drop check loads the
-full-search power and feeds each net at its bond pads. ``make ir-scaled`` loads 1.25 times the
+The core supply enters through six VDD and VSS pad pairs. In release 1.1 every one of the twelve pads
+has a strap of its own to its core ring (``runs/pad_straps.rst``). The sign-off's drop check loads the
+full-search power and feeds each net at its bond pads. ``make straps-ir`` loads 1.25 times the
 full-search power of ``build/power/search_window.vcd`` and feeds each net at the core-side supply pins
 of its six pad cells. Both use the kit's LEF layer resistances at 1.2 V and leave the pads' own current
 out. ``runs/ir_trace.rst`` traces the two models term by term.
 
-====  ==========================  ==========================  ====================================
-Rail  sign-off, full search       ``make ir-scaled``, 1.25x   worst place
-====  ==========================  ==========================  ====================================
-VDD   8.45 mV (0.704%), max 1.6%  10.59 mV (0.883%), max 2%   cell block between the upper SRAMs,
-                                                              x 1384 to 1393 um, y 1568 um
-VSS   7.13 mV (0.595%), max 1.6%  8.87 mV (0.739%), max 2%    same block, x 1571 to 1590 um,
-                                                              y 1595 um
-====  ==========================  ==========================  ====================================
+====  ==========================  ==========================  ===================================
+Rail  sign-off, full search       ours, 1.25x                 worst place (ours)
+====  ==========================  ==========================  ===================================
+VDD   4.19 mV (0.35%), max 1.6%   5.22 mV (0.435%), max 2%    centre of the core, x 1415 um,
+                                                              y 1349 um
+VSS   5.16 mV (0.43%), max 1.6%   6.38 mV (0.532%), max 2%    below the centre, x 1244 um,
+                                                              y 937 um
+====  ==========================  ==========================  ===================================
 
-The sign-off figures come from the closing run (``runs/signoff_closing.rst``), ours from
-``make ir-scaled`` on the same layout. The sign-off takes its full-search activity from the
-testbench's own window (``FIGURE power_from_ns`` and ``power_to_ns`` of ``tb/badalona_acq_tb.sv``), from
-8,106,345.089 to 8,380,263.839 ns in the closing run, where it reads 54.54 mW. That window still opens
-and closes at STATUS reads and is not cut on whole passes. The testbench is frozen, so the window
-stays as it is. Our check is the pessimistic one, because it loads 25% more
-current. At equal current the two agree within 0.08 mV. The straps join the core ring to the pad
-ring on the east and west sides only, so the current of the north and south pads runs along the pad
-ring's rails first. Fed from the second north pair alone, the drop reaches 2.6%
-(``make ir-scaled-fails``), so every core supply pad must be bonded.
+The sign-off figures come from its run on release 1.1 (``build/signoff/straps/ir``), ours from
+``make straps-ir``, both in ``make signoff`` on the clone. Ours must also stay below release 1.0's
+0.883% VDD and 0.739% VSS, and release 1.0 itself fails that bound (``make straps-ir-fails``). On
+release 1.0 and the same power table our check reads 0.884% and 0.741% (``make ir-scaled``). The
+sign-off takes its full-search activity from the testbench's own window (``FIGURE power_from_ns`` and
+``power_to_ns`` of ``tb/badalona_acq_tb.sv``), from 8,106,345.089 to 8,380,263.839 ns, where it reads
+54.54 mW. That window still opens and closes at STATUS reads and is not cut on whole passes. The
+testbench is frozen, so the window stays as it is. Our check is the pessimistic one, because it loads
+25% more current.
+
+``make straps-unbonded`` runs our check with each core pad pair left out in turn:
+
+==============  ================  ================
+unbonded pair   VDD               VSS
+==============  ================  ================
+east_0          5.42 mV (0.451%)  7.10 mV (0.591%)
+west_0          5.28 mV (0.440%)  6.96 mV (0.580%)
+north_0         6.06 mV (0.505%)  7.14 mV (0.595%)
+north_1         6.85 mV (0.571%)  6.94 mV (0.578%)
+south_0         5.27 mV (0.439%)  6.44 mV (0.537%)
+south_1         5.30 mV (0.442%)  6.42 mV (0.535%)
+==============  ================  ================
+
+Every case stays below 0.6%, against the 2% limit. Release 1.0 without its east pad straps, fed from
+all pairs but the west one, reaches 2.695% VDD (``make straps-unbonded-fails``).
+
+The current that each pad feeds and the part of it that leaves its cell through its own strap are in
+``runs/pad_straps.rst``. On the east and west sides the grid builder's straps over every pad cell stay,
+so 23.1% of the VDD current and 43.6% of the VSS current still cross the pad ring's edge outside the
+supply pads' own cells (100% and 86.1% in release 1.0).
 
 .. image:: images/ir_vdd.png
 
-The VDD drop at 1.25 times full-search power (``make ir-map``), with the VDD pads in black.
+The VDD drop of release 1.1 at 1.25 times full-search power (``make straps-ir-map``), with the VDD pads
+in black.

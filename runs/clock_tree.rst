@@ -68,6 +68,7 @@ Not yet checked
   is traced to our 0.347 ns below, one change per row, on the release layout with the
   sign-off's slow SPEF. The rows are from OpenROAD's timer on ``8_eco.def``, and the last
   row from the layout tool's timer on ``8_eco.odb`` as ``make clock-tree-signoff`` runs it.
+  ``make clock-skew-steps`` gives the same rows on release 1.1 with its own sign-off's SPEF.
 
   ========  =======  ==========================================================
   skew      sinks    core_clk at the slow corner

@@ -233,8 +233,7 @@ writes nothing, and fails, when a pad cell has no bond pad or there are not 52 o
 Not yet checked
 ---------------
 
-- Only the slow view was read back. The typical and fast views are checked by their pins,
-  supplies and corners alone.
+- Each corner's view was read back at the ten ports of the budget tables only, in the func mode.
 - The SDC files are in the kit's units (ns, pF) and do not state them.
 - Each corner's SPEF carries its scale in the ``C_UNIT`` line, as the sign-off's do. A reader
   that takes only 1, 10 or 100 there has not been tried.

@@ -29,10 +29,12 @@ hold margin 0.2 ns       GDS, whole sign-off    +0.981    -        +0.047    - /
 hold margin 0.1 ns, ECO  GDS, sign-off timing   +0.966    -        +0.107    - / 0        -      1,957,627
                          and layout checks
 closing run              GDS, whole sign-off    +0.800    -        +0.109    0.100 / 0    0      1,957,003
+pad strap ECO, 1.1       GDS, whole sign-off    +0.800    -        +0.109    - / -        0      1,957,003
 =======================  =====================  ========  =======  ========  ===========  =====  ================
 
 The sign-off row takes its timing from the sign-off parasitics at each corner, and its DRC
-count is the kit's decks' (the router's own count is 0).
+count is the kit's decks' (the router's own count is 0). The pad strap ECO neither places nor routes signals, so it has no
+overflow, and its area is release 1.0's.
 
 Records:
 
@@ -58,3 +60,6 @@ Records:
 - ``signoff_closing.rst``: the closing whole run, on the layout of the flow at b743a7f.
 - ``release_1_0.rst``: ``make signoff`` from a fresh clone, compared with the README, and the
   ``--release`` run.
+- ``pad_straps.rst``: release 1.1, the pad straps drawn as a metal-only ECO on release 1.0, with the
+  frozen check, the drop per rail and the strap currents before and after.
+- ``release_1_1.rst``: ``make signoff`` of both releases from a fresh clone, compared with the README.
