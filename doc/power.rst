@@ -282,7 +282,7 @@ south_1         5.30 mV (0.442%)  6.42 mV (0.535%)
 ==============  ================  ================
 
 Every case stays below 0.6%, against the 2% limit. Release 1.0 without its east pad straps, fed from
-all pairs but the west one, reaches 2.695% VDD (``make straps-unbonded-fails``).
+all pairs but the west one, reaches 2.699% VDD (``make straps-unbonded-fails`` on the clone).
 
 The current that each pad feeds and the part of it that leaves its cell through its own strap are in
 ``runs/pad_straps.rst``. On the east and west sides the grid builder's straps over every pad cell stay,

@@ -52,6 +52,17 @@ No figure of the README differed, so nothing was corrected. The frozen check pas
 too (19 of 19 items), and release 1.1's sign-off reads the same 0.43% drop, +0.800 ns setup and
 +0.109 ns hold as in the working tree.
 
+After ``make signoff`` we ran the failing cases of the ECO's checks in the clone
+(``make pad-straps-check-fails gds-frozen-fails straps-ir-fails straps-unbonded-fails``, 4 minutes).
+Each failed where it should::
+
+   PAD-STRAPS FAIL: u_pad_vss_north_0 reaches the VSS ring only through the pad ring's rails
+   GDS-FROZEN FAIL: 126/0 differs in badalona_acq: 4 pieces within (770.000, 300.000) to (1920.880, 2270.000) um
+   IR-SCALED FAIL: VDD drops 0.884% at 1.25 times full-search power, not below 0.883%
+   IR-SCALED FAIL: VDD drops 2.699% at 1.25 times full-search power, above 2.0%
+
+The first is one of ten pads of release 1.0, and the last is release 1.0 without its east pad straps
+and with the west pair unbonded.
+
 Not run here: ``signoff run --release`` on release 1.1, which would fail on the open mutation score
-alone, as release 1.0's did (``release_1_0.rst``), and the failing cases of the ECO's checks, which
-were run in the working tree on the same layouts (``pad_straps.rst``).
+alone, as release 1.0's did (``release_1_0.rst``).
