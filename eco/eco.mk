@@ -129,16 +129,21 @@ picture-straps: pad-straps
 	  openroad -gui eco/picture.tcl > $(STRAPS)/picture.log 2>&1
 	magick $(STRAPS)/pad_straps.png -colors 64 doc/images/pad_straps.png
 
-# VIEWS OF BOTH RELEASES
-# Release 1.0's views are written again from its own database, and every view of release 1.1
-# is compared with its namesake byte for byte.
-RELEASE_1_0_VIEWS := build/handoff_1_0
-handoff-compare: $(RELEASE_1_0)
+# VIEWS AGAINST RELEASE 1.1
+# Release 1.1's views are written again from the same database by its own writer, which gave
+# Liberty views of the func mode alone with the arcs as the model wrote them. Every view of the
+# hand-off is compared with its namesake byte for byte, and one that release 1.1 lacks is new.
+RELEASE_1_1_VIEWS = $(HANDOFF_PROBE)/release_1_1
+HANDOFF_COMPARE = $(HANDOFF_PROBE)/handoff_compare.txt
+handoff-compare: $(STRAPS_DB).odb $(STRAPS_GDS)
 	test -d $(HANDOFF_DIR)
-	$(MAKE) handoff HANDOFF_DIR=$(RELEASE_1_0_VIEWS) HANDOFF_LAYOUT=$(FINAL) HANDOFF_GDS=$(RELEASE_1_0_GDS)
+	$(MAKE) handoff HANDOFF_DIR=$(RELEASE_1_1_VIEWS) $(HANDOFF_RELEASE_1_1)
+	for view in $$(cd $(RELEASE_1_1_VIEWS) && ls *.gds *.lef *.v *.lib *.spef *.sdc); do \
+	  test -e $(HANDOFF_DIR)/$$view || { echo "HANDOFF-COMPARE ERROR: the hand-off has no $$view"; exit 2; }; \
+	done
 	for view in $$(cd $(HANDOFF_DIR) && ls *.gds *.lef *.v *.lib *.spef *.sdc); do \
-	  test -e $(RELEASE_1_0_VIEWS)/$$view || { echo "HANDOFF-COMPARE ERROR: release 1.0 has no $$view"; exit 2; }; \
-	  if cmp -s $(HANDOFF_DIR)/$$view $(RELEASE_1_0_VIEWS)/$$view; then echo "same     $$view"; \
+	  if test ! -e $(RELEASE_1_1_VIEWS)/$$view; then echo "new      $$view"; \
+	  elif cmp -s $(HANDOFF_DIR)/$$view $(RELEASE_1_1_VIEWS)/$$view; then echo "same     $$view"; \
 	  else echo "differs  $$view"; fi; \
-	done > $(STRAPS)/handoff_compare.txt
-	cat $(STRAPS)/handoff_compare.txt
+	done > $(HANDOFF_COMPARE)
+	cat $(HANDOFF_COMPARE)

@@ -1,5 +1,5 @@
-HANDOFF_DIR := build/handoff
-HANDOFF_PROBE := build/handoff_probe
+HANDOFF_DIR ?= build/handoff
+HANDOFF_PROBE ?= build/handoff_probe
 HANDOFF_THREADS ?= 4
 HANDOFF_MODE := func
 HANDOFF_PADS := 52
@@ -19,23 +19,44 @@ signoff_modes = $(shell python3 -c "import tomllib; \
   [print($(1)) for mode in load(tomllib.load(open('$(SIGNOFF_CONFIG)', 'rb')))]")
 HANDOFF_MODES = $(call signoff_modes,'%s {%s}' % (mode['name']$(comma) ' '.join(mode['sdc'])))
 HANDOFF_MODE_NAMES = $(call signoff_modes,mode['name'])
+
+# Liberty views by mode and corner. Those of HANDOFF_MODE keep the names of release 1.1, which
+# wrote that mode alone. Setup arcs that the SDC bounds with -ignore_clock_latency are taken
+# from a second model with ideal clocks, because the model writer takes the clock's arrival at
+# the register off them. Release 1.1 kept them as written (HANDOFF_IDEAL_ARCS=0).
+HANDOFF_LIBERTY_MODES ?= $(HANDOFF_MODE_NAMES)
+HANDOFF_IDEAL_ARCS ?= 1
+liberty_name = $(TOP)_$(if $(filter $(HANDOFF_MODE),$(1)),,$(1)_)$(2)
+
 HANDOFF_ENV = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(HANDOFF_THREADS) FLOW_BUILD=$(BUILD) TMPDIR=/tmp \
   HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_DB=$(HANDOFF_LAYOUT).odb
 LABEL_LAYER = $(shell awk '$$1 == "NAME" && $$2 == "TopMetal2/PIN" {print $$3 "/" $$4}' $(PLATFORM_DIR)/sg13g2.map)
 
 check_handoff = python3 scripts/check_handoff.py $(1) --top $(TOP) --corners $(HANDOFF_CORNERS) \
-  --modes $(HANDOFF_MODE_NAMES) \
-  --liberty-sdc $(HANDOFF_MODE)_liberty.sdc --pads $(HANDOFF_PADS) --signals $(HANDOFF_SIGNALS) \
+  --modes $(HANDOFF_MODE_NAMES) --liberty-modes $(HANDOFF_LIBERTY_MODES) --unnamed-mode $(HANDOFF_MODE) \
+  --pads $(HANDOFF_PADS) --signals $(HANDOFF_SIGNALS) \
   --pin-layer TopMetal2 --label-layer $(LABEL_LAYER) --bond-pad bondpad_70x70
 pinout_table = python3 scripts/pinout.py $(1) --bond-pad bondpad_70x70 --bond-lef $(BOND_PAD_LEF) \
   --pads $(HANDOFF_PADS) --output $(2)
 
-.PHONY: handoff handoff-fails handoff-budgets pinout pinout-fails
+.PHONY: handoff handoff-fails handoff-budgets handoff-budgets-fails pinout pinout-fails
 
 # VIEWS
 # Every view of the die, from the routed database and the GDS, which must be built first. The
-# Liberty views are timed from the functional constraints without set_driving_cell, which the
-# model would count into every arc, and each corner is written in a session of its own.
+# Liberty views are timed from each mode's constraints without set_driving_cell, which the
+# model would count into every arc, and each corner and mode is written in a session of its own.
+define liberty_view
+HANDOFF_CORNER=$(2) HANDOFF_SDC=$(HANDOFF_DIR)/$(1)_liberty.sdc HANDOFF_LIBRARY=$(call liberty_name,$(1),$(2)) \
+  HANDOFF_VIEW=$(HANDOFF_DIR)/$(call liberty_name,$(1),$(2)).lib \
+  HANDOFF_IDEAL_VIEW=$(if $(filter 1,$(HANDOFF_IDEAL_ARCS)),$(HANDOFF_DIR)/logs/$(call liberty_name,$(1),$(2))_ideal.lib) \
+  $(HANDOFF_ENV) $(call timing_script,flow/handoff_timing.tcl,$(HANDOFF_DIR)/logs/timing_$(1)_$(2).log) \
+  || { tail -20 $(HANDOFF_DIR)/logs/timing_$(1)_$(2).log; false; }
+$(if $(filter 1,$(HANDOFF_IDEAL_ARCS)),python3 scripts/ideal_clock_arcs.py $(HANDOFF_DIR)/$(call liberty_name,$(1),$(2)).lib \
+  $(HANDOFF_DIR)/logs/$(call liberty_name,$(1),$(2))_ideal.lib --sdc $(HANDOFF_DIR)/$(1)_liberty.sdc \
+  > $(HANDOFF_DIR)/logs/ideal_arcs_$(1)_$(2).log; status=$$?; cat $(HANDOFF_DIR)/logs/ideal_arcs_$(1)_$(2).log; \
+  test $$status -eq 0)
+endef
+
 handoff: $(HANDOFF_LAYOUT).odb $(HANDOFF_GDS)
 	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/logs
 	cp $(HANDOFF_GDS) $(HANDOFF_DIR)/$(TOP).gds
@@ -43,15 +64,14 @@ handoff: $(HANDOFF_LAYOUT).odb $(HANDOFF_GDS)
 	  $(call timing_script,flow/handoff.tcl,$(HANDOFF_DIR)/logs/handoff.log) \
 	  || { tail -20 $(HANDOFF_DIR)/logs/handoff.log; false; }
 	python3 scripts/abstract_pins.py $(HANDOFF_DIR)/logs/abstract.lef > $(HANDOFF_DIR)/$(TOP).lef
-	grep -v '^set_driving_cell ' $(HANDOFF_DIR)/$(HANDOFF_MODE).sdc > $(HANDOFF_DIR)/$(HANDOFF_MODE)_liberty.sdc
-	! grep -q set_driving_cell $(HANDOFF_DIR)/$(HANDOFF_MODE)_liberty.sdc
-	$(foreach corner,$(HANDOFF_CORNERS),HANDOFF_CORNER=$(corner) HANDOFF_SDC=$(HANDOFF_DIR)/$(HANDOFF_MODE)_liberty.sdc \
-	  $(HANDOFF_ENV) $(call timing_script,flow/handoff_timing.tcl,$(HANDOFF_DIR)/logs/timing_$(corner).log) \
-	  || { tail -20 $(HANDOFF_DIR)/logs/timing_$(corner).log; false; }$(newline))
+	$(foreach mode,$(HANDOFF_LIBERTY_MODES),grep -v '^set_driving_cell ' $(HANDOFF_DIR)/$(mode).sdc \
+	  > $(HANDOFF_DIR)/$(mode)_liberty.sdc && ! grep -q set_driving_cell $(HANDOFF_DIR)/$(mode)_liberty.sdc$(newline))
+	$(foreach mode,$(HANDOFF_LIBERTY_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call liberty_view,$(mode),$(corner))$(newline)))
 	$(call check_handoff,$(HANDOFF_DIR))
 
-# The check must fail on a netlist without ring_latch, on an empty SPEF and on a missing LEF.
-# The copies are hard links, so each changed view is removed before it is written.
+# The check must fail on a netlist without ring_latch, on an empty SPEF, on a missing LEF, on a
+# missing view of a test mode and on a view of the wrong mode. The copies are hard links, so
+# each changed view is removed before it is written.
 HANDOFF_CASES = $(HANDOFF_PROBE)/cases
 handoff-fails: handoff
 	rm -rf $(HANDOFF_CASES) && mkdir -p $(HANDOFF_CASES)
@@ -70,36 +90,70 @@ handoff-fails: handoff
 	rm $(HANDOFF_CASES)/missing/$(TOP).lef
 	$(call check_handoff,$(HANDOFF_CASES)/missing) > $(HANDOFF_CASES)/missing.log; test $$? -eq 1
 	grep "HANDOFF FAIL: missing view: .*/$(TOP).lef" $(HANDOFF_CASES)/missing.log
+	cp -al $(HANDOFF_DIR) $(HANDOFF_CASES)/mode_missing
+	rm $(HANDOFF_CASES)/mode_missing/$(TOP)_capture_fast_1p32V_m40C.lib
+	$(call check_handoff,$(HANDOFF_CASES)/mode_missing) > $(HANDOFF_CASES)/mode_missing.log; test $$? -eq 1
+	grep "HANDOFF FAIL: missing view: .*/$(TOP)_capture_fast_1p32V_m40C.lib" $(HANDOFF_CASES)/mode_missing.log
+	cp -al $(HANDOFF_DIR) $(HANDOFF_CASES)/mode_swapped
+	rm $(HANDOFF_CASES)/mode_swapped/$(TOP)_capture_slow_1p08V_125C.lib
+	cp $(HANDOFF_DIR)/$(TOP)_shift_slow_1p08V_125C.lib $(HANDOFF_CASES)/mode_swapped/$(TOP)_capture_slow_1p08V_125C.lib
+	$(call check_handoff,$(HANDOFF_CASES)/mode_swapped) > $(HANDOFF_CASES)/mode_swapped.log; test $$? -eq 1
+	grep "HANDOFF FAIL: $(TOP)_capture_slow_1p08V_125C.lib: library $(TOP)_shift_slow_1p08V_125C, not" \
+	  $(HANDOFF_CASES)/mode_swapped.log
+	test $$(grep -c "HANDOFF FAIL" $(HANDOFF_CASES)/mode_swapped.log) -eq 1
 
 # BUDGETS
-# Each corner's view read back in a top of its own, against flat timing of the routed design
-# with that corner's libraries and parasitics, one corner a session. Pins inside the die are
-# left out of the top's constraints. The last run of a corner reads the view without the
-# derates, to show which of its arcs already hold them.
+# Each view read back in a top of its own, against flat timing of the routed design with that
+# corner's libraries and parasitics and that mode's constraints, one mode and corner a session.
+# Every signal port is compared but the mode's clocks. Pins inside the die are left out of the
+# top's constraints. The last run reads the view without the derates, to show which of its arcs
+# already hold them.
 BUDGET_DIR = $(HANDOFF_PROBE)/budgets
-BUDGET_PORTS = ring_in ring_latch sample_i[0] sample_i[1] sample_q[0] sample_q[1] capture_trigger \
-  ring_out done frontend_enable
-BUDGET_RUNS = flat_board flat view view_underated
-budget_run = BUDGET_CORNER=$(1) BUDGET_VIEW=$(2) BUDGET_SDC=$(3) BUDGET_REPORT=$(BUDGET_DIR)/$(1)_$(4).tsv \
-  BUDGET_PORTS='$(BUDGET_PORTS)' BUDGET_DB=$(HANDOFF_LAYOUT).odb BUDGET_SPEF=$(HANDOFF_DIR)/$(TOP)_$(1).spef \
-  BUDGET_NETLIST=$(HANDOFF_DIR)/$(TOP).v $(HANDOFF_ENV) \
-  $(call timing_script,flow/handoff_budgets.tcl,$(BUDGET_DIR)/$(1)_$(4).log) || { tail -20 $(BUDGET_DIR)/$(1)_$(4).log; false; }
+BUDGET_TOLERANCE := 0.010
+budget_run = BUDGET_MODE=$(3) BUDGET_CORNER=$(4) BUDGET_VIEW=$(5) BUDGET_LIBRARY=$(call liberty_name,$(3),$(4)) \
+  BUDGET_SDC=$(6) BUDGET_REPORT=$(2)/$(3)_$(4)_$(7).tsv BUDGET_DB=$(HANDOFF_LAYOUT).odb \
+  BUDGET_SPEF=$(1)/$(TOP)_$(4).spef BUDGET_NETLIST=$(1)/$(TOP).v $(HANDOFF_ENV) \
+  $(call timing_script,flow/handoff_budgets.tcl,$(2)/$(3)_$(4)_$(7).log) || { tail -20 $(2)/$(3)_$(4)_$(7).log; false; }
+budget_table = python3 scripts/budget_table.py $(1) --modes $(2) --corners $(HANDOFF_CORNERS) --tolerance $(BUDGET_TOLERANCE)
 
-define budget_corner
-$(call budget_run,$(1),,$(HANDOFF_DIR)/$(HANDOFF_MODE).sdc,flat_board)
-$(call budget_run,$(1),,$(HANDOFF_DIR)/$(HANDOFF_MODE)_liberty.sdc,flat)
-$(call budget_run,$(1),$(HANDOFF_DIR)/$(TOP)_$(1).lib,$(BUDGET_DIR)/top.sdc,view)
-$(call budget_run,$(1),$(HANDOFF_DIR)/$(TOP)_$(1).lib,$(BUDGET_DIR)/top_underated.sdc,view_underated)
-python3 scripts/budget_table.py $(foreach run,$(BUDGET_RUNS),$(BUDGET_DIR)/$(1)_$(run).tsv) > $(BUDGET_DIR)/$(1).rst
+# $(call budget_mode,VIEWS,RUNS,MODE)
+define budget_mode
+grep -v -e 'get_pins' -e 'get_cells' -e 'get_nets' $(1)/$(3)_liberty.sdc > $(2)/$(3)_top.sdc
+grep -v '^set_timing_derate ' $(2)/$(3)_top.sdc > $(2)/$(3)_top_underated.sdc
+$(foreach corner,$(HANDOFF_CORNERS),$(call budget_run,$(1),$(2),$(3),$(corner),,$(1)/$(3).sdc,flat_board)
+$(call budget_run,$(1),$(2),$(3),$(corner),,$(1)/$(3)_liberty.sdc,flat)
+$(call budget_run,$(1),$(2),$(3),$(corner),$(1)/$(call liberty_name,$(3),$(corner)).lib,$(2)/$(3)_top.sdc,view)
+$(call budget_run,$(1),$(2),$(3),$(corner),$(1)/$(call liberty_name,$(3),$(corner)).lib,$(2)/$(3)_top_underated.sdc,view_underated)
+)
 endef
 
 handoff-budgets: handoff
 	rm -rf $(BUDGET_DIR) && mkdir -p $(BUDGET_DIR)
-	grep -v -e 'get_pins' -e 'get_cells' -e 'get_nets' $(HANDOFF_DIR)/$(HANDOFF_MODE)_liberty.sdc > $(BUDGET_DIR)/top.sdc
-	grep -v '^set_timing_derate ' $(BUDGET_DIR)/top.sdc > $(BUDGET_DIR)/top_underated.sdc
-	$(foreach corner,$(HANDOFF_CORNERS),$(call budget_corner,$(corner))$(newline))
-	cat $(foreach corner,$(HANDOFF_CORNERS),$(BUDGET_DIR)/$(corner).rst) > $(BUDGET_DIR)/budgets.rst
-	cat $(BUDGET_DIR)/budgets.rst
+	$(foreach mode,$(HANDOFF_LIBERTY_MODES),$(call budget_mode,$(HANDOFF_DIR),$(BUDGET_DIR),$(mode))$(newline))
+	$(call budget_table,$(BUDGET_DIR),$(HANDOFF_LIBERTY_MODES)) > $(BUDGET_DIR)/budgets.rst; status=$$?; \
+	  cat $(BUDGET_DIR)/budgets.rst; exit $$status
+
+# Release 1.1's writer: Liberty views of the func mode alone, with the arcs as the model wrote
+# them. Read back, its capture_trigger setup arc must fail. A missing run and a cut line must
+# stop the table as unreadable (exit 2).
+HANDOFF_RELEASE_1_1 = HANDOFF_LIBERTY_MODES=$(HANDOFF_MODE) HANDOFF_IDEAL_ARCS=0
+BUDGET_CASES = $(HANDOFF_PROBE)/budget_cases
+handoff-budgets-fails: $(HANDOFF_LAYOUT).odb $(HANDOFF_GDS)
+	$(MAKE) handoff HANDOFF_DIR=$(BUDGET_CASES)/views $(HANDOFF_RELEASE_1_1)
+	rm -rf $(BUDGET_CASES)/runs && mkdir -p $(BUDGET_CASES)/runs
+	$(call budget_mode,$(BUDGET_CASES)/views,$(BUDGET_CASES)/runs,$(HANDOFF_MODE))
+	$(call budget_table,$(BUDGET_CASES)/runs,$(HANDOFF_MODE)) > $(BUDGET_CASES)/release_1_1.rst; test $$? -eq 1
+	grep "BUDGETS FAIL: capture_trigger input setup $(HANDOFF_MODE) slow_1p08V_125C: view optimistic by [0-9.]* ns" \
+	  $(BUDGET_CASES)/release_1_1.rst
+	rm -rf $(BUDGET_CASES)/run_missing $(BUDGET_CASES)/line_cut
+	cp -r $(BUDGET_CASES)/runs $(BUDGET_CASES)/run_missing
+	rm $(BUDGET_CASES)/run_missing/$(HANDOFF_MODE)_typ_1p20V_25C_view.tsv
+	$(call budget_table,$(BUDGET_CASES)/run_missing,$(HANDOFF_MODE)) > $(BUDGET_CASES)/run_missing.log; test $$? -eq 2
+	grep "BUDGETS ERROR: .*$(HANDOFF_MODE)_typ_1p20V_25C_view.tsv" $(BUDGET_CASES)/run_missing.log
+	cp -r $(BUDGET_CASES)/runs $(BUDGET_CASES)/line_cut
+	sed -i '3s/\t[^\t]*$$//' $(BUDGET_CASES)/line_cut/$(HANDOFF_MODE)_fast_1p32V_m40C_flat.tsv
+	$(call budget_table,$(BUDGET_CASES)/line_cut,$(HANDOFF_MODE)) > $(BUDGET_CASES)/line_cut.log; test $$? -eq 2
+	grep "BUDGETS ERROR: .*$(HANDOFF_MODE)_fast_1p32V_m40C_flat.tsv: unparsed line" $(BUDGET_CASES)/line_cut.log
 
 # PINOUT
 pinout: $(HANDOFF_LAYOUT).def

@@ -1,8 +1,8 @@
 source flow/settings.tcl
+set mode $::env(BUDGET_MODE)
 set corner $::env(BUDGET_CORNER)
 set view $::env(BUDGET_VIEW)
 set report_file $::env(BUDGET_REPORT)
-set ports $::env(BUDGET_PORTS)
 set_thread_count $threads
 
 # CORNER
@@ -14,9 +14,35 @@ if {![dict exists $corner_libs $corner]} {
   error "no libraries for corner $corner"
 }
 
+# PORTS
+# The hand-off netlist's signal ports, bit by bit.
+set netlist [open $::env(BUDGET_NETLIST)]
+set declarations {}
+set names {}
+set bits [dict create input {} output {}]
+while {[gets $netlist line] >= 0} {
+  if {[regexp {^\s*(input|output)\s+(\[(\d+):(\d+)\]\s+)?(\w+);} $line -> direction range high low name]} {
+    lappend declarations " $direction $range$name;"
+    lappend names $name
+    if {$range eq ""} {
+      dict lappend bits $direction $name
+    } else {
+      for {set index $high} {$index >= $low} {incr index -1} {
+        dict lappend bits $direction "$name\[$index\]"
+      }
+    }
+  } elseif {[regexp {^\s*wire\s} $line]} {
+    break
+  }
+}
+close $netlist
+if {[llength $names] == 0} {
+  error "no ports in $::env(BUDGET_NETLIST)"
+}
+
 # DESIGN
 # Flat: the routed database with the corner's libraries and SPEF. View: one instance of the
-# die's Liberty cell of that corner in a top of its own, with the same port names.
+# die's Liberty cell of that corner and mode in a top of its own, with the same port names.
 if {$view eq ""} {
   foreach lib [dict get $corner_libs $corner] {
     read_liberty $platform_dir/lib/$lib.lib
@@ -25,23 +51,8 @@ if {$view eq ""} {
   read_spef $::env(BUDGET_SPEF)
 } else {
   read_liberty $view
-  if {[llength [get_libs -quiet ${top}_$corner]] != 1} {
-    error "$view is not the view of $corner"
-  }
-  set netlist [open $::env(BUDGET_NETLIST)]
-  set declarations {}
-  set names {}
-  while {[gets $netlist line] >= 0} {
-    if {[regexp {^\s*(input|output)\s+(\[\d+:\d+\]\s+)?(\w+);} $line -> direction range name]} {
-      lappend declarations " $direction $range$name;"
-      lappend names $name
-    } elseif {[regexp {^\s*wire\s} $line]} {
-      break
-    }
-  }
-  close $netlist
-  if {[llength $names] == 0} {
-    error "no ports in $::env(BUDGET_NETLIST)"
+  if {[llength [get_libs -quiet $::env(BUDGET_LIBRARY)]] != 1} {
+    error "$view is not the view $::env(BUDGET_LIBRARY) of $mode mode at $corner"
   }
   set top_file [file rootname $report_file]_top.v
   set out [open $top_file w]
@@ -55,8 +66,37 @@ if {$view eq ""} {
 }
 read_sdc $::env(BUDGET_SDC)
 
+# The mode's clock ports carry no budget of their own.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set ports {}
+foreach direction {input output} {
+  foreach port [lsort -dictionary [dict get $bits $direction]] {
+    if {$port ni $clock_ports} {
+      lappend ports $port
+    }
+  }
+}
+
 # BUDGETS
-# The worst slack of the paths from each input or to each output, late and early.
+# The worst slack of the paths from each input or to each output, late and early, then the same
+# for each clock that captures from the input or launches to the output, which gives every arc
+# of the view its own row.
+proc budget_row {report mode corner port direction delay clock ends} {
+  if {[llength $ends] == 0} {
+    puts $report "$mode\t$corner\t$port\t$direction\t$delay\t$clock\t-\t-"
+    return
+  }
+  set end [lindex $ends 0]
+  set inner [expr {$direction eq "input" ? [get_property $end endpoint] : [get_property $end startpoint]}]
+  puts $report [format "%s\t%s\t%s\t%s\t%s\t%s\t%.3f\t%s" $mode $corner $port $direction $delay $clock \
+    [get_property $end slack] [get_full_name $inner]]
+}
+
 set report [open $report_file w]
 foreach port $ports {
   set object [get_ports $port]
@@ -66,15 +106,17 @@ foreach port $ports {
   set direction [get_property $object direction]
   set side [expr {$direction eq "input" ? "-from" : "-to"}]
   foreach delay {max min} {
-    set ends [find_timing_paths $side $object -path_delay $delay -group_path_count 1 -sort_by_slack]
-    if {[llength $ends] == 0} {
-      puts $report "$corner\t$port\t$direction\t$delay\t-\t-"
-      continue
+    budget_row $report $mode $corner $port $direction $delay - \
+      [find_timing_paths $side $object -path_delay $delay -group_path_count 1 -sort_by_slack]
+    foreach clock [all_clocks] {
+      if {$direction eq "input"} {
+        set ends [find_timing_paths -from $object -to $clock -path_delay $delay -group_path_count 1 -sort_by_slack]
+      } else {
+        set ends [find_timing_paths -from $clock -to $object -path_delay $delay -group_path_count 1 -sort_by_slack]
+      }
+      budget_row $report $mode $corner $port $direction $delay [get_name $clock] $ends
     }
-    set end [lindex $ends 0]
-    set inner [expr {$side eq "-from" ? [get_property $end endpoint] : [get_property $end startpoint]}]
-    puts $report [format "%s\t%s\t%s\t%s\t%.3f\t%s" $corner $port $direction $delay [get_property $end slack] \
-      [get_full_name $inner]]
   }
 }
 close $report
+puts "budgets: [llength $ports] ports, clocks [lsort $clock_ports] left out"

@@ -14,13 +14,24 @@ foreach lib $libs {
 }
 
 # DESIGN
+# One mode a session too, from that mode's SDC.
 read_db $::env(HANDOFF_DB)
 read_spef $handoff_dir/${top}_$corner.spef
 read_sdc $::env(HANDOFF_SDC)
 
 # TIMING VIEW
-set view $handoff_dir/${top}_$corner.lib
-write_timing_model -library_name ${top}_$corner -cell_name $top $view
+set view $::env(HANDOFF_VIEW)
+write_timing_model -library_name $::env(HANDOFF_LIBRARY) -cell_name $top $view
+
+# IDEAL CLOCKS
+# The model takes the clock's arrival at the capturing register off every input check, the
+# inputs bounded with -ignore_clock_latency too. A second model with ideal clocks gives those
+# inputs' arcs, which scripts/ideal_clock_arcs.py puts into the view.
+set ideal_view $::env(HANDOFF_IDEAL_VIEW)
+if {$ideal_view ne ""} {
+  unset_propagated_clock [all_clocks]
+  write_timing_model -library_name $::env(HANDOFF_LIBRARY) -cell_name $top $ideal_view
+}
 
 # SUPPLIES
 # The model gives every supply the core voltage. The pad supplies take the pad library's.

@@ -74,6 +74,8 @@ def read_liberty(path, top):
         group, group_name, attribute, value = match.groups()
         if group:
             stack.append((group, group_name))
+            if group == "library" and len(stack) == 1:
+                facts["library"] = group_name
         elif attribute:
             if not stack:
                 raise Unreadable(f"attribute {attribute} outside any group")
@@ -186,7 +188,8 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--corners", nargs="+", required=True)
     parser.add_argument("--modes", nargs="+", required=True)
-    parser.add_argument("--liberty-sdc", required=True, help="the SDC that the Liberty views were written from")
+    parser.add_argument("--liberty-modes", nargs="+", required=True, help="modes with Liberty views")
+    parser.add_argument("--unnamed-mode", required=True, help="mode whose Liberty views do not name it")
     parser.add_argument("--pads", type=int, required=True)
     parser.add_argument("--signals", type=int, required=True)
     parser.add_argument("--pin-layer", required=True)
@@ -197,10 +200,19 @@ def main():
         fail_to_run(f"no folder {args.views}")
 
     top = args.top
+    unknown = sorted(set(args.liberty_modes) - set(args.modes))
+    if unknown:
+        fail_to_run(f"Liberty views of modes that have no SDC: {' '.join(unknown)}")
+    libraries = {}
+    for mode in args.liberty_modes:
+        for corner in args.corners:
+            stem = f"{top}_{corner}" if mode == args.unnamed_mode else f"{top}_{mode}_{corner}"
+            libraries[f"{stem}.lib"] = (mode, corner)
+    liberty_sdcs = [f"{mode}_liberty.sdc" for mode in args.liberty_modes]
     views = {"lef": [f"{top}.lef"], "gds": [f"{top}.gds"], "netlist": [f"{top}.v", f"{top}_pg.v"],
-             "liberty": [f"{top}_{corner}.lib" for corner in args.corners],
+             "liberty": list(libraries),
              "spef": [f"{top}_{corner}.spef" for corner in args.corners],
-             "sdc": [f"{mode}.sdc" for mode in args.modes] + [args.liberty_sdc]}
+             "sdc": [f"{mode}.sdc" for mode in args.modes] + liberty_sdcs}
     readers = {"lef": read_lef, "liberty": read_liberty, "netlist": read_netlist, "spef": read_spef,
                "sdc": read_sdc}
     failures = []
@@ -258,7 +270,7 @@ def main():
                         failures.append(f"{name}: {command} on {port}, an {signals[port]}")
                     elif command in ("set_output_delay", "set_load") and signals[port] != "output":
                         failures.append(f"{name}: {command} on {port}, an {signals[port]}")
-            if name == args.liberty_sdc and any(command == "set_driving_cell" for command, _ in result):
+            if name in liberty_sdcs and any(command == "set_driving_cell" for command, _ in result):
                 failures.append(f"{name}: the Liberty views' constraints hold set_driving_cell")
             continue
         view_signals, view_supplies, facts = result
@@ -275,7 +287,9 @@ def main():
         elif view_supplies:
             failures.append(f"{name}: has the supply ports {sorted(view_supplies)}")
         if kind == "liberty":
-            corner = name[len(top) + 1:-len(".lib")]
+            mode, corner = libraries[name]
+            if facts.get("library") != name[:-len(".lib")]:
+                failures.append(f"{name}: library {facts.get('library')}, not {name[:-len('.lib')]} of {mode} mode")
             check_corner(name, corner, facts, failures)
 
     # GDS
