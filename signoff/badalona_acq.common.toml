@@ -1,9 +1,3 @@
-# DECKS
-# The extra rules run on one core and would take over an hour on this die, so they are left
-# out as at a release.
-[decks]
-extra_rules = false
-
 # KIT VIEWS
 # The kit's list holds no pad ring cells, so the I/O cells and bond pads are named here.
 [platform]

@@ -12,3 +12,9 @@ layout = "build/flow"
 synth = "$layout/synth/synth.v"
 def = "$layout/8_eco.def"
 gds = "$layout/8_final.gds"
+
+# DECKS
+# Release 1.0 keeps the kit's extra rules off, as a release of over 10,000 cells does. Release
+# 1.2, whose layout below TopMetal1 is this one, runs them.
+[decks]
+extra_rules = false
