@@ -18,7 +18,7 @@ define newline
 endef
 
 .PHONY: all synth floorplan scan pdn place cts route eco gds clock-tree clock-tree-routed \
-  clock-tree-signoff clock-skew-steps clock-tree-fails picture-routed signoff ci-flow check-flow equiv early check-floorplan \
+  clock-tree-signoff clock-skew-steps clock-tree-fails clock-tree-edge-fails picture-routed signoff ci-flow check-flow equiv early check-floorplan \
   check-floorplan-fails antenna-strict antenna-strict-fails hold-correlation picture signoff-ci test clean versions
 
 .DEFAULT_GOAL := all
@@ -153,29 +153,41 @@ check-floorplan-fails:
 	  --lef-dir $(PLATFORM_DIR)/lef --only macros > $(BUILD)/reports/macro_in_halo.txt; test $$? -eq 1
 	grep -q "cells inside macro halos" $(BUILD)/reports/macro_in_halo.txt
 
-# The core clock tree against its insertion and skew limits in every mode, after the tree and
-# on the routed wires. It must fail on the placed design, whose clocks have no tree yet.
-clock_tree_check = PLATFORM_DIR=$(PLATFORM_DIR) CLOCK_TREE_DB=$(1) CLOCK_TREE_PARASITICS=$(2) \
-  CLOCK_TREE_REPORT=$(3) $(call timing_script,scripts/clock_tree.tcl,$(4))
+# The core clock tree in every mode, after the tree and on the routed wires: insertion, the skew
+# of each edge, the distortion between them and the pulse widths at the sinks. It must fail on
+# the placed design, whose clocks have no tree yet. CLOCK_TREE_OUT moves reports and logs.
+CLOCK_TREE_OUT ?= $(BUILD)
+clock_tree_check = mkdir -p $(dir $(3)) $(dir $(4)) && PLATFORM_DIR=$(PLATFORM_DIR) CLOCK_TREE_DB=$(strip $(1)) \
+  CLOCK_TREE_PARASITICS=$(strip $(2)) CLOCK_TREE_REPORT=$(strip $(3)) CLOCK_TREE_CORNER=$(or $(strip $(5)),slow) \
+  $(call timing_script,scripts/clock_tree.tcl,$(4))
 
 clock-tree: cts
-	$(call clock_tree_check,$(BUILD)/6_cts.odb,placement,$(BUILD)/reports/clock_tree_cts.rpt,\
-	  $(BUILD)/clock_tree_cts.log) \
-	  || { cat $(BUILD)/reports/clock_tree_cts.rpt; false; }
-	cat $(BUILD)/reports/clock_tree_cts.rpt
+	$(call clock_tree_check,$(BUILD)/6_cts.odb,placement,$(CLOCK_TREE_OUT)/reports/clock_tree_cts.rpt,\
+	  $(CLOCK_TREE_OUT)/clock_tree_cts.log) \
+	  || { cat $(CLOCK_TREE_OUT)/reports/clock_tree_cts.rpt; false; }
+	cat $(CLOCK_TREE_OUT)/reports/clock_tree_cts.rpt
 
 clock-tree-routed: eco
-	$(call clock_tree_check,$(FINAL).odb,extracted,$(BUILD)/reports/clock_tree_route.rpt,$(BUILD)/clock_tree_route.log) \
-	  || { cat $(BUILD)/reports/clock_tree_route.rpt; false; }
-	cat $(BUILD)/reports/clock_tree_route.rpt
+	$(call clock_tree_check,$(FINAL).odb,extracted,$(CLOCK_TREE_OUT)/reports/clock_tree_route.rpt,\
+	  $(CLOCK_TREE_OUT)/clock_tree_route.log) \
+	  || { cat $(CLOCK_TREE_OUT)/reports/clock_tree_route.rpt; false; }
+	cat $(CLOCK_TREE_OUT)/reports/clock_tree_route.rpt
 
-# Once more on the slow parasitics of the last whole sign-off run of release 1.1.
-SIGNOFF_SPEF = $(abspath build/signoff/straps/parasitics/slow_1p08V_125C.spef)
+# Once more on the parasitics of the last whole sign-off run of release 1.1, a session for each
+# corner, and both in one report. The limits hold at the slow corner and the pulse widths at both.
+SIGNOFF_PARASITICS ?= build/signoff/straps/parasitics
+SIGNOFF_SPEF = $(abspath $(SIGNOFF_PARASITICS)/slow_1p08V_125C.spef)
+SIGNOFF_FAST_SPEF = $(abspath $(SIGNOFF_PARASITICS)/fast_1p32V_m40C.spef)
+CLOCK_SIGNOFF = $(CLOCK_TREE_OUT)/reports/clock_tree_signoff
 clock-tree-signoff: pad-straps
 	test -s $(SIGNOFF_SPEF)
-	$(call clock_tree_check,$(STRAPS_DB).odb,$(SIGNOFF_SPEF),$(BUILD)/reports/clock_tree_signoff.rpt,$(BUILD)/clock_tree_signoff.log) \
-	  || { cat $(BUILD)/reports/clock_tree_signoff.rpt; false; }
-	cat $(BUILD)/reports/clock_tree_signoff.rpt
+	test -s $(SIGNOFF_FAST_SPEF)
+	$(call clock_tree_check,$(STRAPS_DB).odb,$(SIGNOFF_SPEF),$(CLOCK_SIGNOFF)_slow.rpt,\
+	  $(CLOCK_TREE_OUT)/clock_tree_signoff_slow.log,slow); slow=$$?; \
+	$(call clock_tree_check,$(STRAPS_DB).odb,$(SIGNOFF_FAST_SPEF),$(CLOCK_SIGNOFF)_fast.rpt,\
+	  $(CLOCK_TREE_OUT)/clock_tree_signoff_fast.log,fast); fast=$$?; \
+	cat $(CLOCK_SIGNOFF)_slow.rpt $(CLOCK_SIGNOFF)_fast.rpt > $(CLOCK_SIGNOFF).rpt; cat $(CLOCK_SIGNOFF).rpt; \
+	test $$slow -eq 0 && test $$fast -eq 0
 
 # The skew of the same parasitics under the sign-off's measure and under ours, one change a row.
 CLOCK_SKEW_DIR = build/checks/clock_skew
@@ -190,9 +202,29 @@ clock-skew-steps: pad-straps
 	  cat $(CLOCK_SKEW_DIR)/steps.txt; exit $$status
 
 clock-tree-fails: place
-	$(call clock_tree_check,$(BUILD)/5_place.odb,placement,$(BUILD)/reports/clock_tree_untreed.rpt,$(BUILD)/clock_tree_untreed.log); \
-	  test $$? -eq 1
-	grep -q "CLOCK-TREE FAIL: func: insertion" $(BUILD)/reports/clock_tree_untreed.rpt
+	$(call clock_tree_check,$(BUILD)/5_place.odb,placement,$(CLOCK_TREE_OUT)/reports/clock_tree_untreed.rpt,\
+	  $(CLOCK_TREE_OUT)/clock_tree_untreed.log); test $$? -eq 1
+	grep -q "CLOCK-TREE FAIL: func: insertion" $(CLOCK_TREE_OUT)/reports/clock_tree_untreed.rpt
+
+# The check must fail on the falling edge alone when one lockup latch's clock falls late. A copy
+# of release 1.1 puts two slow NOR and inverter stages in front of the latch, and a copy of the
+# sign-off's slow SPEF ends the latch's clock wire on the first of them. The latch is a core_clk
+# sink in shift and capture only.
+LATE_FALL_PIN = scan_lockup_2_4/GATE_N
+LATE_FALL = $(CLOCK_TREE_OUT)/late_fall
+LATE_FALL_EDGE = skew 0.800 ns over 0.6 ns, falling edge, u_core.u_fft.u_stage2.line_im[11][4]$$_DFF_P_/CLK to scan_lockup_2_4/GATE_N
+LATE_FALL_FAILS = 'CLOCK-TREE FAIL: shift: $(LATE_FALL_EDGE)' 'CLOCK-TREE FAIL: capture: $(LATE_FALL_EDGE)'
+clock-tree-edge-fails: pad-straps
+	test -s $(SIGNOFF_SPEF)
+	mkdir -p $(LATE_FALL)
+	LATE_FALL_INPUT=$(STRAPS_DB).odb LATE_FALL_OUTPUT=$(LATE_FALL)/late_fall.odb LATE_FALL_PIN=$(LATE_FALL_PIN) \
+	  $(call timing_script,scripts/clock_late_fall.tcl,$(LATE_FALL)/late_fall.log)
+	python3 scripts/clock_spef_pin.py $(SIGNOFF_SPEF) --pin $(LATE_FALL_PIN) --to late_fall_nor_1/A \
+	  --cell sg13g2_nor2_1 -o $(LATE_FALL)/late_fall.spef
+	$(call clock_tree_check,$(LATE_FALL)/late_fall.odb,$(abspath $(LATE_FALL))/late_fall.spef,\
+	  $(LATE_FALL)/clock_tree.rpt,$(LATE_FALL)/clock_tree.log); test $$? -eq 1
+	grep '^CLOCK-TREE FAIL' $(LATE_FALL)/clock_tree.rpt > $(LATE_FALL)/fails.txt
+	printf '%s\n' $(LATE_FALL_FAILS) | diff - $(LATE_FALL)/fails.txt
 
 # The kit's antenna deck made stricter, so that a driver joined only by a higher metal no longer
 # protects the layers below it. The I/O cells' LEF has no antenna data, so this is the only check
@@ -248,11 +280,13 @@ equiv: place
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/5_place.def --out build/signoff/early -j $(THREADS)
 
-# The whole sign-off of release 1.0 and of release 1.1, its pad strap ECO, with the project's
-# own checks beside them. The clock tree is checked last, on the parasitics of the sign-off.
+# The whole sign-off of release 1.0 and of the release layout, release 1.0 with its pad strap
+# ECO, with the project's own checks beside them. The clock tree is checked last, on the
+# parasitics of the sign-off.
 signoff: gds
 	$(MAKE) pad-straps-gds
 	$(MAKE) handoff pinout
+	$(MAKE) handoff-budgets handoff-compare
 	$(MAKE) clock-tree-routed gating-share
 	$(MAKE) scan-shift PLACED_NETLIST=$(FINAL).v
 	$(MAKE) reset-x SYNTH_NETLIST=$(FINAL).v
@@ -262,7 +296,7 @@ signoff: gds
 	$(MAKE) straps-currents
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full -j $(THREADS)
 	signoff run $(STRAPS_CONFIG) --out build/signoff/straps -j $(THREADS)
-	$(MAKE) clock-tree-signoff clock-skew-steps
+	$(MAKE) clock-tree-signoff clock-skew-steps clock-tree-edge-fails
 
 signoff-ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci -j $(THREADS)

@@ -206,8 +206,19 @@ total                                        3.20 ns
 total with the 5% late derate                3.36 ns
 ===========================================  =======
 
-This is within the 3.5 ns limit. Skew must stay within 0.6 ns over every core clock sink, macro clock pins
-and root enable flops included, in every mode.
+This is within the 3.5 ns limit, which is held at the rising edge, the edge that times every port. Skew
+must stay within 0.6 ns over every core clock sink, macro clock pins, lockup latches and root enable
+flops included, in every mode.
+
+The skew limit bounds the spread of one edge of ``core_clk`` over every sink of its tree. The rising
+edge is taken over all sinks and the falling edge over all sinks, each in func, shift and capture, at
+the slow corner with the SDC's on-chip variation (derates of 0.95 early and 1.05 late) and on the
+sign-off's parasitics. A sink's arrival is the midpoint of its early and late arrival, the measure of
+the sign-off's ``clock_skew_ns``. The falling edge reaches a sink later than the rising edge, mostly
+because the input pad passes a fall more slowly than a rise, and no tree can remove that. This
+difference between the two edges at a sink is the duty-cycle distortion. It is a figure of its own,
+held against the cells' minimum pulse width through the shortest high and low time at any sink, and
+does not count as skew.
 
 Each domain has its own reset, released by a two-stage synchronizer on its own clock. ``rst_n`` asserts all
 three asynchronously. The ring can hold the core domain or the sample domain in reset alone through a bit

@@ -91,4 +91,69 @@ Not yet checked
   func, where three of the seven latches are on core_clk, the sign-off's measure gives
   0.684 ns. Late arrival at the active edge over flops, latches and SRAM pins gives
   0.769 ns in shift and 0.720 ns in func, and 0.356 ns with the latches at their rising
-  edge. Whether a latch's opening edge counts against the 0.6 ns limit is not yet settled.
+  edge. The next section settles how the 0.6 ns limit treats the two edges.
+
+Both edges
+----------
+
+The check now reads both edges at every flop, lockup latch and SRAM clock pin, and holds each edge
+on its own to 0.6 ns by the midpoint of early and late arrival, as ``doc/plan.rst`` defines the
+limit. It also prints the late arrival and the late-minus-early spread, the sign-off's mixed
+measure, the insertion of each edge, the distortion between the edges at the pad and at the sinks,
+the shortest high and low time against each cell's minimum pulse width, and the board's edge rate
+at the pad. The slow and the fast corner run in separate sessions.
+
+The rows below are from ``make clock-tree-signoff`` on ``build/eco_straps/9_straps.odb`` with the
+slow SPEF of release 1.1's sign-off run (``build/signoff/straps/parasitics``). Release 1.0's SPEF
+(``SIGNOFF_PARASITICS=build/signoff/full/parasitics``) gives the same report to the last digit.
+
+========  ========  =====  ==============================================================
+func      shift     edge   core_clk sinks at the slow corner
+========  ========  =====  ==============================================================
+0.684 ns  0.730 ns  both   sign-off's measure, flops rising and lockup latches falling,
+                           midpoint, no SRAM pins (7,478 and 8,159 sinks)
+0.339 ns  0.339 ns  rise   midpoint over every sink (7,498 and 8,179), the limit's measure
+0.356 ns  0.356 ns  rise   late arrival
+0.634 ns  0.634 ns  rise   late minus early
+0.264 ns  0.316 ns  fall   midpoint over every sink, the limit's measure
+0.277 ns  0.331 ns  fall   late arrival
+0.618 ns  0.673 ns  fall   late minus early
+========  ========  =====  ==============================================================
+
+Capture gives the shift figures. The layout tool's timer reads the sign-off's measure 2 ps above
+OpenROAD's 0.728 ns. Both edges stay within the limit in every mode, so the core clock's skew
+is met and ``core_clock_skew`` can leave ``signoff/pending``. The other figures, the fast
+corner and the board rule are in ``doc/integration.rst``. In short, the falling edge leaves the
+pad cell 0.611 ns after the rising edge (0.254 ns fast), the distortion at the sinks lies between
+0.470 and 0.703 ns, the shortest low time is 3.947 ns in func against a minimum of 0.25 ns, and
+the board may drive core_clk with edges of up to 3.5 ns.
+
+======================================  ======================  ======================
+figure (slow corner, worst mode)        before                  after
+======================================  ======================  ======================
+skew checked                            0.347 ns, late rising   0.339 ns rising and
+                                        edge, flops and SRAMs   0.316 ns falling, every
+                                                                sink, midpoint
+lockup latches                          left out                in both edges
+insertion checked                       2.727 ns, rising        2.727 ns, rising (falling
+                                                                3.325 ns, reported)
+pulse widths and distortion             not checked             3.691 ns least margin
+======================================  ======================  ======================
+
+The failing case is ``make clock-tree-edge-fails``, on the same database and slow SPEF. A large resistance in front of the latch's
+clock pin in a SPEF copy was tried first, but 200 kohm delayed the rise of ``scan_lockup_2_4``
+by 0.381 ns and its fall by only 0.302 ns, so no value breaks the falling edge alone. The target
+therefore puts two stages of a NOR gate (second input tied low) and a heavily loaded inverter in
+front of ``scan_lockup_2_4/GATE_N`` in a copy of the database. The NOR gate's slow rise moves the
+latch's rising edge from 2.299 to 2.632 ns and its falling edge from 2.960 to 3.624 ns. The
+rising edge then spreads 0.400 ns and passes, and the check ends with exit 1 and exactly these
+lines::
+
+   CLOCK-TREE FAIL: shift: skew 0.800 ns over 0.6 ns, falling edge, u_core.u_fft.u_stage2.line_im[11][4]$_DFF_P_/CLK to scan_lockup_2_4/GATE_N
+   CLOCK-TREE FAIL: capture: skew 0.800 ns over 0.6 ns, falling edge, u_core.u_fft.u_stage2.line_im[11][4]$_DFF_P_/CLK to scan_lockup_2_4/GATE_N
+
+The latch is not on core_clk in func. ``make clock-tree-fails`` still fails on the placed design,
+now at both edges and at the pulse widths as well (105.4 ns of insertion).
+
+Not checked: ``make clock-skew-steps`` was not run again, and the pulse widths of the clock gates,
+which OpenSTA's own pulse width check covers, are not part of this check.
