@@ -2,11 +2,12 @@ Integration notes
 =================
 
 Badalona-ACQ is delivered as a complete pad-ring die, ``badalona_acq``, 2,570.4 um square with its seal
-ring and fill, in release 1.1. Release 1.1 is release 1.0 (the layout of the flow at commit b743a7f)
-with straps from every core supply pad to its core ring drawn as a metal-only ECO
-(``runs/pad_straps.rst``). These notes cover what the board and the chip integration need beyond
-``doc/interface.rst``. Figures come from ``make signoff`` on a fresh clone (``runs/release_1_1.rst``)
-unless a line says otherwise.
+ring and fill, in release 1.2. Its layout is that of release 1.1, release 1.0 (the layout of the flow
+at commit b743a7f) with straps from every core supply pad to its core ring drawn as a metal-only ECO
+(``runs/pad_straps.rst``). Release 1.2 adds the kit's extra DRC rules to the sign-off, the clock check
+on both edges and the Liberty views of the test modes. These notes cover what the board and the chip
+integration need beyond ``doc/interface.rst``. Figures come from ``make signoff`` on a fresh clone
+(``runs/release_1_2.rst``) unless a line says otherwise.
 
 Pads and supplies
 -----------------
@@ -58,6 +59,8 @@ Board
 - ``capture_trigger`` and ``rst_n`` are asynchronous. ``rst_n`` must stay low for at least 1 us with all
   three clocks running.
 - ``test_mode`` and ``scan_en`` must be tied low on a production board. ``scan_out`` then stays low.
+- ``core_clk`` must reach its pad with a transition of at most 3.5 ns (10 to 90% of IOVDD), as
+  derived under "Core clock".
 - The ring can be daisy-chained with the front-end's: ``ring_out`` of one part drives ``ring_in`` of
   the next, and ``ring_latch`` and ``ring_clk`` are shared.
 
@@ -74,8 +77,10 @@ failing macros are read from the ``BIST`` register.
 Views
 -----
 
-``make handoff`` writes every view of the die into ``build/handoff/`` from the release 1.1 database
-and GDS, and checks that they all name the same 52 pads and 32 signal ports with the same directions.
+``make handoff`` writes every view of the die into ``build/handoff/`` from the release database
+(``build/eco_straps/9_straps``, the layout of release 1.1) and its GDS. It checks that they all name
+the same 52 pads and 32 signal ports with the same directions and that each Liberty view holds the
+library of its own mode and corner (22 views in all).
 ``make signoff`` runs it before the sign-off. ``runs/handoff_views.rst`` describes how each view is
 made.
 
@@ -87,23 +92,34 @@ LEF abstract               ``badalona_acq.lef``                    outline, 52 b
                                                                    TopMetal2, obstructions elsewhere
 netlist                    ``badalona_acq.v``                      routed netlist without supplies
 netlist with supplies      ``badalona_acq_pg.v``                   adds VDD, VSS, IOVDD, IOVSS
-Liberty, one per corner    ``badalona_acq_CORNER.lib``             func mode, one session per corner
+Liberty, func mode         ``badalona_acq_CORNER.lib``             one per corner, one session each
+Liberty, test modes        ``badalona_acq_shift_CORNER.lib``,      one per mode and corner, one session
+                           ``badalona_acq_capture_CORNER.lib``     each
 SPEF, one per corner       ``badalona_acq_CORNER.spef``            capacitance scaled as the sign-off's
 SDC, one per mode          ``func.sdc``, ``shift.sdc``,            as the sign-off reads them
                            ``capture.sdc``
-SDC of the Liberty views   ``func_liberty.sdc``                    ``func.sdc`` without the board drivers
+SDC of the Liberty views   ``func_liberty.sdc``,                   each mode's SDC without the board
+                           ``shift_liberty.sdc``,                  drivers
+                           ``capture_liberty.sdc``
 =========================  ======================================  ======================================
 
-``make handoff-compare`` writes release 1.0's views again from its own database and compares each
-with release 1.1's byte for byte:
+Setup arcs of inputs that the SDC bounds with ``set_max_delay -ignore_clock_latency`` come from a model
+written with ideal clocks (see "Port budgets"). Each such arc carries a comment that names
+``scripts/ideal_clock_arcs.py``.
 
-- The netlists, ``badalona_acq.v`` and ``badalona_acq_pg.v``, the four SDC files and the LEF abstract
-  are the same. The abstract does not change, because the new straps lie inside its obstructions.
-- The GDS differs on TopMetal1, TopVia2 and TopMetal2 alone (``make gds-frozen``).
-- The three SPEF files differ on three nets, the core-side inputs of the ``done``, ``scan_out[1]`` and
-  ``scan_out[2]`` pads, which run beside the new straps and gain up to 0.53 fF (0.75%). The three
-  Liberty views differ accordingly, by at most 2.7 ps at the slow corner, 1.5 ps typical and 0.8 ps
-  fast.
+``make handoff-compare`` writes release 1.1's views again from the same database, as release 1.1 wrote
+them (Liberty views of the func mode alone, with the arcs as the model wrote them), and compares each
+view of the hand-off with its namesake byte for byte:
+
+- The GDS, the LEF abstract, both netlists, the three SPEF files, the three mode SDC files and
+  ``func_liberty.sdc`` are the same.
+- The three func Liberty views differ in eight setup arcs each and in nothing else: ``capture_trigger``,
+  ``rst_n`` at each of its three clocks, and ``scan_in[0]`` to ``scan_in[3]``.
+- The six Liberty views of the shift and capture modes, ``shift_liberty.sdc`` and
+  ``capture_liberty.sdc`` are new.
+
+Release 1.1's views differ from release 1.0's on three pad nets beside the straps, by at most 2.7 ps
+(``runs/pad_straps.rst``).
 
 Corners and modes
 -----------------
@@ -149,51 +165,150 @@ capture  slow         +1.792 ns, as shift                                       
 capture  fast         +6.322 ns, as shift                                         +0.109 ns, as func
 =======  ===========  ==========================================================  ======================================================
 
-The core clock tree has an insertion delay of 2.727 ns from the core_clk pad, against a limit of 3.5 ns,
-from ``make clock-tree-signoff`` on release 1.1 (``build/eco_straps/9_straps``) with the slow SPEF of
-its sign-off run (``build/signoff/straps``). Its skew is read in two ways. The project's check takes the late arrival of the
-rising edge at every flop and SRAM clock pin of core_clk and finds 0.347 ns in each mode, against the
-0.6 ns limit. The sign-off's ``clock_skew_ns`` takes the midpoint of the early and late arrival at each
-register's active edge, over flops and latches but no SRAM pins, and reports the widest spread of any
-one clock in any mode and corner. Its 0.728 ns comes from the seven scan lockup latches, which open on
-the falling edge of ``GATE_N``. In shift the falling edge reaches every sink 0.47 to 0.70 ns after the
-rising edge, most of it in the core_clk pad cell, while the latches' rising edge lies within the flops'
-spread. The sign-off sets no limit on this figure, and its clock check passes in every mode and corner, with
-a port register skew of at most 0.169 ns. Since the latches are core clock sinks too, the core clock's
-skew by this measure is listed as open in ``signoff/pending`` (``core_clock_skew``). All rows read
-release 1.1 with the sign-off's own slow SPEF, and ``make clock-skew-steps`` gives the steps between the
-two measures, which ``runs/clock_tree.rst`` explains.
+Core clock
+~~~~~~~~~~
 
-=================================  ==========================  ==========================  ==========  ===========  ===========  ========
-run                                measure                     pins                        clocks      mode         corner       skew
-=================================  ==========================  ==========================  ==========  ===========  ===========  ========
-``make clock-tree-signoff``        late arrival of the         flops and SRAM clock pins   core_clk    each         slow         0.347 ns
-                                   rising edge                 (7,495 in func)
-sign-off run of release 1.1        midpoint of early and late  flops and lockup latches    each        all, widest  all, widest  0.728 ns
-                                   at the active edge          (8,159 in shift)            (core_clk   in shift     in slow
-                                                                                           widest)     and capture
-sign-off run of release 1.1        as above                    flops and 3 lockup latches  core_clk    func         slow         0.684 ns
-                                                               (7,478)
-``make clock-skew-steps``          as above                    flops (7,475)               core_clk    func         slow         0.330 ns
-=================================  ==========================  ==========================  ==========  ===========  ===========  ========
+Every flop, lockup latch and SRAM clock pin on ``core_clk`` is a sink of its tree, 7,498 in func and
+8,179 in shift and capture. ``make clock-tree-signoff`` reads both edges at each sink on release 1.1
+(``build/eco_straps/9_straps.odb``) with the slow and the fast SPEF of its sign-off run
+(``build/signoff/straps/parasitics``), one timing session per corner. At the slow corner the tree
+must keep the rising edge within 3.5 ns of insertion and each edge within 0.6 ns of skew, by the
+midpoint of early and late arrival at each sink (``doc/plan.rst``). The fast corner is reported,
+and the pulse widths are checked at both. All figures below come from that run.
+
+====================================  ==============  ==============  ==============  ==============
+figure                                func, slow      shift and       func, fast      shift and
+                                                      capture, slow                   capture, fast
+====================================  ==============  ==============  ==============  ==============
+insertion, rising edge                2.727 ns        2.727 ns        1.158 ns        1.158 ns
+insertion, falling edge               3.271 ns        3.325 ns        1.402 ns        1.402 ns
+skew, rising edge, midpoint           0.339 ns        0.339 ns        0.139 ns        0.139 ns
+skew, rising edge, late arrival       0.356 ns        0.356 ns        0.146 ns        0.146 ns
+skew, rising edge, late minus early   0.634 ns        0.634 ns        0.261 ns        0.261 ns
+skew, falling edge, midpoint          0.264 ns        0.316 ns        0.130 ns        0.130 ns
+skew, falling edge, late arrival      0.277 ns        0.331 ns        0.136 ns        0.136 ns
+skew, falling edge, late minus early  0.618 ns        0.673 ns        0.278 ns        0.278 ns
+distortion at the pad cell's output   0.611 ns        0.611 ns        0.254 ns        0.254 ns
+distortion at the sinks               0.470 to        0.470 to        0.198 to        0.198 to
+                                      0.624 ns        0.703 ns        0.263 ns        0.295 ns
+shortest high time                    5.018 ns        20.135 ns       4.942 ns        20.060 ns
+shortest low time                     3.947 ns        18.964 ns       4.490 ns        19.568 ns
+least margin over the minimum pulse   3.691 ns, low   18.699 ns, low  4.394 ns, low   19.469 ns, low
+width
+====================================  ==============  ==============  ==============  ==============
+
+Both edges stay within 0.6 ns in every mode. The widest spread is that of the rising edge, 0.339 ns
+from ``scan_lockup_0_1/GATE_N`` to ``u_core.u_capture.u_cap1.dout[6]``, and the falling edge spreads
+0.316 ns in shift and capture. The late arrival alone gives 13 to 17 ps more. The late-minus-early
+spread takes the early arrival at one sink against the late arrival at another, so the derates of
+the path that every sink shares from the pad enter it in full, and it is shown for comparison only.
+
+The core_clk pad cell (sg13g2_IOPadIn) passes a rise in 0.152 to 0.168 ns and a fall in 0.757 to
+0.864 ns at the slow corner, into the 0.050 pF of its output net. The falling edge therefore leaves
+the pad cell 0.611 ns after the rising edge (0.578 ns early, 0.644 ns late), and 0.254 ns at the
+fast corner. The tree adds to this or takes a little back, so over the sinks the distortion lies
+between 0.470 and 0.703 ns. The shortest high and low time at each sink are taken from the period
+with the worst pair of arrivals (the late rise and the early fall for a high pulse, and the reverse
+for a low one), with no credit for the shared path. The minimum pulse width comes from each cell's
+Liberty table at the sink's own clock transition. At the slow corner the scan flops need at most
+0.24 ns high and 0.28 ns low, the lockup latches 0.20 ns low and the SRAM clock pins 0.4 ns high
+(0.12 ns at the fast corner), and their Liberty gives no other pulse a minimum. Every pulse keeps at
+least 3.691 ns over its minimum, at ``u_core.u_sequencer.cycle[2]`` in func (3.960 ns against
+0.269 ns).
+
+The sign-off's ``clock_skew_ns`` of 0.728 ns takes each register at the edge that opens it, so it
+sets the seven scan lockup latches, which open on the falling edge of ``GATE_N``, against the flops'
+rising edge, and counts the pad's distortion as skew. The check prints this measure too, 0.730 ns
+in shift and capture (``root_capture`` at 2.241 ns to the fall at ``scan_lockup_0_0/GATE_N`` at
+2.971 ns) and 0.684 ns in func, where three of the latches are on core_clk. ``make clock-skew-steps``
+gives 0.728 ns with OpenROAD's timer and the steps between this measure and ours, which
+``runs/clock_tree.rst`` explains. The sign-off sets no limit on this figure, and its clock check
+passes in every mode and corner, with a port register skew of at most 0.169 ns.
+
+The board must drive ``core_clk`` with a transition of at most 3.5 ns at the pad, measured from 10
+to 90% of IOVDD. This is the pad pin's own ``max_transition`` and the last row of its tables. The
+pad cell's rise delay and its falling output transition do not change with the transition at the
+pad, while its fall delay grows with it (slow Liberty, at 0.050 pF):
+
+==================  ===========  ===========  ============  ========================
+transition at pad   rise delay   fall delay   distortion    later fall, 1.05 derate
+==================  ===========  ===========  ============  ========================
+0.411 ns (SDC)      0.162 ns     0.825 ns     0.663 ns      0
+0.60 ns             0.162 ns     0.903 ns     0.740 ns      +0.081 ns
+1.20 ns             0.162 ns     1.226 ns     1.064 ns      +0.421 ns
+2.40 ns             0.162 ns     1.867 ns     1.704 ns      +1.094 ns
+3.50 ns             0.162 ns     2.435 ns     2.273 ns      +1.690 ns
+==================  ===========  ===========  ============  ========================
+
+A slower edge thus delays the falling edge by the same amount at every sink and leaves both
+spreads as they are. That delay comes out of two margins, and the smaller one binds: the least low
+pulse margin of 3.691 ns, and the least slack of a path that the falling edge launches or captures,
+9.006 ns (a lockup latch into the ring in func, bounded by ``set_max_delay`` without clock latency,
+and 16.799 ns in shift). At 3.5 ns the fall comes 1.690 ns later than with the SDC's board driver,
+which leaves a low time of about 2.26 ns at the worst sink against its 0.27 ns minimum. The margins
+would allow a slower edge than the tables cover, so the tables' end sets the rule. The fast Liberty
+gives 1.825 ns at 3.5 ns against a margin of 4.394 ns. The rule covers timing alone, and how the
+input buffer takes noise on a slow edge is not in its Liberty and was not checked.
 
 Port budgets
 ~~~~~~~~~~~~
 
-``make handoff-budgets`` reads each corner's Liberty view in a top of its own and compares it with flat
-timing of the routed die on that corner's SPEF, with that corner's cell, pad and SRAM libraries. Every
-run has a session of its own, because with two corners loaded every cell takes its delays from the
-library read last. Worst slack in ns, from that target on release 1.1 (``build/eco_straps/9_straps``).
+``make handoff-budgets`` reads each Liberty view, three modes at three corners, in a top of its own and
+compares it with flat timing of the routed die on that corner's SPEF, with that corner's cell, pad and
+SRAM libraries and that mode's SDC from the sign-off's configuration. Every run has a session of its
+own, because with two corners loaded every cell takes its delays from the library read last. Every
+signal port is compared except the mode's clocks (``core_clk``, ``sample_clk`` and ``ring_clk`` in func,
+``core_clk`` in shift and capture), on its worst path and on its worst path to or from each clock.
+The target fails where a view reads more than 10 ps more slack than flat timing, or has no arc where
+flat timing has a path, and stops on a run that it cannot read.
 
-Slow corner, ``slow_1p08V_125C``:
+The model writer takes the clock's arrival at the capturing register off every input setup arc. The
+top adds the arrival back where it counts clock latency, but not under the bounds set with
+``set_max_delay 9.7 -ignore_clock_latency``: those from ``capture_trigger`` and ``rst_n`` in every
+mode, and those between the func clocks, which time ``scan_in[0]`` to ``scan_in[3]`` in func mode
+because their chains begin in the sample domain. Release 1.1's func views were optimistic there by
+that arrival. Each timing session now writes a second model with ideal clocks, and
+``scripts/ideal_clock_arcs.py`` puts the setup arcs of those inputs from it into the view. Hold arcs keep
+the arrival, as flat timing does. The replaced arcs read 1 to 13 ps pessimistic, because the ideal
+clock reaches the register with no transition, where its setup time is slightly longer (0.39 against
+0.38 ns at the first synchronizer stage of ``capture_trigger``, slow corner). ``make
+handoff-budgets-fails`` writes the views as release 1.1 did and requires the failure::
+
+   BUDGETS FAIL: capture_trigger input setup func slow_1p08V_125C: view optimistic by 1.188 ns
+
+View - flat in ns at the slow, typical and fast corners, on the worst path to each clock:
+
+========================  ==============  ===========================  ===========================
+input setup               mode            arcs as the model wrote      arcs with ideal clocks
+                                          them
+========================  ==============  ===========================  ===========================
+capture_trigger           func            +1.188, +0.762, +0.512       -0.012, -0.006, -0.003
+rst_n at core_clk         func            +1.907, +1.210, +0.825       -0.012, -0.006, -0.003
+rst_n at sample_clk       func            +1.338, +0.850, +0.564       -0.008, -0.004, -0.002
+rst_n at ring_clk         func            +1.976, +1.266, +0.855       -0.007, -0.003, -0.001
+scan_in[0] to scan_in[3]  func            +1.336 to +1.339, +0.849     -0.012 to -0.013, -0.005 to
+                                          to +0.851, +0.563 to +0.565  -0.007, -0.003
+capture_trigger           shift, capture  +1.948, +1.239, +0.837       -0.012, -0.006, -0.003
+rst_n                     shift, capture  +2.153, +1.389, +0.940       -0.013, -0.006, -0.003
+========================  ==============  ===========================  ===========================
+
+Worst slack in ns, from that target on release 1.1 (``build/eco_straps/9_straps``). Rows where every
+column reads none are left out: ``scan_en`` and ``test_mode``, held by case analysis in every mode,
+``scan_out`` in func mode, which ``scan_en`` holds low, ``sample_clk`` and ``ring_clk`` in the test
+modes, where the clock muxes pass ``core_clk``, and the hold rows of ``capture_trigger``, ``rst_n`` and,
+in func mode, ``scan_in[0]`` to ``scan_in[3]``, whose hold checks are false paths.
+
+Func mode, slow corner, ``slow_1p08V_125C``:
 
 ===============  ============  ==================  ========  ========  ===========  ===============
 port             check         flat, board driver  flat      view      view - flat  view, no derate
 ===============  ============  ==================  ========  ========  ===========  ===============
+capture_trigger  input setup   +8.221              +8.647    +8.635    -0.012       +8.635
 ring_in          input setup   +51.372             +51.536   +51.536   +0.000       +51.536
 ring_in          input hold    +1.453              +1.534    +1.534    +0.000       +1.534
 ring_latch       input setup   +45.683             +45.848   +45.848   +0.000       +45.848
 ring_latch       input hold    +0.933              +1.015    +1.015    +0.000       +1.015
+rst_n            input setup   +5.747              +6.092    +6.084    -0.008       +6.084
 sample_i[0]      input setup   +130.120            +130.286  +130.286  +0.000       +130.286
 sample_i[0]      input hold    +2.005              +2.082    +2.082    +0.000       +2.082
 sample_i[1]      input setup   +129.868            +130.035  +130.035  +0.000       +130.035
@@ -202,25 +317,37 @@ sample_q[0]      input setup   +130.062            +130.230  +130.230  +0.000   
 sample_q[0]      input hold    +2.162              +2.241    +2.241    +0.000       +2.241
 sample_q[1]      input setup   +130.699            +130.864  +130.864  +0.000       +130.864
 sample_q[1]      input hold    +1.704              +1.778    +1.778    +0.000       +1.778
-capture_trigger  input setup   +8.221              +8.647    +9.835    +1.188       +9.835
-capture_trigger  input hold    none                none      none      none         none
-ring_out         output setup  +50.636             +50.980   +50.973   -0.007       +51.388
-ring_out         output hold   +7.346              +7.087    +7.086    -0.001       +7.462
+scan_in[0]       input setup   +2.468              +2.894    +2.881    -0.013       +2.881
+scan_in[1]       input setup   +2.515              +2.942    +2.929    -0.013       +2.929
+scan_in[2]       input setup   +2.590              +3.016    +3.004    -0.012       +3.004
+scan_in[3]       input setup   +2.619              +3.045    +3.032    -0.013       +3.032
+scan_in[4]       input setup   +4.571              +4.736    +4.736    +0.000       +4.736
+scan_in[4]       input hold    +0.869              +0.952    +0.952    +0.000       +0.952
+scan_in[5]       input setup   +4.744              +4.908    +4.908    +0.000       +4.908
+scan_in[5]       input hold    +0.646              +0.727    +0.727    +0.000       +0.727
+scan_in[6]       input setup   +4.660              +4.824    +4.824    +0.000       +4.824
+scan_in[6]       input hold    +0.681              +0.762    +0.762    +0.000       +0.762
+scan_in[7]       input setup   +4.526              +4.692    +4.692    +0.000       +4.692
+scan_in[7]       input hold    +0.779              +0.863    +0.863    +0.000       +0.863
 done             output setup  +50.571             +50.915   +50.908   -0.007       +51.327
 done             output hold   +7.702              +7.443    +7.442    -0.001       +7.837
 frontend_enable  output setup  +50.149             +50.492   +50.486   -0.006       +50.924
 frontend_enable  output hold   +7.974              +7.714    +7.714    +0.000       +8.122
+ring_out         output setup  +50.636             +50.980   +50.973   -0.007       +51.388
+ring_out         output hold   +7.346              +7.087    +7.086    -0.001       +7.462
 ===============  ============  ==================  ========  ========  ===========  ===============
 
-Typical corner, ``typ_1p20V_25C``:
+Func mode, typical corner, ``typ_1p20V_25C``:
 
 ===============  ============  ==================  ========  ========  ===========  ===============
 port             check         flat, board driver  flat      view      view - flat  view, no derate
 ===============  ============  ==================  ========  ========  ===========  ===============
+capture_trigger  input setup   +8.777              +9.050    +9.044    -0.006       +9.044
 ring_in          input setup   +52.668             +52.782   +52.782   +0.000       +52.782
 ring_in          input hold    +0.853              +0.903    +0.903    +0.000       +0.903
 ring_latch       input setup   +49.168             +49.282   +49.282   +0.000       +49.282
 ring_latch       input hold    +0.526              +0.577    +0.577    +0.000       +0.577
+rst_n            input setup   +7.252              +7.462    +7.458    -0.004       +7.458
 sample_i[0]      input setup   +131.537            +131.652  +131.652  +0.000       +131.652
 sample_i[0]      input hold    +1.220              +1.270    +1.270    +0.000       +1.270
 sample_i[1]      input setup   +131.426            +131.541  +131.541  +0.000       +131.541
@@ -229,25 +356,37 @@ sample_q[0]      input setup   +131.546            +131.660  +131.660  +0.000   
 sample_q[0]      input hold    +1.279              +1.330    +1.330    +0.000       +1.330
 sample_q[1]      input setup   +131.940            +132.056  +132.056  +0.000       +132.056
 sample_q[1]      input hold    +0.975              +1.023    +1.023    +0.000       +1.023
-capture_trigger  input setup   +8.777              +9.050    +9.812    +0.762       +9.812
-capture_trigger  input hold    none                none      none      none         none
-ring_out         output setup  +54.130             +54.340   +54.338   -0.002       +54.593
-ring_out         output hold   +4.316              +4.158    +4.158    +0.000       +4.379
+scan_in[0]       input setup   +4.276              +4.548    +4.542    -0.006       +4.542
+scan_in[1]       input setup   +4.304              +4.576    +4.571    -0.005       +4.571
+scan_in[2]       input setup   +4.346              +4.619    +4.613    -0.006       +4.613
+scan_in[3]       input setup   +4.362              +4.635    +4.628    -0.007       +4.628
+scan_in[4]       input setup   +5.571              +5.685    +5.685    +0.000       +5.685
+scan_in[4]       input hold    +0.463              +0.514    +0.514    +0.000       +0.514
+scan_in[5]       input setup   +5.624              +5.737    +5.737    +0.000       +5.737
+scan_in[5]       input hold    +0.361              +0.411    +0.411    +0.000       +0.411
+scan_in[6]       input setup   +5.572              +5.685    +5.685    +0.000       +5.685
+scan_in[6]       input hold    +0.389              +0.439    +0.439    +0.000       +0.439
+scan_in[7]       input setup   +5.514              +5.627    +5.627    +0.000       +5.627
+scan_in[7]       input hold    +0.428              +0.479    +0.479    +0.000       +0.479
 done             output setup  +54.121             +54.330   +54.329   -0.001       +54.585
 done             output hold   +4.512              +4.353    +4.353    +0.000       +4.585
 frontend_enable  output setup  +53.850             +54.059   +54.058   -0.001       +54.327
 frontend_enable  output hold   +4.684              +4.525    +4.525    +0.000       +4.766
+ring_out         output setup  +54.130             +54.340   +54.338   -0.002       +54.593
+ring_out         output hold   +4.316              +4.158    +4.158    +0.000       +4.379
 ===============  ============  ==================  ========  ========  ===========  ===============
 
-Fast corner, ``fast_1p32V_m40C``:
+Func mode, fast corner, ``fast_1p32V_m40C``:
 
 ===============  ============  ==================  ========  ========  ===========  ===============
 port             check         flat, board driver  flat      view      view - flat  view, no derate
 ===============  ============  ==================  ========  ========  ===========  ===============
+capture_trigger  input setup   +9.111              +9.309    +9.306    -0.003       +9.306
 ring_in          input setup   +53.384             +53.480   +53.480   +0.000       +53.480
 ring_in          input hold    +0.558              +0.589    +0.589    +0.000       +0.589
 ring_latch       input setup   +51.065             +51.161   +51.161   +0.000       +51.161
 ring_latch       input hold    +0.317              +0.348    +0.348    +0.000       +0.348
+rst_n            input setup   +8.070              +8.203    +8.201    -0.002       +8.201
 sample_i[0]      input setup   +132.321            +132.417  +132.417  +0.000       +132.417
 sample_i[0]      input hold    +0.822              +0.853    +0.853    +0.000       +0.853
 sample_i[1]      input setup   +132.269            +132.365  +132.365  +0.000       +132.365
@@ -256,51 +395,239 @@ sample_q[0]      input setup   +132.343            +132.439  +132.439  +0.000   
 sample_q[0]      input hold    +0.836              +0.867    +0.867    +0.000       +0.867
 sample_q[1]      input setup   +132.622            +132.718  +132.718  +0.000       +132.718
 sample_q[1]      input hold    +0.603              +0.634    +0.634    +0.000       +0.634
-capture_trigger  input setup   +9.111              +9.309    +9.821    +0.512       +9.821
-capture_trigger  input hold    none                none      none      none         none
-ring_out         output setup  +55.963             +56.095   +56.095   +0.000       +56.267
-ring_out         output hold   +2.832              +2.731    +2.731    +0.000       +2.878
+scan_in[0]       input setup   +5.292              +5.489    +5.486    -0.003       +5.486
+scan_in[1]       input setup   +5.312              +5.509    +5.506    -0.003       +5.506
+scan_in[2]       input setup   +5.337              +5.535    +5.532    -0.003       +5.532
+scan_in[3]       input setup   +5.347              +5.544    +5.541    -0.003       +5.541
+scan_in[4]       input setup   +6.109              +6.205    +6.205    +0.000       +6.205
+scan_in[4]       input hold    +0.262              +0.293    +0.293    +0.000       +0.293
+scan_in[5]       input setup   +6.112              +6.208    +6.208    +0.000       +6.208
+scan_in[5]       input hold    +0.234              +0.266    +0.266    +0.000       +0.266
+scan_in[6]       input setup   +6.078              +6.174    +6.174    +0.000       +6.174
+scan_in[6]       input hold    +0.258              +0.290    +0.290    +0.000       +0.290
+scan_in[7]       input setup   +6.051              +6.148    +6.148    +0.000       +6.148
+scan_in[7]       input hold    +0.277              +0.308    +0.308    +0.000       +0.308
 done             output setup  +55.940             +56.073   +56.072   -0.001       +56.245
 done             output hold   +2.945              +2.843    +2.843    +0.000       +2.995
 frontend_enable  output setup  +55.775             +55.907   +55.906   -0.001       +56.087
 frontend_enable  output hold   +3.052              +2.951    +2.950    -0.001       +3.108
+ring_out         output setup  +55.963             +56.095   +56.095   +0.000       +56.267
+ring_out         output hold   +2.832              +2.731    +2.731    +0.000       +2.878
 ===============  ============  ==================  ========  ========  ===========  ===============
 
-At every corner the view gives the ring and sample inputs exactly their flat budgets, hold included,
-and the outputs within 7 ps. At the top level, note that:
+Shift mode, slow corner, ``slow_1p08V_125C``:
 
-- ``capture_trigger`` has no input delay, and so no hold check, and is bounded by the 9.7 ns crossing
-  bound. The view folds the sample_clk arrival at the first synchronizer stage into its setup arc, so
-  it reads optimistic by that arrival (early arrival at the flop 1.19 ns slow, 0.76 ns typical and
-  0.51 ns fast). Bound this input at 8.5 ns on the view, which covers the slow corner and is
-  pessimistic at the other two, or leave it to the die's own sign-off. ``rst_n`` has the same kind of
-  bound and was not compared.
+===============  ============  ==================  =======  =======  ===========  ===============
+port             check         flat, board driver  flat     view     view - flat  view, no derate
+===============  ============  ==================  =======  =======  ===========  ===============
+capture_trigger  input setup   +8.221              +8.647   +8.635   -0.012       +8.635
+ring_in          input setup   +26.450             +26.613  +26.613  +0.000       +26.613
+ring_in          input hold    +1.366              +1.448   +1.448   +0.000       +1.448
+ring_latch       input setup   +20.762             +20.925  +20.925  +0.000       +20.925
+ring_latch       input hold    +0.846              +0.929   +0.929   +0.000       +0.929
+rst_n            input setup   +1.733              +2.078   +2.065   -0.013       +2.065
+sample_i[0]      input setup   +26.743             +26.905  +26.905  +0.000       +26.905
+sample_i[0]      input hold    +1.162              +1.242   +1.242   +0.000       +1.242
+sample_i[1]      input setup   +26.490             +26.655  +26.655  +0.000       +26.655
+sample_i[1]      input hold    +1.491              +1.572   +1.572   +0.000       +1.572
+sample_q[0]      input setup   +26.684             +26.850  +26.850  +0.000       +26.850
+sample_q[0]      input hold    +1.319              +1.401   +1.401   +0.000       +1.401
+sample_q[1]      input setup   +27.322             +27.484  +27.484  +0.000       +27.484
+sample_q[1]      input hold    +0.861              +0.938   +0.938   +0.000       +0.938
+scan_in[0]       input setup   +27.268             +27.434  +27.434  +0.000       +27.434
+scan_in[0]       input hold    +0.745              +0.833   +0.833   +0.000       +0.833
+scan_in[1]       input setup   +27.313             +27.479  +27.479  +0.000       +27.479
+scan_in[1]       input hold    +0.691              +0.776   +0.776   +0.000       +0.776
+scan_in[2]       input setup   +27.388             +27.553  +27.553  +0.000       +27.553
+scan_in[2]       input hold    +0.625              +0.714   +0.714   +0.000       +0.714
+scan_in[3]       input setup   +27.420             +27.586  +27.586  +0.000       +27.586
+scan_in[3]       input hold    +0.597              +0.686   +0.686   +0.000       +0.686
+scan_in[4]       input setup   +27.247             +27.412  +27.412  +0.000       +27.412
+scan_in[4]       input hold    +0.869              +0.952   +0.952   +0.000       +0.952
+scan_in[5]       input setup   +27.420             +27.584  +27.584  +0.000       +27.584
+scan_in[5]       input hold    +0.646              +0.727   +0.727   +0.000       +0.727
+scan_in[6]       input setup   +27.335             +27.500  +27.500  +0.000       +27.500
+scan_in[6]       input hold    +0.681              +0.762   +0.762   +0.000       +0.762
+scan_in[7]       input setup   +27.202             +27.368  +27.368  +0.000       +27.368
+scan_in[7]       input hold    +0.779              +0.863   +0.863   +0.000       +0.863
+done             output setup  +20.485             +20.829  +20.822  -0.007       +21.245
+done             output hold   +7.781              +7.520   +7.520   +0.000       +7.918
+frontend_enable  output setup  +20.062             +20.407  +20.399  -0.008       +20.842
+frontend_enable  output hold   +8.052              +7.792   +7.791   -0.001       +8.204
+ring_out         output setup  +20.549             +20.894  +20.886  -0.008       +21.306
+ring_out         output hold   +7.425              +7.164   +7.164   +0.000       +7.543
+scan_out[0]      output setup  +21.422             +21.767  +21.764  -0.003       +22.142
+scan_out[0]      output hold   +6.865              +6.605   +6.605   +0.000       +6.955
+scan_out[1]      output setup  +21.312             +21.657  +21.654  -0.003       +22.037
+scan_out[1]      output hold   +7.065              +6.805   +6.805   +0.000       +7.165
+scan_out[2]      output setup  +20.970             +21.315  +21.307  -0.008       +21.707
+scan_out[2]      output hold   +7.350              +7.090   +7.089   -0.001       +7.465
+scan_out[3]      output setup  +20.766             +21.111  +21.104  -0.007       +21.513
+scan_out[3]      output hold   +7.415              +7.154   +7.154   +0.000       +7.533
+scan_out[4]      output setup  +21.096             +21.441  +21.438  -0.003       +21.831
+scan_out[4]      output hold   +7.102              +6.842   +6.842   +0.000       +7.204
+scan_out[5]      output setup  +20.468             +20.813  +20.806  -0.007       +21.229
+scan_out[5]      output hold   +7.700              +7.439   +7.439   +0.000       +7.833
+scan_out[6]      output setup  +20.493             +20.837  +20.830  -0.007       +21.252
+scan_out[6]      output hold   +7.687              +7.426   +7.426   +0.000       +7.820
+scan_out[7]      output setup  +21.587             +21.932  +21.929  -0.003       +22.299
+scan_out[7]      output hold   +6.808              +6.548   +6.547   -0.001       +6.894
+===============  ============  ==================  =======  =======  ===========  ===============
+
+Shift mode, typical corner, ``typ_1p20V_25C``:
+
+===============  ============  ==================  =======  =======  ===========  ===============
+port             check         flat, board driver  flat     view     view - flat  view, no derate
+===============  ============  ==================  =======  =======  ===========  ===============
+capture_trigger  input setup   +8.777              +9.050   +9.044   -0.006       +9.044
+ring_in          input setup   +27.694             +27.808  +27.808  +0.000       +27.808
+ring_in          input hold    +0.824              +0.875   +0.875   +0.000       +0.875
+ring_latch       input setup   +24.193             +24.307  +24.307  +0.000       +24.307
+ring_latch       input hold    +0.498              +0.549   +0.549   +0.000       +0.549
+rst_n            input setup   +4.685              +4.895   +4.889   -0.006       +4.889
+sample_i[0]      input setup   +27.874             +27.988  +27.988  +0.000       +27.988
+sample_i[0]      input hold    +0.693              +0.743   +0.743   +0.000       +0.743
+sample_i[1]      input setup   +27.763             +27.877  +27.877  +0.000       +27.877
+sample_i[1]      input hold    +0.864              +0.915   +0.915   +0.000       +0.915
+sample_q[0]      input setup   +27.883             +27.997  +27.997  +0.000       +27.997
+sample_q[0]      input hold    +0.752              +0.803   +0.803   +0.000       +0.803
+sample_q[1]      input setup   +28.277             +28.392  +28.392  +0.000       +28.392
+sample_q[1]      input hold    +0.447              +0.496   +0.496   +0.000       +0.496
+scan_in[0]       input setup   +28.204             +28.317  +28.317  +0.000       +28.317
+scan_in[0]       input hold    +0.441              +0.493   +0.493   +0.000       +0.493
+scan_in[1]       input setup   +28.231             +28.344  +28.344  +0.000       +28.344
+scan_in[1]       input hold    +0.405              +0.456   +0.456   +0.000       +0.456
+scan_in[2]       input setup   +28.272             +28.386  +28.386  +0.000       +28.386
+scan_in[2]       input hold    +0.369              +0.421   +0.421   +0.000       +0.421
+scan_in[3]       input setup   +28.291             +28.405  +28.405  +0.000       +28.405
+scan_in[3]       input hold    +0.353              +0.405   +0.405   +0.000       +0.405
+scan_in[4]       input setup   +28.247             +28.361  +28.361  +0.000       +28.361
+scan_in[4]       input hold    +0.463              +0.514   +0.514   +0.000       +0.514
+scan_in[5]       input setup   +28.299             +28.413  +28.413  +0.000       +28.413
+scan_in[5]       input hold    +0.361              +0.411   +0.411   +0.000       +0.411
+scan_in[6]       input setup   +28.247             +28.361  +28.361  +0.000       +28.361
+scan_in[6]       input hold    +0.389              +0.439   +0.439   +0.000       +0.439
+scan_in[7]       input setup   +28.190             +28.303  +28.303  +0.000       +28.303
+scan_in[7]       input hold    +0.428              +0.479   +0.479   +0.000       +0.479
+done             output setup  +24.092             +24.302  +24.301  -0.001       +24.558
+done             output hold   +4.538              +4.379   +4.379   +0.000       +4.612
+frontend_enable  output setup  +23.821             +24.031  +24.029  -0.002       +24.300
+frontend_enable  output hold   +4.709              +4.551   +4.551   +0.000       +4.793
+ring_out         output setup  +24.102             +24.311  +24.309  -0.002       +24.566
+ring_out         output hold   +4.342              +4.183   +4.183   +0.000       +4.406
+scan_out[0]      output setup  +24.618             +24.827  +24.826  -0.001       +25.058
+scan_out[0]      output hold   +4.014              +3.855   +3.855   +0.000       +4.060
+scan_out[1]      output setup  +24.542             +24.752  +24.750  -0.002       +24.986
+scan_out[1]      output hold   +4.137              +3.978   +3.978   +0.000       +4.190
+scan_out[2]      output setup  +24.345             +24.554  +24.553  -0.001       +24.798
+scan_out[2]      output hold   +4.295              +4.136   +4.136   +0.000       +4.356
+scan_out[3]      output setup  +24.226             +24.435  +24.434  -0.001       +24.685
+scan_out[3]      output hold   +4.335              +4.176   +4.176   +0.000       +4.398
+scan_out[4]      output setup  +24.407             +24.617  +24.616  -0.001       +24.858
+scan_out[4]      output hold   +4.166              +4.007   +4.007   +0.000       +4.220
+scan_out[5]      output setup  +24.054             +24.263  +24.262  -0.001       +24.521
+scan_out[5]      output hold   +4.498              +4.339   +4.339   +0.000       +4.570
+scan_out[6]      output setup  +24.077             +24.286  +24.285  -0.001       +24.543
+scan_out[6]      output hold   +4.482              +4.323   +4.323   +0.000       +4.553
+scan_out[7]      output setup  +24.705             +24.914  +24.913  -0.001       +25.141
+scan_out[7]      output hold   +3.993              +3.834   +3.834   +0.000       +4.039
+===============  ============  ==================  =======  =======  ===========  ===============
+
+Shift mode, fast corner, ``fast_1p32V_m40C``:
+
+===============  ============  ==================  =======  =======  ===========  ===============
+port             check         flat, board driver  flat     view     view - flat  view, no derate
+===============  ============  ==================  =======  =======  ===========  ===============
+capture_trigger  input setup   +9.111              +9.309   +9.306   -0.003       +9.306
+ring_in          input setup   +28.393             +28.489  +28.489  +0.000       +28.489
+ring_in          input hold    +0.548              +0.580   +0.580   +0.000       +0.580
+ring_latch       input setup   +26.073             +26.169  +26.169  +0.000       +26.169
+ring_latch       input hold    +0.307              +0.339   +0.339   +0.000       +0.339
+rst_n            input setup   +6.305              +6.437   +6.434   -0.003       +6.434
+sample_i[0]      input setup   +28.505             +28.601  +28.601  +0.000       +28.601
+sample_i[0]      input hold    +0.464              +0.495   +0.495   +0.000       +0.495
+sample_i[1]      input setup   +28.452             +28.548  +28.548  +0.000       +28.548
+sample_i[1]      input hold    +0.545              +0.576   +0.576   +0.000       +0.576
+sample_q[0]      input setup   +28.526             +28.622  +28.622  +0.000       +28.622
+sample_q[0]      input hold    +0.478              +0.509   +0.509   +0.000       +0.509
+sample_q[1]      input setup   +28.805             +28.901  +28.901  +0.000       +28.901
+sample_q[1]      input hold    +0.245              +0.276   +0.276   +0.000       +0.276
+scan_in[0]       input setup   +28.723             +28.819  +28.819  +0.000       +28.819
+scan_in[0]       input hold    +0.304              +0.335   +0.335   +0.000       +0.335
+scan_in[1]       input setup   +28.742             +28.838  +28.838  +0.000       +28.838
+scan_in[1]       input hold    +0.277              +0.308   +0.308   +0.000       +0.308
+scan_in[2]       input setup   +28.767             +28.863  +28.863  +0.000       +28.863
+scan_in[2]       input hold    +0.258              +0.288   +0.288   +0.000       +0.288
+scan_in[3]       input setup   +28.778             +28.875  +28.875  +0.000       +28.875
+scan_in[3]       input hold    +0.248              +0.279   +0.279   +0.000       +0.279
+scan_in[4]       input setup   +28.785             +28.881  +28.881  +0.000       +28.881
+scan_in[4]       input hold    +0.262              +0.293   +0.293   +0.000       +0.293
+scan_in[5]       input setup   +28.788             +28.884  +28.884  +0.000       +28.884
+scan_in[5]       input hold    +0.234              +0.266   +0.266   +0.000       +0.266
+scan_in[6]       input setup   +28.754             +28.850  +28.850  +0.000       +28.850
+scan_in[6]       input hold    +0.258              +0.290   +0.290   +0.000       +0.290
+scan_in[7]       input setup   +28.727             +28.823  +28.823  +0.000       +28.823
+scan_in[7]       input hold    +0.277              +0.308   +0.308   +0.000       +0.308
+done             output setup  +25.931             +26.063  +26.063  +0.000       +26.236
+done             output hold   +2.953              +2.852   +2.852   +0.000       +3.004
+frontend_enable  output setup  +25.765             +25.897  +25.897  +0.000       +26.078
+frontend_enable  output hold   +3.060              +2.959   +2.959   +0.000       +3.117
+ring_out         output setup  +25.954             +26.086  +26.085  -0.001       +26.258
+ring_out         output hold   +2.841              +2.740   +2.740   +0.000       +2.887
+scan_out[0]      output setup  +26.251             +26.383  +26.383  +0.000       +26.541
+scan_out[0]      output hold   +2.638              +2.537   +2.536   -0.001       +2.672
+scan_out[1]      output setup  +26.183             +26.315  +26.315  +0.000       +26.476
+scan_out[1]      output hold   +2.719              +2.618   +2.617   -0.001       +2.758
+scan_out[2]      output setup  +26.069             +26.202  +26.201  -0.001       +26.368
+scan_out[2]      output hold   +2.814              +2.714   +2.713   -0.001       +2.859
+scan_out[3]      output setup  +26.022             +26.154  +26.154  +0.000       +26.323
+scan_out[3]      output hold   +2.832              +2.731   +2.730   -0.001       +2.877
+scan_out[4]      output setup  +26.126             +26.259  +26.258  -0.001       +26.422
+scan_out[4]      output hold   +2.731              +2.630   +2.629   -0.001       +2.770
+scan_out[5]      output setup  +25.913             +26.045  +26.045  +0.000       +26.219
+scan_out[5]      output hold   +2.934              +2.833   +2.833   +0.000       +2.984
+scan_out[6]      output setup  +25.934             +26.066  +26.066  +0.000       +26.239
+scan_out[6]      output hold   +2.917              +2.816   +2.816   +0.000       +2.967
+scan_out[7]      output setup  +26.297             +26.430  +26.429  -0.001       +26.585
+scan_out[7]      output hold   +2.623              +2.522   +2.522   +0.000       +2.657
+===============  ============  ==================  =======  =======  ===========  ===============
+
+The capture mode's tables agree with those of shift to within 1 ps in every cell. At every corner and
+mode no row reads more slack on the view than flat, at the 1 ps of these reports, on the worst path
+of each port or of each clock. Inputs with an ordinary input delay get exactly their flat budgets,
+hold included, and outputs are within 8 ps. At the top level, note that:
+
+- ``capture_trigger`` and ``rst_n`` have no input delay and no hold check. The top must bound them with
+  the die's own ``set_max_delay 9.7 -ignore_clock_latency``, as in each mode's ``_liberty.sdc``, and
+  must keep the func clock-to-clock bounds of ``func_liberty.sdc``, which time ``scan_in[0]`` to
+  ``scan_in[3]``. No tighter bound is needed on the views.
 - The view's input checks carry the 5% derates, but its clock-to-output arcs do not. Without derates
-  the outputs gain 0.42 to 0.44 ns of setup and 0.38 to 0.41 ns of hold slack at the slow corner, and
-  0.17 to 0.18 ns and 0.15 to 0.16 ns at the fast one, so the top must keep the derates on the die's
+  the outputs gain 0.37 to 0.44 ns of setup and 0.35 to 0.41 ns of hold slack at the slow corner, and
+  0.16 to 0.18 ns and 0.14 to 0.16 ns at the fast one, so the top must keep the derates on the die's
   cell.
 - With the board's sg13g2_buf_4 on every input, at the slow corner inputs lose 0.16 to 0.17 ns of
-  setup, outputs lose 0.34 ns of setup and gain 0.26 ns of hold, and ``capture_trigger`` loses
-  0.43 ns. At the fast corner these shrink to 0.10, 0.13, 0.10 and 0.20 ns. The Liberty views are
-  written without these drivers, so that the integration's own drivers are not counted twice.
+  setup and 0.07 to 0.09 ns of hold, outputs lose 0.34 ns of setup and gain 0.26 ns of hold, and the
+  inputs under the ``-ignore_clock_latency`` bounds lose 0.35 to 0.43 ns. At the fast corner these are
+  0.10, 0.03, 0.13, 0.10 and 0.13 to 0.20 ns. The Liberty views are written without these drivers, so
+  that the integration's own drivers are not counted twice.
 
 Sign-off status
 ---------------
 
-Both releases end ``SIGNOFF OPEN`` under their own configurations, release 1.0 under
-``signoff/badalona_acq.toml`` and release 1.1 under ``signoff/badalona_acq_straps.toml``, which adds the
-frozen check against release 1.0. Every check passes but the mutation score of the testbench, 83.3% of
-30 mutants caught against 85% (``signoff/pending``, ``runs/r02_mutants.rst``). The core clock's skew by
-the sign-off's measure, 0.728 ns with the scan lockup latches, is listed as open too. The project's own
-checks (clock tree, gating share, power ratios, SRAMs in idle, scaled drop, pad straps, frozen GDS
-layers, the unbonded cases, hold buffer area, scan shift and reset simulation) pass on release 1.1.
-The design is therefore not signed off.
+Both configurations end ``SIGNOFF OPEN``, release 1.0 under ``signoff/badalona_acq.toml`` and the
+release layout under ``signoff/badalona_acq_straps.toml``, which adds the frozen check against release
+1.0 and the kit's extra DRC rules (no marker, ``runs/drc_extra_rules.rst``). Every check passes but the
+mutation score of the testbench, 83.3% of 30 mutants caught against 85% (``signoff/pending``,
+``runs/r02_mutants.rst``). The project's own checks (clock tree on both edges, gating share, power
+ratios, SRAMs in idle, scaled drop, pad straps, frozen GDS layers, the unbonded cases, hold buffer
+area, scan shift, reset simulation and the views' read-back) pass on the release layout. The design
+is therefore not signed off.
 
 Not covered
 -----------
 
-- The Liberty views hold the func mode only. They were read back against flat timing at the ten ports
-  of "Port budgets" alone, not at ``rst_n`` or the scan and test ports.
+- The views were compared with flat timing on the worst path of each port and of each clock at the
+  port, not path by path.
 - The netlist with supplies has not been through LVS, and the abstract's obstructions were compared
   with the GDS only at the pin labels.
 - The stricter antenna deck on the pad cells' core-side pins (``runs/signoff_closing.rst``) finds no
