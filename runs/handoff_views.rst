@@ -230,14 +230,65 @@ writes nothing, and fails, when a pad cell has no bond pad or there are not 52 o
    PINOUT FAIL: pad u_pad_ring_in.u_cell has no bond pad IO_BOND_u_pad_ring_in.u_cell
    PINOUT FAIL: 51 bond pads, not 52
 
+Test modes and bounded arcs
+---------------------------
+
+The views of the shift and capture modes are written beside the func ones, one session for each
+mode and corner, from each mode's SDC without the board drivers (``shift_liberty.sdc``,
+``capture_liberty.sdc``), which makes 22 views::
+
+   HANDOFF PASS: 22 views, 52 pads, 32 signal ports
+
+The check now also reads each view's library name and fails on a view written for another mode.
+``make handoff-fails`` has two more cases, a missing test-mode view and a capture view that holds
+the shift library::
+
+   HANDOFF FAIL: missing view: build/handoff_probe/cases/mode_missing/badalona_acq_capture_fast_1p32V_m40C.lib
+   HANDOFF FAIL: badalona_acq_capture_slow_1p08V_125C.lib: library badalona_acq_shift_slow_1p08V_125C, not badalona_acq_capture_slow_1p08V_125C of capture mode
+
+The model writer takes the clock's arrival at the capturing register off every input setup arc.
+That is right where the top counts clock latency, but not under ``set_max_delay 9.7
+-ignore_clock_latency``, whose bound the top applies to the data path alone. Read back at every
+signal port and at every clock of a port, the func views were optimistic at ``capture_trigger``
+(1.188 ns slow), at ``rst_n`` (up to 1.976 ns) and at ``scan_in[0]`` to ``scan_in[3]``
+(1.339 ns), whose chains begin in the sample domain, so that the func clock-to-clock bounds time
+them. The shift and capture views written the same way were optimistic at ``capture_trigger``
+and ``rst_n`` by up to 2.153 ns.
+
+Each session now also writes the model with ideal clocks, and ``scripts/ideal_clock_arcs.py``
+finds the inputs under such bounds in the mode's SDC and puts their setup and recovery arcs into
+the view from that model, each with a comment naming the script. Hold arcs keep the arrival, as
+flat timing does. A func view differs from release 1.1's in exactly eight setup arcs. The
+replaced arcs read 1 to 13 ps pessimistic, because the ideal clock reaches the register with no
+transition and the setup time there is slightly longer (0.39 against 0.38 ns at the first
+synchronizer stage of ``capture_trigger``, slow).
+
+``make handoff-budgets`` now reads all nine views at every signal port but the mode's clocks, on
+the worst path of each port and of each port and clock, and fails on any view more than 10 ps
+optimistic or without an arc where flat timing has a path. On the release layout::
+
+   BUDGETS PASS: 9 views, 31 ports, 822 timed rows, worst view - flat +0.000 ns, ring_in input setup func slow_1p08V_125C
+
+``make handoff-budgets-fails`` writes the views as release 1.1 did (func only, arcs as written)
+and requires the failure, and stops with exit 2 on a missing run and on a cut line::
+
+   BUDGETS FAIL: capture_trigger input setup func slow_1p08V_125C: view optimistic by 1.188 ns
+   BUDGETS ERROR: [Errno 2] No such file or directory: 'build/handoff_probe/budget_cases/run_missing/func_typ_1p20V_25C_view.tsv'
+
+``make handoff-compare`` writes release 1.1's views again from the same database and lists the
+three func Liberty views as changed, the six test-mode views and their two SDC files as new, and
+every other view as the same. ``doc/integration.rst`` gives the tables.
+
 Not yet checked
 ---------------
 
-- Each corner's view was read back at the ten ports of the budget tables only, in the func mode.
+- The views were compared with flat timing on the worst path of each port and of each clock at
+  the port, not path by path.
 - The SDC files are in the kit's units (ns, pF) and do not state them.
 - Each corner's SPEF carries its scale in the ``C_UNIT`` line, as the sign-off's do. A reader
   that takes only 1, 10 or 100 there has not been tried.
-- ``rst_n`` has the same kind of bound as ``capture_trigger`` and was not compared.
 - The netlist with supplies has not been through LVS, and the abstract's obstructions were
   compared with the GDS only at the pin labels.
-- There are no views of the shift and capture modes.
+- In func mode flat timing also ends the ``rst_n`` bound at the reset bypass mux input of the
+  sample reset synchronizer (6.75 ns slack, slow), which the view cannot show. Its slack is above
+  the view's recovery row.
