@@ -39,13 +39,17 @@ the same session. The deck's item lines::
 Result
 ------
 
-No rule fired. Each of the six result files of the extra rules lists its rules and holds no
-marker. They hold the latch-up rules (LU.a, LU.c, LU.c1, LU.d, LU.d1), further front-end rules
-(NWell, Activ, gate, contact, implant, resistor, MIM, bipolar device and seal ring rules), further
-Metal1 to Metal5 and Via1 to Via4 rules, the fill rules of every metal, and 44 slit rules (Slt). Since there was no marker,
-no fix was drawn, the layout of release 1.2 is release 1.1's, and the ``[frozen]`` table is
-unchanged. The 699 Pad.fR markers lie inside the kit's bond pad and I/O cells, where the
+No rule fired. Each of the six result files of the extra rules lists its rules and holds no marker.
+They hold the latch-up rules (LU.a, LU.c, LU.c1, LU.d, LU.d1), further front-end rules (NWell,
+Activ, gate, contact, implant, resistor, MIM, bipolar device and seal ring rules), further Metal1 to
+Metal5 and Via1 to Via4 rules, the fill rules of every metal, and 44 slit rules (Slt). Since there
+was no marker, no fix was drawn, the layout of release 1.2 is release 1.1's, and the ``[frozen]``
+table is unchanged. The 699 Pad.fR markers lie inside the kit's bond pad and I/O cells, where the
 sign-off notes them and does not count them, with the extra rules on and off alike.
+
+In the fresh-clone ``make signoff`` of release 1.2 (``release_1_2.rst``), with 8 jobs, the deck of
+the release configuration took 2,521 s and found no marker, against 1,030 s for release 1.0's
+configuration in the same run.
 
 Not run: the extra rules on release 1.0's own GDS, whose TopMetal1 and TopMetal2 differ from
 release 1.1's by the straps and their fill.

@@ -30,11 +30,13 @@ hold margin 0.1 ns, ECO  GDS, sign-off timing   +0.966    -        +0.107    - /
                          and layout checks
 closing run              GDS, whole sign-off    +0.800    -        +0.109    0.100 / 0    0      1,957,003
 pad strap ECO, 1.1       GDS, whole sign-off    +0.800    -        +0.109    - / -        0      1,957,003
+release 1.2, extra DRC   GDS, whole sign-off    +0.800    -        +0.109    - / -        0      1,957,003
 =======================  =====================  ========  =======  ========  ===========  =====  ================
 
 The sign-off row takes its timing from the sign-off parasitics at each corner, and its DRC
-count is the kit's decks' (the router's own count is 0). The pad strap ECO neither places nor routes signals, so it has no
-overflow, and its area is release 1.0's.
+count is the kit's decks' (the router's own count is 0). The pad strap ECO neither places nor routes
+signals, so it has no overflow, and its area is release 1.0's. Release 1.2 has the layout of release
+1.1, and its DRC count includes the kit's extra rules.
 
 Records:
 
@@ -63,3 +65,7 @@ Records:
 - ``pad_straps.rst``: release 1.1, the pad straps drawn as a metal-only ECO on release 1.0, with the
   frozen check, the drop per rail and the strap currents before and after.
 - ``release_1_1.rst``: ``make signoff`` of both releases from a fresh clone, compared with the README.
+- ``drc_extra_rules.rst``: the kit's extra DRC rules on the release layout, their run time and the
+  rules they hold.
+- ``release_1_2.rst``: release 1.2, ``make signoff`` with the extra rules, the clock check on both
+  edges and the views of every mode, from a fresh clone, compared with the README.

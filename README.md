@@ -8,30 +8,32 @@ Doppler cells for the host, which reads them through a daisy-chained register ri
 
 <img src="doc/images/routed.png" alt="routed layout" width="360">
 
-The design is **not signed off**. Release 1.1 is the hand-off database: release 1.0, the layout of
-the flow at commit b743a7f, with straps from every core supply pad to its core ring drawn as a
-metal-only ECO (`eco/pad_straps.tcl`, `runs/pad_straps.rst`). Both releases give `SIGNOFF OPEN` under
-their own sign-off configurations: every sign-off check passes but the testbench's mutation score.
-That score and the core clock's skew by the sign-off's own measure stay open in `signoff/pending`. The
-figures below come from `make signoff` on a fresh clone of commit 40c1171 (`runs/release_1_1.rst`).
-Later commits change documents and report targets only.
+The design is **not signed off**. Release 1.2 is the hand-off database. Its layout is that of release
+1.1: release 1.0, the layout of the flow at commit b743a7f, with straps from every core supply pad to
+its core ring drawn as a metal-only ECO (`eco/pad_straps.tcl`, `runs/pad_straps.rst`). Both sign-off
+configurations, release 1.0's and the release layout's, give `SIGNOFF OPEN`: every sign-off check
+passes but the testbench's mutation score, which stays open in `signoff/pending`. The figures below
+come from `make signoff` on a fresh clone of commit 65efab9 (`runs/release_1_2.rst`). Later commits change
+documents only.
 
-Changed from release 1.0:
+Changed from release 1.1:
 
-- Ten straps, 20 um wide on TopMetal2 with TopMetal1 under the VDD ring for VSS, join the four north
-  and south core pad pairs and the east and west VDD pads to their rings. Cells, placement, signal
-  routing, Metal1 to Metal5 and every via up to TopVia1 are those of release 1.0, and the TopMetal1
-  and TopMetal2 fill is redone around the straps.
-- The static drop falls from 0.884% to 0.435% on VDD and from 0.741% to 0.532% on VSS at 1.25 times
-  full-search power, and any one pad pair can be left unbonded.
-- The hand-off views come from release 1.1. Netlists, SDC and LEF are unchanged, and the SPEF and
-  Liberty views differ on three pad nets beside the straps, by at most 2.7 ps.
-- The power reports' full-search window is cut on whole passes (passes 1 to 7), each corner's
-  Liberty view is read back against flat timing, and the sign-off's clock skew figure is traced.
+- The release configuration runs the kit's extra DRC rules, 863 rules in all against 591 without
+  them. They found no marker, so the layout is unchanged (`runs/drc_extra_rules.rst`). Release 1.0's
+  configuration keeps them off and says so.
+- The core clock check reads both edges at every flop, lockup latch and SRAM clock pin, at the slow
+  and the fast corner. The rising edge spreads 0.339 ns and the falling edge at most 0.316 ns, within
+  0.6 ns in every mode, so the skew row left `signoff/pending`. The input pad's duty-cycle distortion, the pulse widths at the sinks and a board
+  rule for core_clk's edge rate are given in `doc/integration.rst`.
+- `make handoff` writes Liberty views of the shift and capture modes beside the func ones. The setup
+  arcs of inputs bounded with `-ignore_clock_latency` (`capture_trigger`, `rst_n`, and `scan_in[0:3]`
+  in func) come from a model with ideal clocks. Release 1.1's func views were up to 1.976 ns
+  optimistic there. `make handoff-budgets` reads all nine views back at every signal port and fails
+  on any arc more than 10 ps optimistic.
 
 ## Targets
 
-Figures of release 1.1 from its sign-off run (`signoff/badalona_acq_straps.toml`, `runs/signoff.csv`)
+Figures of release 1.2 from its sign-off run (`signoff/badalona_acq_straps.toml`, `runs/signoff.csv`)
 and the project's own checks in the same `make signoff`. SRAM figures rest on the kit's Liberty views
 and are estimates.
 
@@ -40,9 +42,13 @@ and are estimates.
 | functional clock, slow corner, 5% OCV, 0.3 ns uncertainty | 102.4 MHz, setup slack >= 0 | +0.800 ns | sign-off slack |
 | scan shift and capture clock | 25 MHz | +1.792 ns | sign-off slack |
 | hold, slow and fast corners, every mode | >= 0 | +0.319 ns slow, +0.109 ns fast | sign-off slack |
-| core clock insertion from the pad | <= 3.5 ns | 2.727 ns | `make clock-tree-signoff` |
-| core clock skew, flops and SRAM clock pins | <= 0.6 ns | 0.347 ns | `make clock-tree-signoff` |
-| core clock skew, sign-off's measure with the scan lockup latches | <= 0.6 ns | **0.728 ns** (open) | sign-off clocks |
+| core clock insertion from the pad, rising edge | <= 3.5 ns | 2.727 ns (falling edge 3.325 ns) | `make clock-tree-signoff` |
+| core clock skew, rising edge over every sink (midpoint of early and late, slow, OCV) | <= 0.6 ns | 0.339 ns | `make clock-tree-signoff` |
+| core clock skew, falling edge over every sink | <= 0.6 ns | 0.316 ns (shift, capture), 0.264 ns (func) | `make clock-tree-signoff` |
+| core clock pulse at any sink, slow and fast | >= the cell's minimum pulse width | 3.691 ns least margin (func, low) | `make clock-tree-signoff` |
+| core_clk pad duty-cycle distortion | reported | 0.611 ns slow, 0.254 ns fast; 0.470 to 0.703 ns at the sinks | `make clock-tree-signoff` |
+| sign-off's clock_skew_ns, both edges mixed | no limit of its own | 0.728 ns (traced in `runs/clock_tree.rst`) | sign-off clocks |
+| core_clk transition at the pad (board rule) | from the pad cell's fall table | at most 3.5 ns, 10 to 90% | `doc/integration.rst` |
 | flops behind a clock gate | >= 90% | 92.6% | `make gating-share` |
 | armed idle standard-cell power / full search (passes 1 to 7) | <= 15% | 5.5% (2.93 of 53.32 mW) | `make power-ratio` |
 | capture standard-cell power / full search | <= 25% | 8.5% (4.55 of 53.32 mW) | `make power-ratio` |
@@ -58,9 +64,10 @@ and are estimates.
 | utilization | 52% at the floorplan | 51.3% at the floorplan, 57.5% routed | floorplan log, sign-off placement |
 | die | square, with seal ring and fill | 2,570.40 um, 6.607 mm2 | sign-off placement |
 | signal wire on TopMetal1 and TopMetal2 | 0 | 0 | sign-off goals |
-| DRC, LVS | clean | clean | sign-off drc, lvs |
+| DRC with the kit's extra rules, LVS | clean | clean (863 rules, no marker) | sign-off drc, lvs |
 | router violations, antennas | 0 | 0, 0 | sign-off routing, antenna |
 | antennas on the pad cells' core-side pins, stricter deck | ratio <= 200 | no marker (release 1.1's GDS) | `make antenna-strict` |
+| Liberty views, every mode and corner, against flat timing at every signal port | no arc over 10 ps optimistic | 9 views, 822 rows, worst +0.000 ns | `make handoff-budgets` |
 | scan shift through all 8 chains, four-state reset | pass | pass | `make scan-shift`, `make reset-x` |
 | mutants caught | 85% of 30, 70% of 20 | **83.3%**, 90% | sign-off mutants |
 | RTL coverage | 90% lines and branches | 97.5%, 94.3% | sign-off coverage |
@@ -81,19 +88,20 @@ Closed:
   repair on the extracted wires, `runs/hold_eco.rst`), fill, seal ring and GDS merge, all driven by
   `make`, and the pad strap ECO of release 1.1 on a copy of that database. A fresh clone rebuilds the
   same synthesized netlist and routed DEF bit for bit.
-- Every sign-off check but the mutation score, on both releases: lock, design, bench, coverage,
-  gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid, routing, antenna, power,
-  ir, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, goals and
-  record, and frozen on release 1.1.
-- The project's own checks: clock insertion and skew, gating share, power ratios, SRAMs in idle, drop
+- Every sign-off check but the mutation score, under both configurations: lock, design, bench,
+  coverage, gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid, routing, antenna,
+  power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions,
+  goals and record, and on the release layout frozen and drc with the kit's extra rules.
+- The project's own checks: clock insertion, skew of each edge and pulse widths, gating share, power ratios, SRAMs in idle, drop
   at 1.25 times full-search power on both releases, pad straps, the frozen GDS layers, the drop with
   each pair unbonded, hold buffer area, scan shift through every chain, the four-state reset
-  simulation and the stricter antenna deck, each seen to fail on a bad input.
-- The hand-off from release 1.1: `make handoff` writes the GDS, a LEF abstract, the netlists, Liberty
-  and SPEF views per corner and the SDC per mode, and checks that they agree, `make handoff-budgets`
-  reads each corner's Liberty view back against flat timing, and `make handoff-compare` compares the
-  views with release 1.0's (`doc/integration.rst`). The pinout (`doc/pinout.rst`), the power reports
-  (`doc/power.rst`) and the drop map are written from the layout.
+  simulation, the stricter antenna deck and the views' read-back, each seen to fail on a bad input.
+- The hand-off from the release layout: `make handoff` writes the GDS, a LEF abstract, the netlists,
+  Liberty views per mode and corner, SPEF views per corner and the SDC per mode, and checks that they
+  agree, `make handoff-budgets` reads each Liberty view back against flat timing, and
+  `make handoff-compare` compares the views with release 1.1's (`doc/integration.rst`). The pinout
+  (`doc/pinout.rst`), the power reports (`doc/power.rst`) and the drop map are written from the
+  layout.
 
 Open (each row of `signoff/pending`):
 
@@ -102,13 +110,10 @@ Open (each row of `signoff/pending`):
   search, farthest seek, extreme code NCO words, aborts and resets during capture) and gave the same
   port values in every cycle as the design. Survivors 3, 11, 21, 28 and 31 of the draw over all
   modules, and 91 and 99 of the control draw, are argued in `runs/r02_mutants.rst`.
-- `core_clock_skew`: by the sign-off's measure the core clock spreads 0.728 ns in shift and capture and
-  0.684 ns in func at the slow corner, because the scan lockup latches open on the falling edge, which
-  the core_clk pad passes about 0.5 ns later. Over flops and SRAM clock pins it is 0.347 ns
-  (`doc/integration.rst`, `runs/clock_tree.rst`). It is not changed by the ECO.
 
-Not run: the decks' extra rules (over an hour on one core), the Liberty views of the shift and
-capture modes, and the drop with two pad pairs unbonded.
+Not run: the kit's extra DRC rules under release 1.0's configuration (its layout below TopMetal1 is
+the release layout's), `--release` on the release layout, the drop with two pad pairs unbonded, and
+LVS of the netlist with supplies.
 
 ## Documents
 
@@ -128,9 +133,9 @@ The test command is `make test`, which CI runs through `.ci/run`. It runs the si
 design, bench, coverage and mutation checks, the flow through placement with its checks, the equivalence of the
 placed netlist to the RTL, the early sign-off on the placed layout, the floorplan check and its
 failure case, and the testbench with the RTL's assertions. `make signoff` builds every stage of release
-1.0 to GDS, applies the pad strap ECO of release 1.1, writes the hand-off views and the pinout, runs the
-project's own checks and then the whole sign-off of each release, and last the clock tree check on the
-sign-off's parasitics. `make handoff` alone writes the views into `build/handoff/`.
+1.0 to GDS, applies the pad strap ECO, writes the hand-off views and the pinout and reads the views
+back, runs the project's own checks and then the whole sign-off under each configuration, and last the
+clock tree check on both edges on the sign-off's parasitics, with its failing case. `make handoff` alone writes the views into `build/handoff/`.
 
 The project needs the installed `signoff` command (the sign-off), the team's synthesis, layout,
 simulation and equivalence tools (versions and the step each runs in `tools/README.rst`), OpenROAD for
@@ -145,7 +150,7 @@ stricter antenna deck, Verilator, Python 3 with NumPy, and the IHP SG13G2 kit un
 | `model/` | the bit-exact reference model and the generator of `tests/cases/` |
 | `constraints/` | SDC for the func, shift and capture modes |
 | `flow/` | floorplan, scan, grid, placement, clock tree, routing and GDS scripts |
-| `eco/` | the pad strap ECO of release 1.1 and its make targets |
+| `eco/` | the pad strap ECO and its make targets |
 | `tools/` | everything that names the tools, with their command lines |
 | `scripts/` | the project's own checks |
 | `signoff/` | the sign-off configurations of both releases, their shared settings, the locked limits and the pending list |
