@@ -1,4 +1,10 @@
 // Chip top: pad ring, scan output gates and the acquisition core.
+
+// The grade's lane count: 8 unless ACQ_LANES gives another (16 for the 16-lane grade).
+`ifndef ACQ_LANES
+`define ACQ_LANES 8
+`endif
+
 module badalona_acq (
   input  wire       core_clk,
   input  wire       sample_clk,
@@ -35,6 +41,8 @@ module badalona_acq (
   wire [7:0] scan_in_pad;
   wire [7:0] scan_out_core;
   wire [7:0] scan_out_gated;
+
+  localparam int LANES = `ACQ_LANES;
 
   // WEST SIDE
   acq_pad_in u_pad_sample_clk      (.pad(sample_clk),      .core(sample_clk_pad));
@@ -97,7 +105,9 @@ module badalona_acq (
   (* keep *) sg13g2_IOPadIOVss u_pad_iovss_south ();
 
   // CORE
-  acq_core u_core (
+  acq_core #(
+    .LANES (LANES)
+  ) u_core (
     .core_clk        (core_clk_pad),
     .sample_clk      (sample_clk_pad),
     .ring_clk        (ring_clk_pad),
