@@ -4,6 +4,13 @@ set period [lindex $argv 1]
 set rtl_files [lrange $argv 2 end]
 set platform $::env(PLATFORM_DIR)
 set threads $::env(THREADS)
+# Macros for the RTL, as NAME=VALUE words (ACQ_LANES=16 for the 16-lane grade); none by default.
+set defines {}
+if {[info exists ::env(SYNTH_DEFINES)]} {
+  foreach define $::env(SYNTH_DEFINES) {
+    lappend defines -define $define
+  }
+}
 
 set_thread_count $threads
 
@@ -28,7 +35,7 @@ set_design_rules -same_polarity
 # Leaf clock gates on register enables. Their test enable is tied low here and put on scan_en
 # with the scan flops.
 set_clock_gating -cells sg13g2_slgcp_1
-read_rtl -top badalona_acq {*}$rtl_files
+read_rtl -top badalona_acq {*}$defines {*}$rtl_files
 
 # BUILD
 # Every register is timed at the core period, with no mode constraints. Gate inference takes no
