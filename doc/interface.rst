@@ -111,7 +111,7 @@ Search
 ------
 
 A search looks for the PRN in ``SEARCH_PRN`` at ``SEARCH_PASSES`` passes of ``LANES`` code offsets each,
-starting at offset ``SEARCH_OFFSET``. ``LANES`` is 8 and can be read from ``ID``. Offsets are in units of
+starting at offset ``SEARCH_OFFSET``. ``LANES`` is 8 in the released grade and 16 in the 16-lane grade, and can be read from ``ID``. Offsets are in units of
 two samples. Lane k of pass p delays the code by 2o samples, with
 
     o = SEARCH_OFFSET + LANES * p + k
@@ -187,6 +187,49 @@ when that pass has already ended.
 A search's result set is ready one pass plus at most 200 core cycles after the end of its last
 matched-filter pass, and ``done`` follows within four ring clock cycles. ``PASS_CYCLES`` holds the number
 of core cycles between the ends of the last two passes.
+
+A command reaches the core at most four core cycles after its latch edge. A search of P passes taken
+from idle therefore has its result set ready at most
+
+    T = 4 + 158 + 4,096 (P + 1) + 200 core cycles
+
+after the latch edge of its ``SEARCH`` frame, and ``done`` rises within four ring clock cycles after that.
+For a whole search of 2,048 offsets, T is 1,053,030 core cycles (10.28 ms) at 8 lanes (P = 256) and
+528,742 core cycles (5.16 ms) at 16 lanes (P = 128). In a sequence of queued searches, the first passes
+of two searches of 2,048 offsets are 1,048,576 cycles apart at 8 lanes and 524,288 at 16.
+
+Seek budget
+~~~~~~~~~~~
+
+Two code generators alternate by pass. While one serves the lanes, the other seeks the start phase of
+the next pass and fills its code window. The window holds the code that lane 0 to lane ``LANES`` - 1
+need in the first cycle of the pass, with group 1 one cycle behind group 0, so it is filled in
+
+    F = floor((7 + 2 (LANES - 1) + 8 (LANES / 8 - 1)) / 8) + 1
+
+cycles, ending in cycle 4,095 of the pass before. F is 3 at 8 lanes and 6 at 16, so the fill starts in
+cycle 4,095 - F (4,092 or 4,089), and the seek must be done by then. The tightest seek is that of a
+search queued at the deadline, or of a lead-in from idle, whose lead-in counts the same cycles. The
+seek of a later pass of the same search starts in cycle 2 and has over 3,900 cycles to spare.
+
+=====================================================  ===================  ===================
+step                                                   cycles               ends in cycle
+=====================================================  ===================  ===================
+command reaches the core (queue deadline)              1                    3,939
+search queued, seek requested                          2                    3,941
+start phase: 3W, 5W, 7W and a 15-bit multiply          19                   3,960
+step to start chip 1,022, 8 chips a cycle              128                  4,088
+first free cycle                                                            4,089
+window fill at 8 lanes (F = 3)                         3                    4,092 to 4,095
+window fill at 16 lanes (F = 6)                        6                    4,089 to 4,095
+=====================================================  ===================  ===================
+
+At 8 lanes the seek ends three cycles before the fill starts. At 16 lanes it ends in the cycle before
+the fill starts, with no cycle to spare, so the deadline of cycle 3,939 is also the latest that serves
+16 lanes. A command one cycle later gets a lead-in of its own. A lead-in from idle enters cycle 3,939
+of its count in the cycle after its command reaches the core and follows the same steps. Any other
+start chip or ``CODE_NCO`` word seeks no longer, because the multiply takes a fixed 19 cycles and the
+step count is the start chip.
 
 Pass signature
 ~~~~~~~~~~~~~~
