@@ -140,8 +140,18 @@ clock tree check on both edges on the sign-off's parasitics, with its failing ca
 The project needs the installed `signoff` command (the sign-off), the team's synthesis, layout,
 simulation and equivalence tools (versions and the step each runs in `tools/README.rst`), OpenROAD for
 pictures, power, the drop check and the SPEF of the power runs, KLayout for the GDS merge and the
-stricter antenna deck, Verilator, Python 3 with NumPy, and the IHP SG13G2 kit under
-`$PDK_ROOT`. `build/` holds every result and is never committed.
+stricter antenna deck, Verilator, Python 3 with NumPy, and ImageMagick for the pictures. `build/` holds
+every result and is never committed.
+
+Two variables must be set before any target runs:
+
+| variable | what it names | read by |
+|---|---|---|
+| `FLOW_HOME` | the flow scripts' `flow` folder (`/opt/orfs/flow` on our machines), whose `platforms/ihp-sg13g2` holds the kit's LEF, Liberty, GDS and CDL views and the layer map | synthesis, every layout stage, the timing and power scripts, and the sign-off configuration's `[platform]` and `[[corner]]` lists |
+| `PDK_ROOT` | the folder that holds the kit's `ihp-sg13g2` tree (`/opt/pdk`) | the GDS merge (the kit's seal ring and fill scripts), the stricter antenna deck and the testbench with assertions (the kit's Verilog cell models) |
+
+`PLATFORM_DIR` may name the platform folder directly in place of `$FLOW_HOME/platforms/ihp-sg13g2`.
+`.ci/run` sets them to `/opt/orfs/flow` and `/opt/pdk` when they are unset.
 
 | folder | contents |
 |---|---|
