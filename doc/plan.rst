@@ -374,6 +374,97 @@ behind the drop limit.
 
 Hold buffers must take under 8% of cell area.
 
+The 16-lane grade
+-----------------
+
+The 16-lane grade is the same chip with ``LANES`` = 16, the lane count first planned. A pass covers 16
+offsets, so a 2,048-offset search takes 128 passes. The define ``ACQ_LANES`` sets ``LANES`` at the top
+(8 when it is not defined), and the grade is built from ``design_lanes16.json`` and signed off under
+``signoff/badalona_acq_lanes16.toml`` with its layout in ``build/lanes16/``. The die, the pads and the
+pinout, the macros with their places, the power grid, the straps, the clocks, the modes and every
+locked limit stay as in the 8-lane grade, which remains the released part.
+
+=====================  ===============================  ======================================
+unit                   8 lanes                          16 lanes
+=====================  ===============================  ======================================
+matched filter         one group of 8 lanes             two groups, group 1 a cycle behind
+partial-sum store      one write a sub-block, lower     two writes a sub-block, every word
+                       128 words of each bank           of every bank
+FFT                    16 frames, busy 2,048 of 4,096   32 frames, busy every cycle of a pass
+peak detector          a candidate in half the cycles   a candidate in every cycle
+code unit              window fill of 3 cycles          window fill of 6 cycles
+sequencer and ring     up to 256 passes, ID 0xBA0C0108  up to 128 passes, ID 0xBA0C0110
+=====================  ===============================  ======================================
+
+Search time
+~~~~~~~~~~~
+
+In a sequence of queued searches each search of 2,048 offsets costs 128 passes, 524,288 cycles or
+5.12 ms, half the 8-lane grade's 1,048,576. A single search from its command to its result adds the
+lead-in, the drain of the last pass through the FFT and the peak list, and the command's crossing, at
+most 528,742 cycles (5.16 ms) by the bound in ``doc/interface.rst``. The seek of a search queued at the
+deadline ends in the cycle before its window starts to fill, so the grade meets the queue deadline of
+the 8-lane grade with no cycle to spare (``doc/interface.rst``, seek budget).
+
+FFT duty
+~~~~~~~~
+
+Each lane is transformed twice (flip 0 and flip 1), so a pass holds 2 x 16 = 32 frames of 128 points,
+exactly the 4,096 cycles of the pass. The FFT therefore takes one point in every cycle, with no gap
+between frames across lanes, passes or a search boundary. The FFT of pass n still starts d < 32 cycles
+after the matched filter has written the last sub-block of pass n, and the candidate stream into the
+peak list has no idle cycle. At a search boundary the last candidate of one search and the first of the
+next arrive in consecutive cycles, which the double-buffered list takes.
+
+Cells and utilization
+~~~~~~~~~~~~~~~~~~~~~
+
+Synthesis of the RTL at commit 6941fd0 with the project's script gives:
+
+=====================================  ===========  ===========
+figure                                 8 lanes      16 lanes
+=====================================  ===========  ===========
+standard cells (macros, pads apart)    34,388       37,853
+registers                              8,152        8,528
+standard-cell area                     0.6496 mm2   0.6990 mm2
+(cells + macros) / core area           51.3%        52.7%
+=====================================  ===========  ===========
+
+The core is 1,844.64 um square (3.4027 mm2) with 1.0947 mm2 of macros, as fixed at RTL freeze. The 52%
+from which that outline was derived stays the 8-lane grade's figure. The outline does not grow for the
+grade, so the grade starts at about 53% at the floorplan, and the floorplan check holds it to its own
+figure. With scan, the clock tree and repair, which added about 10 points routed in the 8-lane grade,
+about 59% is expected after routing. About 39,000 cells with scan and the tree stay well under the
+locked ceiling of 60,000.
+
+Power
+~~~~~
+
+Armed idle and capture do not change with the lane count. In full search the units that do twice the
+work in a pass draw up to twice their 8-lane power. We estimate from the 8-lane full-search figures by
+unit (``doc/power.rst``), not from a run of the grade:
+
+==========================  ==========  ===========  ===========
+unit                        8 lanes     16 lanes,    16 lanes,
+                            (mW)        low (mW)     high (mW)
+==========================  ==========  ===========  ===========
+matched filter              1.710       3.420        3.420
+partial-sum store and SRAM  3.763       7.526        7.526
+FFT                         22.631      33.947       45.262
+peak detector               2.824       5.648        5.648
+clocks                      12.982      14.280       16.228
+other units                 10.918      10.918       12.010
+total                       54.828      75.739       90.094
+==========================  ==========  ===========  ===========
+
+The low case takes the FFT at 1.5 times its power, for the part of its clock and data activity that does
+not follow its duty, and the clock tree 10% up. The high case doubles the FFT, raises the clocks by a
+quarter and the other units (mostly the code unit and the unnamed top-level logic) by 10%. Full-search
+standard-cell power then rises by 38 to 64%, and the idle and capture ratios improve in the same
+proportion. Static drop is linear in current, so the sign-off's 0.73% at 55.4 mW becomes about 1.0 to
+1.2% at the grade's full-search power, against the limit of 1.6%. The grade's own power and drop are
+measured on its routed layout.
+
 Checks
 ------
 
