@@ -18,7 +18,8 @@ define newline
 endef
 
 .PHONY: all synth floorplan scan pdn place cts route eco gds clock-tree clock-tree-routed \
-  clock-tree-signoff clock-skew-steps clock-tree-fails clock-tree-edge-fails picture-routed signoff ci-flow check-flow equiv early check-floorplan \
+  clock-tree-signoff clock-skew-steps clock-tree-fails clock-tree-edge-fails scan-enable-arrival \
+  scan-enable-arrival-fails picture-routed signoff ci-flow check-flow equiv early check-floorplan \
   check-floorplan-fails antenna-strict antenna-strict-fails hold-correlation picture signoff-ci test clean versions
 
 .DEFAULT_GOAL := all
@@ -226,6 +227,63 @@ clock-tree-edge-fails: pad-straps
 	grep '^CLOCK-TREE FAIL' $(LATE_FALL)/clock_tree.rpt > $(LATE_FALL)/fails.txt
 	printf '%s\n' $(LATE_FALL_FAILS) | diff - $(LATE_FALL)/fails.txt
 
+# SCAN ENABLE
+# Every mode holds scan_en by case analysis, so the sign-off never times its tree. The check
+# times it on the release layout as a tester input on core_clk, at each corner in a session of
+# its own, and holds the window around the edge to the rule of doc/integration.rst.
+SCAN_ENABLE_DIR = build/checks/scan_enable
+SCAN_ENABLE_SETTLE = 10.0
+SCAN_ENABLE_HOLD = 2.5
+scan_enable_check = PLATFORM_DIR=$(PLATFORM_DIR) SCAN_ENABLE_DB=$(1) SCAN_ENABLE_PARASITICS=$(2) \
+  SCAN_ENABLE_CORNER=$(3) SCAN_ENABLE_REPORT=$(4)/$(3).rpt SCAN_ENABLE_FUNC_PERIOD=$(CORE_PERIOD) \
+  $(call timing_script,scripts/scan_enable_arrival.tcl,$(4)/$(3).log)
+scan_enable_rule = python3 scripts/scan_enable_rule.py $(1)/slow.rpt $(1)/fast.rpt --settle $(SCAN_ENABLE_SETTLE) \
+  --hold $(SCAN_ENABLE_HOLD) -o $(1)/report.txt
+scan-enable-arrival:
+	test -s $(STRAPS_DB).odb
+	test -s $(SIGNOFF_SPEF)
+	test -s $(SIGNOFF_FAST_SPEF)
+	rm -rf $(SCAN_ENABLE_DIR) && mkdir -p $(SCAN_ENABLE_DIR)
+	$(call scan_enable_check,$(STRAPS_DB).odb,$(SIGNOFF_SPEF),slow,$(SCAN_ENABLE_DIR)); slow=$$?; \
+	$(call scan_enable_check,$(STRAPS_DB).odb,$(SIGNOFF_FAST_SPEF),fast,$(SCAN_ENABLE_DIR)); fast=$$?; \
+	grep -h '^SCAN-ENABLE ERROR' $(SCAN_ENABLE_DIR)/slow.log $(SCAN_ENABLE_DIR)/fast.log; \
+	$(call scan_enable_rule,$(SCAN_ENABLE_DIR)) && test $$slow -eq 0 && test $$fast -eq 0
+
+# The check must fail on a copy of the release layout in which the FFT's root clock gate has
+# lost its test enable, on corner reports with a section or a line spoiled, and against a
+# tighter rule.
+SCAN_ENABLE_CUT = $(SCAN_ENABLE_DIR)_cut
+SCAN_ENABLE_CUT_PIN = u_core.u_clocks.u_gate_fft.u_cell/SCE
+SCAN_ENABLE_CUT_FAILS = 'SCAN-ENABLE FAIL: clock gates: 1 of 116 SCE pins unreached, first $(SCAN_ENABLE_CUT_PIN) (slow)' \
+  'SCAN-ENABLE FAIL: clock gates at the slow corner: 115 of 116 SCE pins reached on 116 cells' \
+  'SCAN-ENABLE FAIL: clock gates: 1 of 116 SCE pins unreached, first $(SCAN_ENABLE_CUT_PIN) (fast)' \
+  'SCAN-ENABLE FAIL: clock gates at the fast corner: 115 of 116 SCE pins reached on 116 cells'
+scan-enable-arrival-fails:
+	test -s $(STRAPS_DB).odb
+	test -s $(SIGNOFF_SPEF)
+	test -s $(SIGNOFF_FAST_SPEF)
+	rm -rf $(SCAN_ENABLE_CUT) && mkdir -p $(SCAN_ENABLE_CUT)/spoiled
+	SCAN_ENABLE_CUT_INPUT=$(STRAPS_DB).odb SCAN_ENABLE_CUT_OUTPUT=$(SCAN_ENABLE_CUT)/cut.odb \
+	  SCAN_ENABLE_CUT_PIN=$(SCAN_ENABLE_CUT_PIN) $(call timing_script,scripts/scan_enable_cut.tcl,$(SCAN_ENABLE_CUT)/cut.log)
+	$(call scan_enable_check,$(SCAN_ENABLE_CUT)/cut.odb,$(SIGNOFF_SPEF),slow,$(SCAN_ENABLE_CUT)); test $$? -eq 1
+	$(call scan_enable_check,$(SCAN_ENABLE_CUT)/cut.odb,$(SIGNOFF_FAST_SPEF),fast,$(SCAN_ENABLE_CUT)); test $$? -eq 1
+	$(call scan_enable_rule,$(SCAN_ENABLE_CUT)) > $(SCAN_ENABLE_CUT)/rule.txt; test $$? -eq 1
+	grep '^SCAN-ENABLE FAIL' $(SCAN_ENABLE_CUT)/rule.txt > $(SCAN_ENABLE_CUT)/fails.txt
+	printf '%s\n' $(SCAN_ENABLE_CUT_FAILS) | diff - $(SCAN_ENABLE_CUT)/fails.txt
+	cp $(SCAN_ENABLE_CUT)/fast.rpt $(SCAN_ENABLE_CUT)/spoiled/fast.rpt
+	sed '/^section: clock gates/,/^$$/d' $(SCAN_ENABLE_CUT)/slow.rpt > $(SCAN_ENABLE_CUT)/spoiled/slow.rpt
+	$(call scan_enable_rule,$(SCAN_ENABLE_CUT)/spoiled) > $(SCAN_ENABLE_CUT)/spoiled/section.txt; test $$? -eq 2
+	grep -x 'SCAN-ENABLE ERROR: .*/slow.rpt lacks section clock gates' $(SCAN_ENABLE_CUT)/spoiled/section.txt
+	sed 's/^setup time: .*/setup time: none/' $(SCAN_ENABLE_CUT)/slow.rpt > $(SCAN_ENABLE_CUT)/spoiled/slow.rpt
+	$(call scan_enable_rule,$(SCAN_ENABLE_CUT)/spoiled) > $(SCAN_ENABLE_CUT)/spoiled/line.txt; test $$? -eq 2
+	grep -x "SCAN-ENABLE ERROR: .*/slow.rpt, line [0-9]* can't be parsed: setup time: none" $(SCAN_ENABLE_CUT)/spoiled/line.txt
+	python3 scripts/scan_enable_rule.py $(SCAN_ENABLE_CUT)/slow.rpt $(SCAN_ENABLE_CUT)/fast.rpt --settle 9.0 --hold 2.0 \
+	  -o $(SCAN_ENABLE_CUT)/spoiled/tight.txt > $(SCAN_ENABLE_CUT)/spoiled/tight_rule.txt; test $$? -eq 1
+	grep -x "SCAN-ENABLE FAIL: settle before the edge needs [0-9.]* ns at the slow corner, over the rule's 9.0 ns" \
+	  $(SCAN_ENABLE_CUT)/spoiled/tight_rule.txt
+	grep -x "SCAN-ENABLE FAIL: hold after the edge needs [0-9.]* ns at the slow corner, over the rule's 2.0 ns" \
+	  $(SCAN_ENABLE_CUT)/spoiled/tight_rule.txt
+
 # The kit's antenna deck made stricter, so that a driver joined only by a higher metal no longer
 # protects the layers below it. The I/O cells' LEF has no antenna data, so this is the only check
 # of the nets into the pad cells. The deck is rewritten from the installed kit at run time, and
@@ -281,8 +339,8 @@ early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/5_place.def --out build/signoff/early -j $(THREADS)
 
 # The whole sign-off of release 1.0 and of the release layout, release 1.0 with its pad strap
-# ECO, with the project's own checks beside them. The clock tree is checked last, on the
-# parasitics of the sign-off.
+# ECO, with the project's own checks beside them. The clock tree and scan_en are checked last,
+# on the parasitics of the sign-off.
 signoff: gds
 	$(MAKE) pad-straps-gds
 	$(MAKE) handoff pinout
@@ -297,6 +355,7 @@ signoff: gds
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full -j $(THREADS)
 	signoff run $(STRAPS_CONFIG) --out build/signoff/straps -j $(THREADS)
 	$(MAKE) clock-tree-signoff clock-skew-steps clock-tree-edge-fails
+	$(MAKE) scan-enable-arrival scan-enable-arrival-fails
 
 signoff-ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci -j $(THREADS)

@@ -74,6 +74,57 @@ synchronizers are bypassed, so ``rst_n`` resets every register directly, and eve
 is started through the ring in functional mode (command ``BIST``), and its pass and done bits and the
 failing macros are read from the ``BIST`` register.
 
+Scan enable
+~~~~~~~~~~~
+
+The tester drives ``scan_en`` on the rising edge of ``core_clk``. At the pads, ``scan_en`` must settle
+at least 10 ns before a rising ``core_clk`` edge and hold for at least 2.5 ns after it. At 25 MHz it
+can therefore change anywhere from 2.5 to 30 ns after an edge, the falling edge included.
+
+Every mode holds ``scan_en`` by case analysis, so the sign-off never times its tree. ``make
+scan-enable-arrival`` times it on release 1.1 (``build/eco_straps/9_straps.odb``) with the slow and
+the fast SPEF of its sign-off run (``build/signoff/straps/parasitics``), in one timing session per
+corner. It reads a copy of ``constraints/capture.sdc`` without the case analysis on ``scan_en`` and
+gives ``scan_en`` an input delay of 0 on ``core_clk``, so both pads keep the SDC's board driver and
+every arrival counts from the tester's edge. The netlist holds 8,152 scan flops and 116 clock gates
+(sg13g2_slgcp_1), and ``scan_en`` reaches the SCE pin of every one of them at both corners. The
+target fails on a pin that it does not reach, on a corner report that it cannot read and where the
+figures break the rule. ``make scan-enable-arrival-fails`` cuts the SCE pin of the FFT's root clock
+gate in a copy of the database and requires that failure. The figures below come from that target,
+run on the build of release 1.2's sign-off rather than from a fresh clone:
+
+==============================  ==========  ==========  ===========  ===========
+figure                          scan flops  scan flops  clock gates  clock gates
+                                slow        fast        slow         fast
+==============================  ==========  ==========  ===========  ===========
+``scan_en``, latest arrival     9.252 ns    3.397 ns    9.203 ns     3.361 ns
+``scan_en``, earliest arrival   0.476 ns    0.185 ns    3.075 ns     1.151 ns
+``core_clk``, earliest arrival  2.102 ns    0.900 ns    0.648 ns     0.268 ns
+``core_clk``, latest arrival    2.727 ns    1.157 ns    2.273 ns     0.985 ns
+setup time, largest             0.617 ns    0.205 ns    0.483 ns     0.146 ns
+hold time, largest              -0.257 ns   -0.104 ns   -0.084 ns    -0.032 ns
+setup slack at 40 ns            +32.294 ns  +37.119 ns  +31.353 ns   +36.781 ns
+settle before the edge, by pin  7.706 ns    2.881 ns    8.647 ns     3.219 ns
+hold after the edge, by pin     1.773 ns    0.826 ns    -1.082 ns    -0.204 ns
+==============================  ==========  ==========  ===========  ===========
+
+The settle time over all 8,268 pins is the latest ``scan_en`` arrival, less the earliest ``core_clk``
+arrival at those registers, plus the largest setup time and the 0.3 ns setup uncertainty. At the slow
+corner that is 9.252 - 0.648 + 0.617 + 0.3 = 9.521 ns. The hold time is the latest ``core_clk``
+arrival, less the earliest ``scan_en`` arrival, plus the largest hold time and the 0.05 ns hold
+uncertainty, 2.727 - 0.476 - 0.084 + 0.05 = 2.217 ns. The fast corner needs 3.634 and 0.990 ns, so
+the slow corner binds both, and the rule rounds its 9.521 and 2.217 ns up to 10 and 2.5 ns. Taken
+pin by pin, with each register's own clock and checks, the timer needs less, 8.647 ns before the
+edge at the FFT's root gate and 1.773 ns after it. The hold time is set by one scan flop,
+``u_core.u_fft.u_stage1.line_re[45][1]``, whose SCE pin sits on the pad cell's output net itself.
+
+The tree behind the pad cell is a chain of up to 20 buffers and inverters of the smallest drive, and
+the pad cell passes a fall more slowly than a rise (late arrival at its core-side pin 1.222 against
+0.563 ns at the slow corner). The latest arrival, 9.252 ns, is 95% of the 9.765625 ns func period.
+Switching on a func edge, ``scan_en`` would keep 1.119 ns of setup slack pin by pin and 0.245 ns by
+the bound above, so a scan enable that changed at speed would have little margin. In func mode
+``scan_en`` is tied low and nothing is timed through it.
+
 Views
 -----
 

@@ -31,12 +31,15 @@ hold margin 0.1 ns, ECO  GDS, sign-off timing   +0.966    -        +0.107    - /
 closing run              GDS, whole sign-off    +0.800    -        +0.109    0.100 / 0    0      1,957,003
 pad strap ECO, 1.1       GDS, whole sign-off    +0.800    -        +0.109    - / -        0      1,957,003
 release 1.2, extra DRC   GDS, whole sign-off    +0.800    -        +0.109    - / -        0      1,957,003
+scan_en arrival, 1.2     GDS, scan_en timing    +31.353   -        -         - / -        -      1,957,003
 =======================  =====================  ========  =======  ========  ===========  =====  ================
 
 The sign-off row takes its timing from the sign-off parasitics at each corner, and its DRC
 count is the kit's decks' (the router's own count is 0). The pad strap ECO neither places nor routes
 signals, so it has no overflow, and its area is release 1.0's. Release 1.2 has the layout of release
-1.1, and its DRC count includes the kit's extra rules.
+1.1, and its DRC count includes the kit's extra rules. The scan_en row times the scan_en tree alone,
+switching at the core_clk edge on the release layout, so its WNS is the least setup slack at 40 ns and
+its hold need goes into the tester's rule.
 
 Records:
 
@@ -69,3 +72,5 @@ Records:
   rules they hold.
 - ``release_1_2.rst``: release 1.2, ``make signoff`` with the extra rules, the clock check on both
   edges and the views of every mode, from a fresh clone, compared with the README.
+- ``scan_enable.rst``: the scan_en tree timed from its pad at both corners, and the tester's settle
+  and hold rule.
