@@ -63,5 +63,30 @@ After ``make signoff`` we ran the failing cases of the views in the clone
    HANDOFF FAIL: badalona_acq_capture_slow_1p08V_125C.lib: library badalona_acq_shift_slow_1p08V_125C, not badalona_acq_capture_slow_1p08V_125C of capture mode
    BUDGETS FAIL: capture_trigger input setup func slow_1p08V_125C: view optimistic by 1.188 ns
 
-Not run: ``--release`` on the release layout, the extra rules under release 1.0's configuration, the
-drop with two pad pairs unbonded, and LVS of the netlist with supplies.
+Release bars
+------------
+
+Later we ran ``signoff run signoff/badalona_acq_straps.toml --release`` once on the release layout, from
+a checkout of commit c66a8d6 beside the project's lock, with the build of the fresh-clone run above
+(26 minutes at ``-j 8``). It ends::
+
+   FAIL  mutants      1 of 2 items passed, 1041 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent)
+   PASS  drc          3 of 3 items passed, 1112 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  lvs          25 of 25 items passed, 1491 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF FAIL badalona_acq_straps (not signed off): 30 passed; failed: mutants; not applicable: rebuilt, levels, faults
+
+The release bars allow nothing open, so the mutants row (25 of 30 caught over all modules, 26 needed)
+fails the run, as it did for release 1.0. The control-logic draw passed. Every other check passed with
+the same figures as the run above (setup +0.800 ns, hold +0.109 ns, 54.54 mW). Note that under
+``--release`` the sign-off leaves the kit's extra rules out of a design of over 10,000 cells whatever
+``[decks] extra_rules`` says, so this run's DRC is the main deck alone. The extra rules' pass on this
+layout comes from the configuration run above. The same five survivors (3, 11, 21, 28 and 31) and the
+two control survivors (91 and 99) were reported.
+
+Not run: the extra rules under release 1.0's configuration, the drop with two pad pairs unbonded, and
+LVS of the netlist with supplies.
