@@ -68,7 +68,7 @@ Release bars
 
 Later we ran ``signoff run signoff/badalona_acq_straps.toml --release`` once on the release layout, from
 a checkout of commit c66a8d6 beside the project's lock, with the build of the fresh-clone run above
-(26 minutes at ``-j 8``). It ends::
+(25 minutes at ``-j 8``). It ends::
 
    FAIL  mutants      1 of 2 items passed, 1041 s
            fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent)
