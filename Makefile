@@ -1,11 +1,28 @@
 TOP := badalona_acq
-BUILD := build/flow
 THREADS ?= 8
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
-SIGNOFF_CONFIG := signoff/$(TOP).toml
 
-# The RTL list is the one that design.json gives the sign-off, else every file in rtl/.
-RTL_FILES ?= $(or $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))" 2>/dev/null),$(sort $(wildcard rtl/*.sv)))
+# GRADE
+# LANES=16 builds the 16-lane grade in a folder of its own, from its own design description.
+LANES ?= 8
+ifeq ($(LANES),8)
+BUILD := build/flow
+SIGNOFF_DIR := build/signoff
+DESIGN := design.json
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+SYNTH_DEFINES :=
+else ifeq ($(LANES),16)
+BUILD := build/lanes16
+SIGNOFF_DIR := build/signoff/lanes16
+DESIGN := design_lanes16.json
+SIGNOFF_CONFIG := signoff/$(TOP)_lanes16.toml
+SYNTH_DEFINES := ACQ_LANES=16
+else
+$(error LANES is 8 or 16, not $(LANES))
+endif
+
+# The RTL list is the one that the design description gives the sign-off, else every file in rtl/.
+RTL_FILES ?= $(or $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN)'))['files']))" 2>/dev/null),$(sort $(wildcard rtl/*.sv)))
 SDC_FILES := $(sort $(wildcard constraints/*.sdc))
 MODES := func shift capture
 CORE_PERIOD := 9.765625
@@ -17,7 +34,7 @@ define newline
 
 endef
 
-.PHONY: all synth floorplan scan pdn place cts route eco gds clock-tree clock-tree-routed \
+.PHONY: all synth floorplan scan pdn place cts route global-route eco gds clock-tree clock-tree-routed \
   clock-tree-signoff clock-skew-steps clock-tree-fails clock-tree-edge-fails scan-enable-arrival \
   scan-enable-arrival-fails picture-routed signoff ci-flow check-flow equiv early check-floorplan \
   check-floorplan-fails antenna-strict antenna-strict-fails hold-correlation picture signoff-ci test clean versions
@@ -30,13 +47,14 @@ all: place
 # A stage key hashes the previous key, the stage's files and its settings.
 key = $(shell (echo '$(1)'; cat $(2)) | sha256sum | cut -c1-16)
 FLOW_COMMON := flow/settings.tcl flow/setup.tcl $(SDC_FILES) tools/tools.mk
-SYNTH_KEY := $(call key,$(THREADS) $(CORE_PERIOD) $(RTL_FILES),$(RTL_FILES) tools/synth.tcl)
+SYNTH_KEY := $(call key,$(strip $(THREADS) $(CORE_PERIOD) $(RTL_FILES) $(SYNTH_DEFINES)),$(RTL_FILES) tools/synth.tcl)
 FLOORPLAN_KEY := $(call key,$(SYNTH_KEY),$(FLOW_COMMON) flow/floorplan.tcl)
 SCAN_KEY := $(call key,$(FLOORPLAN_KEY),$(FLOW_COMMON) flow/scan.tcl)
 PDN_KEY := $(call key,$(SCAN_KEY),$(FLOW_COMMON) flow/pdn.tcl)
 PLACE_KEY := $(call key,$(PDN_KEY),$(FLOW_COMMON) flow/place.tcl flow/stitch.tcl)
 CTS_KEY := $(call key,$(PLACE_KEY),$(FLOW_COMMON) flow/scenes.tcl flow/cts.tcl tools/layout_hooks.tcl)
 ROUTE_KEY := $(call key,$(CTS_KEY),$(FLOW_COMMON) flow/scenes.tcl flow/route.tcl)
+GLOBAL_ROUTE_KEY := $(call key,$(CTS_KEY) global_route,$(FLOW_COMMON) flow/scenes.tcl flow/route.tcl)
 ECO_KEY := $(call key,$(ROUTE_KEY),$(FLOW_COMMON) flow/scenes.tcl flow/corners.tcl flow/extract.tcl flow/eco.tcl \
   flow/eco_report.tcl)
 GDS_KEY := $(call key,$(ECO_KEY),flow/gds.py flow/fill.py flow/metal_fill.py)
@@ -80,6 +98,12 @@ route: $(call stamp,route,$(ROUTE_KEY))
 $(call stamp,route,$(ROUTE_KEY)): $(call stamp,cts,$(CTS_KEY))
 	$(call layout,flow/route.tcl,$(BUILD)/route.log)
 	rm -f $(BUILD)/stamps/route.*.sha && echo $(ROUTE_KEY) > $@
+
+# Global routing and its repair alone, for trial layouts. The routing stage does not start from it.
+global-route: $(call stamp,global_route,$(GLOBAL_ROUTE_KEY))
+$(call stamp,global_route,$(GLOBAL_ROUTE_KEY)): $(call stamp,cts,$(CTS_KEY))
+	FLOW_STOP=global_route $(call layout,flow/route.tcl,$(BUILD)/global_route.log)
+	rm -f $(BUILD)/stamps/global_route.*.sha && echo $(GLOBAL_ROUTE_KEY) > $@
 
 # ECO
 # The last setup and hold ends are repaired on the routed wires, timed on the parasitics that the
@@ -145,7 +169,7 @@ ci-flow: check-flow check-floorplan
 
 check-floorplan: place
 	python3 scripts/check_floorplan.py --def $(BUILD)/5_place.def --floorplan-def $(BUILD)/2_floorplan.def \
-	  --settings flow/settings.tcl --lef-dir $(PLATFORM_DIR)/lef
+	  --settings flow/settings.tcl --lef-dir $(PLATFORM_DIR)/lef --lanes $(LANES)
 
 # The check must fail, for the right reason, on a cell placed inside a macro halo.
 check-floorplan-fails:
@@ -336,7 +360,7 @@ equiv: place
 	$(call equivalence,$(BUILD)/5_place.v)
 
 early: place
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/5_place.def --out build/signoff/early -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/5_place.def --out $(SIGNOFF_DIR)/early -j $(THREADS)
 
 # The whole sign-off of release 1.0 and of the release layout, release 1.0 with its pad strap
 # ECO, with the project's own checks beside them. The clock tree and scan_en are checked last,
@@ -358,7 +382,7 @@ signoff: gds
 	$(MAKE) scan-enable-arrival scan-enable-arrival-fails
 
 signoff-ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/ci -j $(THREADS)
 
 # What CI runs, in this order.
 test:
@@ -366,14 +390,16 @@ test:
 	$(MAKE) ci-flow equiv early check-floorplan-fails gating-share bench-assert
 
 # PICTURES
-# Drawn by OpenROAD's viewer, then cut to 64 colours to keep them small.
+# Drawn by OpenROAD's viewer, then cut to 64 colours to keep them small. The 16-lane grade's
+# pictures take its name as a prefix.
+IMAGES := doc/images/$(if $(filter 16,$(LANES)),lanes16_)
 picture: place
 	mkdir -p doc/images
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(BUILD)/5_place.def \
 	  PLACED_PNG=$(BUILD)/placed.png CONGESTION_PNG=$(BUILD)/congestion.png \
 	  openroad -gui flow/picture.tcl > $(BUILD)/picture.log 2>&1
-	magick $(BUILD)/placed.png -colors 64 doc/images/placed.png
-	magick $(BUILD)/congestion.png -colors 64 doc/images/congestion.png
+	magick $(BUILD)/placed.png -colors 64 $(IMAGES)placed.png
+	magick $(BUILD)/congestion.png -colors 64 $(IMAGES)congestion.png
 
 picture-routed: eco
 	mkdir -p doc/images
@@ -382,7 +408,7 @@ picture-routed: eco
 	magick $(BUILD)/routed.png -colors 64 doc/images/routed.png
 
 clean:
-	rm -rf $(BUILD) build/signoff/ci build/signoff/early
+	rm -rf $(BUILD) $(SIGNOFF_DIR)/ci $(SIGNOFF_DIR)/early
 
 # Checks of the gating share, reset and scan shift.
 include tests/checks.mk

@@ -314,6 +314,21 @@ die area                                                6.607 mm2
 
 After the freeze an RTL change needs a reason from a report, a review or a failing test.
 
+The 16-lane grade keeps this outline, with the same pads, macros and grid. Its netlist enters the
+floorplan with 0.049 mm2 more cells than the 8-lane netlist of release 1.2 (0.6498 mm2), mostly the
+second group of lanes, so it starts at a higher utilization. The floorplan check holds each grade to its
+own figure, 52% at 8 lanes and this one at 16:
+
+======================================================  ==================
+item                                                    value
+======================================================  ==================
+cell area entering the floorplan, 16 lanes              0.6992 mm2
+macro area                                              1.0947 mm2
+core area, 1,844.64 um square                           3.4027 mm2
+(cells + macros) / core area                            52.7%
+core side that 52% would need                           1,874.88 um
+======================================================  ==================
+
 Macro placement
 ~~~~~~~~~~~~~~~
 
@@ -419,23 +434,24 @@ next arrive in consecutive cycles, which the double-buffered list takes.
 Cells and utilization
 ~~~~~~~~~~~~~~~~~~~~~
 
-Synthesis of the RTL at commit 6941fd0 with the project's script gives:
+Synthesis of the RTL at commit 6941fd0, and the trial layout of ``runs/lanes16_trial.rst`` through
+global routing, give:
 
 =====================================  ===========  ===========
 figure                                 8 lanes      16 lanes
 =====================================  ===========  ===========
 standard cells (macros, pads apart)    34,388       37,853
 registers                              8,152        8,528
-standard-cell area                     0.6496 mm2   0.6990 mm2
-(cells + macros) / core area           51.3%        52.7%
+cell area entering the floorplan       0.6498 mm2   0.6992 mm2
+utilization at the floorplan           51.3%        52.7%
+cells after placement and the tree     43,481       47,736
+utilization after the tree             57.3%        58.9%
 =====================================  ===========  ===========
 
-The core is 1,844.64 um square (3.4027 mm2) with 1.0947 mm2 of macros, as fixed at RTL freeze. The 52%
-from which that outline was derived stays the 8-lane grade's figure. The outline does not grow for the
-grade, so the grade starts at about 53% at the floorplan, and the floorplan check holds it to its own
-figure. With scan, the clock tree and repair, which added about 10 points routed in the 8-lane grade,
-about 59% is expected after routing. About 39,000 cells with scan and the tree stay well under the
-locked ceiling of 60,000.
+The grade keeps the outline fixed at RTL freeze (core size above), so it starts at 52.7% and the
+floorplan check holds it to that figure. Routing adds antenna diodes and the hold repair of the ECO,
+so about 59 to 60% is expected routed. The sign-off's size check counts 35,852 logic cells in the
+trial synthesis, against 60,000 planned and at most 90,000.
 
 Power
 ~~~~~

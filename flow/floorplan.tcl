@@ -3,6 +3,8 @@ set stage_input netlist
 source flow/setup.tcl
 
 # CORE SIZE
+# The outline stays as fixed at RTL freeze for every grade. The side that this netlist would need
+# at the starting utilization is only reported, with the utilization it reaches in the fixed core.
 # Cell area counts the standard cells of the netlist as it enters the floorplan, before scan and repair.
 set cell_area 0.0
 set macro_area 0.0
@@ -17,11 +19,18 @@ foreach inst [$block getInsts] {
 }
 # A side of 63 sites is also 8 rows, so the core comes out exactly square.
 set step [expr {63 * $site_width}]
-set core_side [expr {ceil(sqrt(($macro_area + $cell_area) / $core_utilization) / $step) * $step}]
+set steps [expr {round($core_side / $step)}]
+if {abs($steps * $step - $core_side) > 0.001} {
+  error "the core side $core_side um is not a whole number of $step um steps"
+}
+set core_side [expr {$steps * $step}]
+set derived_side [expr {ceil(sqrt(($macro_area + $cell_area) / $core_utilization) / $step) * $step}]
 set margin [expr {$io_offset + $pad_depth + $core_to_pads}]
 set die_side [expr {$core_side + 2 * $margin}]
 puts [format "floorplan: cell area %.0f um2, macro area %.0f um2, core %.2f um, die %.2f um" \
   $cell_area $macro_area $core_side $die_side]
+puts [format "floorplan: %.1f%% of the core used, which at %.0f%% would be %.2f um" \
+  [expr {100 * ($macro_area + $cell_area) / ($core_side * $core_side)}] [expr {100 * $core_utilization}] $derived_side]
 
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_side $die_side] \

@@ -35,6 +35,17 @@ report_worst_slack -min
 report_tns
 sta::redirect_file_end
 
+# TRIAL STOP
+# FLOW_STOP=global_route ends a trial layout here, with the repaired global routes saved.
+if {[info exists ::env(FLOW_STOP)] && $::env(FLOW_STOP) eq "global_route"} {
+  report_checks -path_delay max -group_path_count 10 -format end > $build_dir/reports/grt_setup_end.rpt
+  report_checks -path_delay max -group_path_count 3 -fields {slew capacitance fanout} > $build_dir/reports/grt_setup.rpt
+  report_checks -path_delay min -group_path_count 10 -format end > $build_dir/reports/grt_hold_end.rpt
+  report_design_area > $build_dir/reports/grt_area.rpt
+  write_db $build_dir/7_1_global.odb
+  exit
+}
+
 # ANTENNAS
 repair_antennas $antenna_diode -ratio_margin $antenna_margin
 check_placement -verbose

@@ -9,7 +9,9 @@ set row_height 3.78
 set site_width 0.48
 
 # FLOORPLAN
-set core_utilization 0.52
+set core_utilization 0.52             ;# at 8 lanes, from which the outline was derived
+set core_utilization_lanes16 0.527    ;# the 16-lane cells in the same outline
+set core_side 1844.64                 ;# fixed at RTL freeze
 set io_offset 140.0                   ;# seal ring (70) and bond pads (70) outside the pad cells
 set pad_depth 180.0
 set core_to_pads 42.88                ;# room for the core ring between the pads and the core

@@ -32,6 +32,7 @@ closing run              GDS, whole sign-off    +0.800    -        +0.109    0.1
 pad strap ECO, 1.1       GDS, whole sign-off    +0.800    -        +0.109    - / -        0      1,957,003
 release 1.2, extra DRC   GDS, whole sign-off    +0.800    -        +0.109    - / -        0      1,957,003
 scan_en arrival, 1.2     GDS, scan_en timing    +31.353   -        -         - / -        -      1,957,003
+16-lane trial            global route, repair   +0.96     0        +0.10     0.100 / 0    -      2,015,314
 =======================  =====================  ========  =======  ========  ===========  =====  ================
 
 The sign-off row takes its timing from the sign-off parasitics at each corner, and its DRC
@@ -39,7 +40,8 @@ count is the kit's decks' (the router's own count is 0). The pad strap ECO neith
 signals, so it has no overflow, and its area is release 1.0's. Release 1.2 has the layout of release
 1.1, and its DRC count includes the kit's extra rules. The scan_en row times the scan_en tree alone,
 switching at the core_clk edge on the release layout, so its WNS is the least setup slack at 40 ns and
-its hold need goes into the tester's rule.
+its hold need goes into the tester's rule. The 16-lane trial is timed on its global routes after their
+repair, and its area is that of the same database.
 
 Records:
 
@@ -74,3 +76,5 @@ Records:
   edges and the views of every mode, from a fresh clone, compared with the README.
 - ``scan_enable.rst``: the scan_en tree timed from its pad at both corners, and the tester's settle
   and hold rule.
+- ``lanes16_trial.rst``: the 16-lane grade in the release outline, through the clock tree and global
+  routing, with its worst paths, the write gather and the cell counts.

@@ -156,7 +156,7 @@ def grow(rect, margin):
 
 # CHECKS
 
-def check_utilization(check, design, masters, settings):
+def check_utilization(check, design, masters, settings, lanes):
     core = core_box(design)
     check.expect(core is not None, "floorplan: no placement rows")
     if core is None:
@@ -173,11 +173,13 @@ def check_utilization(check, design, masters, settings):
             macros += area
         elif master["class"].startswith("CORE"):
             cells += area
-    target = float(settings["core_utilization"])
+    # Every grade has the same outline, so each is held to the figure of its own cell area. One point
+    # of tolerance catches an outline one 63-site step off, which moves the figure by about 1.7.
+    target = float(settings["core_utilization" if lanes == 8 else f"core_utilization_lanes{lanes}"])
     utilization = (cells + macros) / (width * height)
     print(f"floorplan: utilization {100 * utilization:.1f}% of a {width:.2f} um core")
-    check.expect(abs(utilization - target) <= 0.02,
-                 f"floorplan: utilization {100 * utilization:.1f}% is not near {100 * target:.0f}%")
+    check.expect(abs(utilization - target) <= 0.01,
+                 f"floorplan: utilization {100 * utilization:.1f}% is not near {100 * target:.1f}%")
 
 
 def check_macros(check, design, masters, settings):
@@ -411,6 +413,7 @@ def main():
     parser.add_argument("--lef-dir")
     parser.add_argument("--flow-report", action="append", default=[])
     parser.add_argument("--only", choices=["macros", "pads", "chains", "utilization", "layers"])
+    parser.add_argument("--lanes", type=int, default=8)
     arguments = parser.parse_args()
     check = Check()
 
@@ -427,7 +430,7 @@ def main():
             if "utilization" in groups:
                 floorplan = read_def(arguments.floorplan_def)
                 floorplan["row_height"] = placed["row_height"]
-                check_utilization(check, floorplan, masters, settings)
+                check_utilization(check, floorplan, masters, settings, arguments.lanes)
             if "macros" in groups:
                 check_macros(check, placed, masters, settings)
             if "pads" in groups:

@@ -136,6 +136,9 @@ failure case, and the testbench with the RTL's assertions. `make signoff` builds
 1.0 to GDS, applies the pad strap ECO, writes the hand-off views and the pinout and reads the views
 back, runs the project's own checks and then the whole sign-off under each configuration, and last the
 clock tree check on both edges on the sign-off's parasitics, with its failing case. `make handoff` alone writes the views into `build/handoff/`.
+The stage and check targets take `LANES=16` to build the 16-lane grade in `build/lanes16/` from
+`design_lanes16.json`, in the same outline. Its trial layout stops at `make global-route LANES=16`
+(`runs/lanes16_trial.rst`).
 
 The project needs the installed `signoff` command (the sign-off), the team's synthesis, layout,
 simulation and equivalence tools (versions and the step each runs in `tools/README.rst`), OpenROAD for
