@@ -6,8 +6,8 @@ EQCHECK ?= eqcheck
 STAGE_ENV = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) FLOW_BUILD=$(BUILD) TMPDIR=/tmp
 
 # SYNTHESIS
-# $(call synthesize,OUT_DIR,PERIOD_NS,RTL_FILES)
-synthesize = $(STAGE_ENV) $(GATESYN) tools/synth.tcl $(1) $(2) $(3) > $(1)/synth.log 2>&1
+# $(call synthesize,OUT_DIR,PERIOD_NS,RTL_FILES), with the grade's macros from SYNTH_DEFINES
+synthesize = $(STAGE_ENV) SYNTH_DEFINES='$(SYNTH_DEFINES)' $(GATESYN) tools/synth.tcl $(1) $(2) $(3) > $(1)/synth.log 2>&1
 
 # LAYOUT
 # $(call layout,SCRIPT,LOG)
@@ -30,7 +30,7 @@ define equivalence
 rm -rf $(EQ_DIR)
 mkdir -p $(EQ_DIR)/in
 $(GATESYN) ref --top $(TOP) $(addprefix --lib ,$(EQ_LIBS)) --remove-port scan_out \
-  --threads $(THREADS) -o $(EQ_DIR)/ref.v $(RTL_FILES) > $(EQ_DIR)/ref.log 2>&1
+  --threads $(THREADS) $(addprefix -D ,$(SYNTH_DEFINES)) -o $(EQ_DIR)/ref.v $(RTL_FILES) > $(EQ_DIR)/ref.log 2>&1
 python3 scripts/netlist_copy.py $(EQ_DIR)/ref.v --top $(TOP) --pads-as-wires > $(EQ_DIR)/in/ref.v
 cp $(EQ_DIR)/ref.v.boxes $(EQ_DIR)/in/ref.v.boxes
 python3 scripts/netlist_copy.py $(1) --top $(TOP) --remove-port scan_out --pads-as-wires > $(EQ_DIR)/in/net.v
