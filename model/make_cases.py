@@ -11,6 +11,7 @@ SAMPLE_RATE = 4.096e6
 CHIP_RATE = 1.023e6
 CARRIER_TO_CODE = 1540
 QUANTIZER_THRESHOLD = 1.0
+LANE_COUNTS = (8, 16)
 
 
 def nco_word(code_doppler):
@@ -55,7 +56,7 @@ def write_hex(path, values, digits, case):
     path.write_text("\n".join(lines) + "\n")
 
 
-def write_case(cases, name, i_values, q_values, searches):
+def write_case(cases, name, i_values, q_values, searches, lanes):
     """searches: list of (prn, first_offset, passes, nco_word)."""
     folder = cases / name
     folder.mkdir(parents=True, exist_ok=True)
@@ -65,11 +66,11 @@ def write_case(cases, name, i_values, q_values, searches):
     result_words = []
     signatures = []
     for prn, first_offset, passes, nco in searches:
-        result = model.search(i_values, q_values, prn, first_offset, passes, nco)
+        result = model.search(i_values, q_values, prn, first_offset, passes, nco, lanes)
         search_words += [prn, first_offset, passes, nco]
         result_words += model.result_words(result.peaks)
         signatures += result.signatures
-        summary = f"{name}: PRN {prn} from offset {first_offset}, {passes} passes, NCO {nco:08X}"
+        summary = f"{name}, {lanes} lanes: PRN {prn} from offset {first_offset}, {passes} passes, NCO {nco:08X}"
         for entry in result.peaks:
             summary += f"\n    M {entry.magnitude:6d}  offset {entry.offset:4d}  bin {entry.bin:3d}  flip {entry.flip}"
         summaries.append(summary)
@@ -83,7 +84,7 @@ def write_case(cases, name, i_values, q_values, searches):
 
 # CASES
 
-def workload(cases):
+def workload(cases, lanes):
     # PRN 5 sits in the last lane of pass 2 of search 0, PRN 17 in lane 0 of pass 2 of search 1, whose
     # offsets wrap past 2047. PRN 17 has a code Doppler of -3 chip/s, matched by that search's NCO word.
     prn17_doppler = -4625.0
@@ -95,10 +96,10 @@ def workload(cases):
     ]
     i_values, q_values = noisy_snapshot(1, satellites)
     searches = [
-        (5, 347 - 2 * model.LANES - (model.LANES - 1), 4, model.NOMINAL_NCO),
-        (17, 2048 + 4 - 2 * model.LANES, 4, prn17_nco),
+        (5, 347 - 2 * lanes - (lanes - 1), 4, model.NOMINAL_NCO),
+        (17, 2048 + 4 - 2 * lanes, 4, prn17_nco),
     ]
-    return write_case(cases, "workload", i_values, q_values, searches)
+    return write_case(cases, "workload", i_values, q_values, searches, lanes)
 
 
 def block_samples(total):
@@ -134,7 +135,7 @@ def tied_frame():
     raise RuntimeError("no tied frame found")
 
 
-def ties(cases):
+def ties(cases, lanes):
     # A zero NCO word keeps every lane on chip 0 (code -1) at every sample, so all lanes see the same
     # sums. The second half sums to zero, which makes the flip 1 transform equal to the flip 0 one, and
     # each transform has two tied peaks. The eight entries are then lanes 0 and 1, flip 0 before flip 1,
@@ -142,20 +143,20 @@ def ties(cases):
     sum_re, sum_im = tied_frame()
     i_values = np.concatenate([block_samples(-total) for total in sum_re])
     q_values = np.concatenate([block_samples(-total) for total in sum_im])
-    return write_case(cases, "ties", i_values, q_values, [(9, 2046, 1, 0)])
+    return write_case(cases, "ties", i_values, q_values, [(9, 2046, 1, 0)], lanes)
 
 
-def flip(cases):
+def flip(cases, lanes):
     # PRN 12 carries a data-bit change at the snapshot midpoint, so its flip 1 cell is the strongest.
     satellites = [
         dict(prn=12, offset=1021, doppler=-2375.0, amplitude=0.25, flip_at=model.SAMPLES // 2),
         dict(prn=30, offset=200, doppler=500.0, amplitude=0.25),
     ]
     i_values, q_values = noisy_snapshot(3, satellites)
-    return write_case(cases, "flip", i_values, q_values, [(12, 1024 - 2 * model.LANES, 2, model.NOMINAL_NCO)])
+    return write_case(cases, "flip", i_values, q_values, [(12, 1024 - 2 * lanes, 2, model.NOMINAL_NCO)], lanes)
 
 
-def seek(cases):
+def seek(cases, lanes):
     # Odd first offsets and code rates well off nominal, so the code generator seeks start chips and
     # sample phases that the other cases leave out. The second search crosses offset 2047 and is queued
     # at several times near the end of the first one.
@@ -170,13 +171,62 @@ def seek(cases):
         (7, 1003, 1, nco_word(prn7_doppler)),
         (30, 2041, 3, nco_word(prn30_doppler)),
     ]
-    return write_case(cases, "seek", i_values, q_values, searches)
+    return write_case(cases, "seek", i_values, q_values, searches, lanes)
 
 
-def write_cases(cases=CASES):
-    return workload(cases) + ties(cases) + flip(cases) + seek(cases)
+def window_lead(lanes):
+    """Samples from the first code sample of the window to lane 0's first sample of a pass."""
+    groups = lanes // 8
+    fill = (7 + 2 * (lanes - 1) + 8 * (groups - 1)) // 8 + 1
+    return 8 * (fill - 1)
+
+
+def farthest_seek(nco, lanes):
+    """The first offset whose seek steps the generator to start chip 1,022."""
+    for offset in range(model.OFFSETS):
+        if model.code_sample(-window_lead(lanes), offset, nco) == model.CODE_LENGTH - 1:
+            return offset
+    raise RuntimeError(f"no offset seeks chip 1022 at NCO {nco:08X}")
+
+
+def limits(cases, lanes):
+    # The searches of the queue run. C (2 passes) starts from idle and B (4 passes) is queued one cycle
+    # after the deadline, so each has a lead-in whose seek steps to chip 1,022. A covers all 2,048
+    # offsets from offset 2047, the farthest code delay, and B is queued behind it at the deadline.
+    # Every code rate is off nominal.
+    nco_a = nco_word(1.5)
+    nco_b = nco_word(-3.25)
+    nco_c = nco_word(2.75)
+    offset_b = farthest_seek(nco_b, lanes)
+    offset_c = farthest_seek(nco_c, lanes)
+    satellites = [
+        dict(prn=21, offset=700, doppler=3125.0, amplitude=0.25, nco=nco_a),
+        dict(prn=3, offset=offset_b + lanes + 3, doppler=-875.0, amplitude=0.25, nco=nco_b),
+        dict(prn=28, offset=offset_c + 5, doppler=1750.0, amplitude=0.25, nco=nco_c),
+    ]
+    i_values, q_values = noisy_snapshot(7, satellites)
+    search_b = (3, offset_b, 4, nco_b)
+    searches = [
+        (28, offset_c, 2, nco_c),
+        search_b,
+        (21, 2047, model.OFFSETS // lanes, nco_a),
+        search_b,
+    ]
+    return write_case(cases, "limits", i_values, q_values, searches, lanes)
+
+
+def case_folder(lanes, cases=CASES):
+    """The 8-lane cases lie in the folder itself and those of another lane count in lanesN."""
+    return cases if lanes == 8 else cases / f"lanes{lanes}"
+
+
+def write_cases(cases=CASES, lanes=8):
+    folder = case_folder(lanes, cases)
+    return (workload(folder, lanes) + ties(folder, lanes) + flip(folder, lanes) + seek(folder, lanes)
+            + limits(folder, lanes))
 
 
 if __name__ == "__main__":
     folder = Path(sys.argv[1]) if len(sys.argv) > 1 else CASES
-    print("\n".join(write_cases(folder)))
+    for lanes in LANE_COUNTS:
+        print("\n".join(write_cases(folder, lanes)))

@@ -128,14 +128,22 @@ def test_result_words():
 # TEST CASES
 
 def test_cases_current():
-    with tempfile.TemporaryDirectory() as folder:
-        make_cases.write_cases(Path(folder))
-        fresh = sorted(Path(folder).glob("*/*.hex"))
-        assert fresh
-        for path in fresh:
-            committed = make_cases.CASES / path.relative_to(folder)
-            assert committed.exists(), f"{committed} is missing"
-            assert committed.read_bytes() == path.read_bytes(), f"{committed} differs from make_cases.py"
+    for lanes in make_cases.LANE_COUNTS:
+        with tempfile.TemporaryDirectory() as folder:
+            make_cases.write_cases(Path(folder), lanes)
+            written = make_cases.case_folder(lanes, Path(folder))
+            fresh = sorted(written.glob("*/*.hex"))
+            assert fresh, f"no cases written at {lanes} lanes"
+            for path in fresh:
+                committed = make_cases.case_folder(lanes) / path.relative_to(written)
+                assert committed.exists(), f"{committed} is missing"
+                assert committed.read_bytes() == path.read_bytes(), f"{committed} differs from make_cases.py"
+
+
+def test_lane_offsets():
+    assert model.lane_offsets(2040, 1, 16) == list(range(2056, 2072))
+    assert make_cases.window_lead(8) == 16
+    assert make_cases.window_lead(16) == 40
 
 
 def main():

@@ -440,4 +440,28 @@ module acq_core #(
   // The chains are stitched after synthesis, which connects scan_in and drives scan_out.
   assign scan_out = '0;
 
+  // CHECKS
+  // The checks run on the FFT clock, which runs in every cycle of a search.
+  // The FFT takes the first point of a pass READ_DELAY cycles after the last cycle of its matched-filter
+  // pass, one cycle later with the second group of lanes, and gives the first output FFT_LATENCY later.
+  localparam int READ_DELAY = 8 + LANES / 8;
+  localparam int FFT_LATENCY = 143;
+
+  readout_start : assert property (@(posedge clk_fft) disable iff (rst_core_n !== 1'b1)
+                    psum_fft_first && (psum_fft_tag[15:11] == 5'd0)
+                    |-> $past(mf_pass && (pass_cycle == 12'd4095), READ_DELAY));
+
+  // A result set must be ready a pass and 200 cycles after the last cycle of its last matched-filter pass.
+  // At 16 lanes the read-out alone takes the pass, so the bound is checked against the FFT output, which
+  // must still give the last frame of the search RESULT_LEAD cycles before the result set.
+  localparam int RESULT_LIMIT = 4096 + 200;
+  localparam int RESULT_LEAD = RESULT_LIMIT - (READ_DELAY + FFT_LATENCY + 2 * LANES * 128 - 1);
+
+  if (LANES > 8) begin : g_result_check
+    result_latency : assert property (@(posedge clk_fft) disable iff (rst_core_n !== 1'b1)
+                       $rose(result_new)
+                       |-> $past(fft_valid && fft_tag[16] && fft_tag[15] && (fft_tag[14:11] == 4'(LANES - 1)),
+                                 RESULT_LEAD));
+  end
+
 endmodule

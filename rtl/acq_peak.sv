@@ -218,6 +218,11 @@ module acq_peak #(
   frame_start : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     fft_first |-> fft_valid);
 
+  // At 16 lanes the first candidate of a queued search comes in the cycle after the last one of the
+  // search before, and starts a list of its own.
+  list_handover : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    $past(search_end) && candidate_take |-> (entry_valid == 8'h00) && (next_valid == 8'h01));
+
   // Checked on the next-state values, which the list and the result set load at the same edge. A check one
   // edge later would see a core reset that stops this gated clock in between.
   candidate_inserted : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)

@@ -515,4 +515,22 @@ module acq_psum_store #(
   readout_done : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
                    pass_end |-> (~read_active | (read_count == '1)));
 
+  // At 16 lanes the read-out of a pass takes the whole pass, so a pass that starts in the cycle after the
+  // one before keeps the FFT busy in every cycle, across lanes, passes and a search boundary. Any other
+  // pass must start after a lead-in, at least 157 cycles later. The read count tells at the first write
+  // of a pass how late it started.
+  localparam int FIRST_WRITE_COUNT = 31 - GROUPS;  // read count at the first write of a pass in time
+
+  fft_gapless : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+                   write_valid && write_first && read_active
+                   |-> (read_count == READ_BITS'(FIRST_WRITE_COUNT)) || (read_count >= READ_BITS'(FIRST_WRITE_COUNT + 157)));
+
+  // At 16 lanes group 1 writes each sub-block in the cycle after group 0, at the upper address. The check
+  // runs on the core clock, so that a reset between the two writes, which stops this gated clock, ends it.
+  for (genvar b = 0; b < 2; b++) begin : g_check
+    group_pair : assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1)
+                     (GROUPS > 1) && wen[b] && (men[b] == 4'hF) && !addr[b][7]
+                     |=> !search_active || (wen[b] && (men[b] == 4'hF) && (addr[b] == {1'b1, $past(addr[b][6:0])})));
+  end
+
 endmodule

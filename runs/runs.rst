@@ -78,3 +78,5 @@ Records:
   and hold rule.
 - ``lanes16_trial.rst``: the 16-lane grade in the release outline, through the clock tree and global
   routing, with its worst paths, the write gather and the cell counts.
+- ``r03_lanes16_bench.rst``: the testbench, model and cases for both lane counts, the new checks, the
+  search cycles and the run times at 8 and 16 lanes.

@@ -1,3 +1,7 @@
+`ifndef ACQ_LANES
+`define ACQ_LANES 8
+`endif
+
 module badalona_acq_tb;
 
   // REGISTERS AND COMMANDS
@@ -42,14 +46,17 @@ module badalona_acq_tb;
   localparam logic [31:0] S_DEFINED      = 32'h01FF_F7FF;
   localparam logic [31:0] S_FLAGS        = 32'h0000_07FF;
 
-  localparam logic [31:0] ID_VALUE       = 32'hBA0C_0108;
-  localparam int          LANES          = 8;
+  localparam int          LANES          = `ACQ_LANES;
+  localparam logic [31:0] ID_VALUE       = {16'hBA0C, 8'h01, 8'(LANES)};
   localparam int          MAX_PASSES     = 2048 / LANES;
   localparam int          PASS           = 4096;           // core cycles of a matched-filter pass
   localparam int          COPY_LATENCY   = 80;             // core cycles for the ring to follow the core
   localparam int          RESULT_LATENCY = 200;            // core cycles after the pass that ends a search
   localparam int          LEAD_IN        = 158;            // core cycles from a SEARCH to its first pass
+  localparam int          COMMAND_DELAY  = 4;              // core cycles from a latch edge to the core
+  localparam int          QUEUE_DEADLINE = 3939;           // last pass cycle that queues without a lead-in
   localparam int          SNAPSHOT       = 32768;
+  localparam string       CASES          = LANES == 8 ? "tests/cases/" : "tests/cases/lanes16/";
 
   localparam realtime     REAL_SAMPLE_PERIOD = 244.140625;
   // Simulation-time shortcut: the capture works with any sample clock up to a quarter of the core
@@ -121,6 +128,7 @@ module badalona_acq_tb;
   int          errors;
   bit          judged;                 // outputs are judged once the first reset has acted
   bit          core_clock_stopped;
+  realtime     ring_delay;             // added once to the next low phase of ring_clk
   realtime     reset_fall_time = -1000.0;
 
   int          done_rises;
@@ -175,7 +183,8 @@ module badalona_acq_tb;
       next += RING_PERIOD / 2.0;
       #(next - $realtime);
       ring_clk = 1'b0;
-      next += RING_PERIOD / 2.0;
+      next += RING_PERIOD / 2.0 + ring_delay;
+      ring_delay = 0.0;
       #(next - $realtime);
     end
   end
@@ -433,9 +442,9 @@ module badalona_acq_tb;
     string path;
 
     case_name = name;
-    frontend.load({"tests/cases/", name, "/samples.hex"}, loaded);
+    frontend.load({CASES, name, "/samples.hex"}, loaded);
     if (!loaded)
-      fail({"cannot read tests/cases/", name, "/samples.hex"});
+      fail({"cannot read ", CASES, name, "/samples.hex"});
     foreach (case_searches[n])
       case_searches[n] = {1'b1, 32'h0};
     foreach (case_results[n])
@@ -443,7 +452,7 @@ module badalona_acq_tb;
     foreach (case_signatures[n])
       case_signatures[n] = {1'b1, 32'h0};
     foreach (path_list[n]) begin
-      path = {"tests/cases/", name, "/", path_list[n]};
+      path = {CASES, name, "/", path_list[n]};
       file = $fopen(path, "r");
       if (file == 0) begin
         fail({"cannot read ", path});
@@ -558,14 +567,15 @@ module badalona_acq_tb;
   localparam int P_RESULT = 6;
   localparam int P_RSTAT  = 7;
   localparam int P_REL    = 8;
+  localparam int P_QUEUE  = 9;
 
   int          run_passes;
-  int          run_pass_number [64];
-  logic [31:0] run_pass_tag [64];
-  realtime     pass_seen_time [64];
-  realtime     pass_unseen_time [64];
-  logic [31:0] pass_cycles_value [64];
-  bit          pass_cycles_read [64];
+  int          run_pass_number [512];
+  logic [31:0] run_pass_tag [512];
+  realtime     pass_seen_time [512];
+  realtime     pass_unseen_time [512];
+  logic [31:0] pass_cycles_value [512];
+  bit          pass_cycles_read [512];
   realtime     run_start_time;
   realtime     run_done_rise [4];
   realtime     run_release_time [4];
@@ -577,11 +587,12 @@ module badalona_acq_tb;
   int          search_count;
   int          search_refused;
   realtime     search_queue_delay;
+  int          search_queue_cycle;
   bit          search_request;
 
   always begin
     wait (search_request);
-    search_body(search_first, search_count, search_refused, search_queue_delay);
+    search_body(search_first, search_count, search_refused, search_queue_delay, search_queue_cycle);
     search_request = 1'b0;
   end
 
@@ -597,12 +608,27 @@ module badalona_acq_tb;
     search_count = count;
     search_refused = refused_code;
     search_queue_delay = queue_delay;
+    search_queue_cycle = -1;
+    search_request = 1'b1;
+    wait (!search_request);
+  endtask
+
+  // As run_searches, with the SEARCH of the second search reaching the core in the given cycle of the
+  // last pass of the first. Both commands take the same core cycles from their latch edges to the core,
+  // so the second is latched a whole number of core cycles after the first, and ring_clk is delayed
+  // once to put a latch edge there.
+  task automatic run_queued_at(input int first, input int cycle);
+    search_first = first;
+    search_count = 2;
+    search_refused = 0;
+    search_queue_delay = 0.0;
+    search_queue_cycle = cycle;
     search_request = 1'b1;
     wait (!search_request);
   endtask
 
   task automatic search_body(input int first, input int count, input int refused_code,
-                             input realtime queue_delay);
+                             input realtime queue_delay, input int queue_cycle);
     int          sent;
     int          sent_index;
     int          previous;
@@ -636,6 +662,10 @@ module badalona_acq_tb;
     bit          from_idle;
     int          signature_base;
     int          base_passes;
+    bit          queue_pending;
+    bit          quiet;
+    realtime     queue_latch;
+    realtime     bound;
 
     // pass list
     run_passes = 0;
@@ -661,7 +691,14 @@ module badalona_acq_tb;
       read(REG_SIGNATURE_TAG, tag_before);
     command(CMD_SEARCH, run_start_time);
     searches_started++;
-    if (count > 1) begin
+    queue_pending = 1'b0;
+    if (count > 1 && queue_cycle >= 0) begin
+      queue_latch = run_start_time + (LEAD_IN + (case_passes(first) - 1) * PASS + queue_cycle) * core_period;
+      ring_delay = queue_latch - run_start_time - RING_PERIOD * $floor((queue_latch - run_start_time) / RING_PERIOD);
+      program_case_search(first + 1);
+      queue_pending = 1'b1;
+      searches_started++;
+    end else if (count > 1) begin
       program_case_search(first + 1);
       if (queue_delay > 0.0)
         host.hold_until_latch(run_start_time + queue_delay, RING_PERIOD);
@@ -703,7 +740,23 @@ module badalona_acq_tb;
       previous = sent;
       previous_index = sent_index;
       sent_index = 0;
-      if (need_tag) begin
+      // Only polls go out in the frames before the queued SEARCH, whose frame is held back to its latch
+      // edge, because the response of the frame before it is lost.
+      quiet = queue_pending && $realtime + 3.0 * FRAME + RING_PERIOD > queue_latch;
+      if (queue_pending && $realtime + 2.0 * FRAME + RING_PERIOD > queue_latch) begin
+        if (previous != P_POLL_T && previous != P_POLL_S)
+          fail("the queued SEARCH would cost a ring response other than a poll");
+        host.hold_until_latch(queue_latch - RING_PERIOD / 2.0, RING_PERIOD);
+        sent = P_QUEUE;
+        address = REG_COMMAND;
+        write_frame = 1'b1;
+        data = CMD_SEARCH;
+        queue_pending = 1'b0;
+      end else if (quiet) begin
+        free_run = 0;
+        sent = first_seen ? P_POLL_T : P_POLL_S;
+        address = first_seen ? REG_SIGNATURE_TAG : REG_STATUS;
+      end else if (need_tag) begin
         sent = P_TAG;
         address = REG_SIGNATURE_TAG;
         need_tag = 1'b0;
@@ -733,6 +786,7 @@ module badalona_acq_tb;
           result_step++;
         end else if (result_step == 16) begin
           sent = P_RSTAT;
+          sent_index = result_set;
           address = REG_STATUS;
           result_step++;
         end else begin
@@ -758,7 +812,7 @@ module badalona_acq_tb;
                        case_name, found, run_passes, result_set, count));
         break;
       end
-      if (previous == P_NONE)
+      if (previous == P_NONE || sent == P_QUEUE)
         continue;
       if (!response_valid) begin
         fail("search run lost a ring response");
@@ -788,7 +842,7 @@ module badalona_acq_tb;
             last_end = unseen + ((run_passes - 1) * PASS - COPY_LATENCY) * core_period;
           end else begin
             check_status("search running", value, S_STATE | S_QUEUED,
-                         state_word(STATE_SEARCH) | (count > 1 ? S_QUEUED : 32'h0));
+                         state_word(STATE_SEARCH) | (count > 1 && queue_cycle < 0 ? S_QUEUED : 32'h0));
             unseen = response_time;
           end
         end
@@ -837,6 +891,9 @@ module badalona_acq_tb;
             check("PASS_CYCLES after the first pass since reset", value, 32'h0);
           else if (found - 1 > 0 && queue_delay > 0.0 && run_pass_number[found - 1] == 0)
             check_late_queue(value, queue_time - run_start_time);
+          else if (found - 1 > 0 && queue_cycle >= 0 && run_pass_number[found - 1] == 0)
+            check($sformatf("PASS_CYCLES at the first pass of a search queued in cycle %0d", queue_cycle), value,
+                  32'(queue_cycle <= QUEUE_DEADLINE ? PASS : PASS + LEAD_IN - 1));
           else if (found - 1 > 0)
             check($sformatf("PASS_CYCLES at pass %0d", found - 1), value, 32'(PASS));
         end
@@ -844,15 +901,22 @@ module badalona_acq_tb;
         P_RESULT:
           values[previous_index] = value;
 
+        // A pass end seen meanwhile can delay the RELEASE, so the set is the one counted at the STATUS read.
         P_RSTAT: begin
           results_received++;
-          check_status($sformatf("after result set %0d", result_set - 1), value, S_READY | S_OVERRUN | S_SEQ,
+          check_status($sformatf("after result set %0d", previous_index), value, S_READY | S_OVERRUN | S_SEQ,
                        S_READY | seq_word(results_received));
           for (int n = 0; n < 16; n++)
             check($sformatf("%s %0d of search %0d of case %s", n % 2 ? "RESULT_CELL" : "RESULT_MAG", n / 2,
-                            first + result_set - 1, case_name),
-                  values[n], case_results[16 * (first + result_set - 1) + n][31:0]);
-          run_done_rise[result_set - 1] = done_rise_time;
+                            first + previous_index, case_name),
+                  values[n], case_results[16 * (first + previous_index) + n][31:0]);
+          run_done_rise[previous_index] = done_rise_time;
+        end
+
+        P_QUEUE: begin
+          queue_time = response_time;
+          if (response_time < queue_latch - 0.01 || response_time > queue_latch + 0.01)
+            fail($sformatf("the queued SEARCH latched at %0.3f ns, not at %0.3f ns", response_time, queue_latch));
         end
 
         P_REL: begin
@@ -896,6 +960,17 @@ module badalona_acq_tb;
 
     $display("bench: case %s, done rose %0.0f core cycles after the last pass end was seen", case_name,
              (run_done_rise[count - 1] - pass_seen_time[run_passes - 1]) / core_period);
+
+    // a search of P passes taken from idle has its result set ready 4 + 158 + 4,096 (P + 1) + 200 core
+    // cycles after its latch edge at the latest, and done rises within four ring cycles after that
+    bound = (COMMAND_DELAY + LEAD_IN + PASS * (case_passes(first) + 1) + RESULT_LATENCY) * core_period
+            + 4.0 * RING_PERIOD;
+    if (from_idle && run_done_rise[0] - run_start_time > bound)
+      fail($sformatf("done of a search of %0d passes rose %0.0f core cycles after its SEARCH latch edge",
+                     case_passes(first), (run_done_rise[0] - run_start_time) / core_period));
+    if (from_idle)
+      $display("bench: case %s, done rose %0.0f core cycles after the SEARCH of %0d passes from idle", case_name,
+               (run_done_rise[0] - run_start_time) / core_period, case_passes(first));
 
     // done rose for each search within a pass and 200 cycles of its last pass, plus four ring cycles
     for (int search = 0, last = -1; search < count; search++) begin
@@ -1228,6 +1303,40 @@ module badalona_acq_tb;
       run_queued_late(0, 2, 0, delays[k] * core_period);
     foreach (late_queue_spacings[k])
       $display("bench: PASS_CYCLES %0d at the first pass of a late queued search", late_queue_spacings[k]);
+
+    // Every search of the limits case seeks start chip 1,022 at a code rate off nominal. The second is
+    // queued one cycle after the deadline and has a lead-in of its own, after the lead-in of the first
+    // from idle. Then all 2,048 offsets from offset 2047 are searched, and the same search is queued
+    // behind them at the deadline.
+    load_case("limits");
+    capture_case("limits capture");
+    run_queued_at(0, QUEUE_DEADLINE + 1);
+    run_queued_at(2, QUEUE_DEADLINE);
+    report_search_cycles(case_passes(2));
+  endtask
+
+  // The spacing of the first passes of two queued searches is the sum of the PASS_CYCLES read at every
+  // pass end from the second pass of the first search to the first pass of the second.
+  task automatic report_search_cycles(input int passes);
+    longint  cycles;
+    realtime low;
+    realtime high;
+
+    cycles = 0;
+    for (int p = 1; p <= passes; p++) begin
+      if (!pass_cycles_read[p])
+        fail($sformatf("PASS_CYCLES of pass %0d of the search of %0d passes was not read", p, passes));
+      cycles += longint'(pass_cycles_value[p]);
+    end
+    low = (pass_unseen_time[passes] - COPY_LATENCY * core_period - pass_seen_time[0]) / core_period;
+    high = (pass_seen_time[passes] - pass_unseen_time[0] + COPY_LATENCY * core_period) / core_period;
+    $display("bench: first passes of the two searches seen %0.1f to %0.1f core cycles apart", low, high);
+    if (cycles < low || cycles > high)
+      fail($sformatf("the PASS_CYCLES read add up to %0d, outside the spacing seen at the ports", cycles));
+    if (passes != MAX_PASSES || cycles != longint'(PASS) * MAX_PASSES)
+      fail($sformatf("the first passes of a search of %0d passes and of the next are %0d core cycles apart",
+                     passes, cycles));
+    $display("FIGURE search_cycles %0d", cycles);
   endtask
 
   // PEAK ORDER AND TIES
@@ -1943,7 +2052,7 @@ module badalona_acq_tb;
   initial begin
     realtime limit;
 
-    limit = 15.0e6;
+    limit = 30.0e6;
     #(limit);
     fail("watchdog: the run did not finish");
     $display("BENCH FAIL");

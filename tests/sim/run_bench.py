@@ -6,7 +6,7 @@ import sys
 from pathlib import Path
 
 binary = Path(sys.argv[1])
-design = json.load(open("design.json"))
+design = json.load(open(sys.argv[2] if len(sys.argv) > 2 else "design.json"))
 period = design["clocks"][0]["period_ns"]
 failures = []
 for plusargs in design["bench"]["plusargs"]:
