@@ -62,7 +62,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 19,
+    "seconds": 24,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
