@@ -36,8 +36,8 @@ endef
 
 .PHONY: all synth floorplan scan pdn place cts route global-route eco gds clock-tree clock-tree-routed \
   clock-tree-signoff clock-skew-steps clock-tree-fails clock-tree-edge-fails scan-enable-arrival \
-  scan-enable-arrival-fails picture-routed signoff ci-flow check-flow equiv early check-floorplan \
-  check-floorplan-fails antenna-strict antenna-strict-fails hold-correlation picture signoff-ci test clean versions
+  scan-enable-arrival-fails picture-routed signoff signoff-lanes16 ci-flow check-flow equiv early check-floorplan \
+  check-floorplan-fails antenna-strict antenna-strict-fails hold-correlation picture signoff-ci model-test test clean versions
 
 .DEFAULT_GOAL := all
 all: place
@@ -380,13 +380,33 @@ signoff: gds
 	signoff run $(STRAPS_CONFIG) --out build/signoff/straps -j $(THREADS)
 	$(MAKE) clock-tree-signoff clock-skew-steps clock-tree-edge-fails
 	$(MAKE) scan-enable-arrival scan-enable-arrival-fails
+	$(MAKE) signoff-lanes16
 
+# The 16-lane grade's trial layout through global routing, with its floorplan and clock tree
+# checks, and the sign-off's function checks and size on its synthesis.
+LANES16_CHECKS := lock,design,bench,coverage,mutants,size
+signoff-lanes16:
+	$(MAKE) LANES=16 global-route check-floorplan clock-tree
+	signoff run signoff/$(TOP)_lanes16.toml --only $(LANES16_CHECKS) --out build/signoff/lanes16/trial -j $(THREADS)
+
+# CI runs coverage and mutants at 16 lanes only in signoff-lanes16, to stay within its time.
+ifeq ($(LANES),16)
+SIGNOFF_CI_CHECKS := lock,design,bench
+else
+SIGNOFF_CI_CHECKS := lock,design,bench,coverage,mutants
+endif
 signoff-ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/ci -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_CI_CHECKS) --out $(SIGNOFF_DIR)/ci -j $(THREADS)
+
+# The committed cases of both lane counts must equal what the model writes.
+model-test:
+	python3 model/test_model.py
 
 # What CI runs, in this order.
 test:
+	$(MAKE) model-test
 	$(MAKE) signoff-ci
+	$(MAKE) signoff-ci LANES=16
 	$(MAKE) ci-flow equiv early check-floorplan-fails gating-share bench-assert
 
 # PICTURES
