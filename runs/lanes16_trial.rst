@@ -135,6 +135,11 @@ simulation and the testbench at 16 lanes are unjudged. Hold into the SRAM data p
 flow's 0.1 ns margin, as at 8 lanes, and is left to the ECO stage. The congestion picture is the
 placement's RUDY estimate, not the router's own map.
 
+The trial was run again with ``make LANES=16 global-route check-floorplan clock-tree`` at commit
+82559b3, after the testbench's assertions were added to the RTL. The 16-lane netlist, the floorplan,
+placement and tree DEFs and the timing and congestion reports are byte for byte those above.
+``make signoff-lanes16``, the last step of ``make signoff``, repeats it with the sign-off's checks.
+
 To reproduce::
 
    make global-route clock-tree check-flow check-floorplan equiv picture LANES=16

@@ -3,6 +3,7 @@ badalona_acq,bench_cycles,35164
 badalona_acq,bench_pass_cycles,4096
 badalona_acq,bench_power_from_ns,8.10635e+06
 badalona_acq,bench_power_to_ns,8.38026e+06
+badalona_acq,bench_search_cycles,1.04858e+06
 badalona_acq,cell_area_um2,862312
 badalona_acq,core_area_um2,3.4027e+06
 badalona_acq,die_area_um2,6.60696e+06
@@ -17,10 +18,17 @@ badalona_acq,setup_slack_ns,0.8
 badalona_acq,synth_cells,34420
 badalona_acq,timed_endpoints,63708
 badalona_acq,wire_length_um,2.51092e+06
+badalona_acq_lanes16,bench_cycles,37212
+badalona_acq_lanes16,bench_pass_cycles,4096
+badalona_acq_lanes16,bench_power_from_ns,8.10635e+06
+badalona_acq_lanes16,bench_power_to_ns,8.38026e+06
+badalona_acq_lanes16,bench_search_cycles,524288
+badalona_acq_lanes16,synth_cells,37885
 badalona_acq_straps,bench_cycles,35164
 badalona_acq_straps,bench_pass_cycles,4096
 badalona_acq_straps,bench_power_from_ns,8.10635e+06
 badalona_acq_straps,bench_power_to_ns,8.38026e+06
+badalona_acq_straps,bench_search_cycles,1.04858e+06
 badalona_acq_straps,cell_area_um2,862312
 badalona_acq_straps,core_area_um2,3.4027e+06
 badalona_acq_straps,die_area_um2,6.60696e+06

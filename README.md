@@ -8,32 +8,43 @@ Doppler cells for the host, which reads them through a daisy-chained register ri
 
 <img src="doc/images/routed.png" alt="routed layout" width="360">
 
-The design is **not signed off**. Release 1.2 is the hand-off database. Its layout is that of release
-1.1: release 1.0, the layout of the flow at commit b743a7f, with straps from every core supply pad to
-its core ring drawn as a metal-only ECO (`eco/pad_straps.tcl`, `runs/pad_straps.rst`). Both sign-off
-configurations, release 1.0's and the release layout's, give `SIGNOFF OPEN`: every sign-off check
-passes but the testbench's mutation score, which stays open in `signoff/pending`. The figures below
-come from `make signoff` on a fresh clone of commit 65efab9 (`runs/release_1_2.rst`). Later commits change
-documents only.
+The design is **not signed off**. It comes in two grades from one RTL, set by the define `ACQ_LANES`:
 
-Changed from release 1.1:
+- The 8-lane grade is the released part. Release 1.2 is its hand-off database. Its layout is that of
+  release 1.1: release 1.0, the layout of the flow at commit b743a7f, with straps from every core supply
+  pad to its core ring drawn as a metal-only ECO (`eco/pad_straps.tcl`, `runs/pad_straps.rst`). Both
+  sign-off configurations, release 1.0's and the release layout's, give `SIGNOFF OPEN`: every sign-off
+  check passes but the testbench's mutation score, which stays open in `signoff/pending`.
+- The 16-lane grade (`design_lanes16.json`, `signoff/badalona_acq_lanes16.toml`, layout in
+  `build/lanes16/`) searches 2,048 offsets in 524,288 cycles, half the 8-lane time, in the same die, pads
+  and macro placement. Its testbench, model and cases pass at 16 lanes, and a trial layout has been
+  taken through global routing (`runs/lanes16_trial.rst`). It is not yet routed in detail, so it has no
+  sign-off of its layout.
 
-- The release configuration runs the kit's extra DRC rules, 863 rules in all against 591 without
-  them. They found no marker, so the layout is unchanged (`runs/drc_extra_rules.rst`). Release 1.0's
-  configuration keeps them off and says so.
-- The core clock check reads both edges at every flop, lockup latch and SRAM clock pin, at the slow
-  and the fast corner. The rising edge spreads 0.339 ns and the falling edge at most 0.316 ns, within
-  0.6 ns in every mode, so the skew row left `signoff/pending`. The input pad's duty-cycle distortion, the pulse widths at the sinks and a board
-  rule for core_clk's edge rate are given in `doc/integration.rst`.
-- `make handoff` writes Liberty views of the shift and capture modes beside the func ones. The setup
-  arcs of inputs bounded with `-ignore_clock_latency` (`capture_trigger`, `rst_n`, and `scan_in[0:3]`
-  in func) come from a model with ideal clocks. Release 1.1's func views were up to 1.976 ns
-  optimistic there. `make handoff-budgets` reads all nine views back at every signal port and fails
-  on any arc more than 10 ps optimistic.
+The 8-lane figures below come from `make signoff` at commit 7965079 in our build, whose synthesis to
+routing stages were rebuilt at that commit. Its synthesized netlist and routed DEFs are byte for byte
+those of release 1.2, and every figure of both sign-off reports and of the project's own checks equals
+that of the fresh-clone run of release 1.2 at commit 65efab9 (`runs/release_1_2.rst`), so they are
+release 1.2's. Later commits add assertions to the RTL, which leave both grades' netlists unchanged,
+and change the testbench, whose figures were recorded at commit 82559b3 (`runs/signoff.csv`, coverage and mutants from `make test` at that commit).
+
+Changed since release 1.2:
+
+- `ACQ_LANES` sets `LANES` at the top, and `make ... LANES=16` builds the 16-lane grade in the outline
+  fixed at RTL freeze. The floorplan check holds each grade to its own utilization (52% and 52.7%).
+- The testbench, the model and the cases serve both lane counts. New checks cover what only 16 lanes
+  reach (`runs/r03_lanes16_bench.rst`), the seek of a search queued at the deadline with the farthest
+  start chip, and the search time (`FIGURE search_cycles`). The specification gives the seek budget at
+  both lane counts and the bound from a search command to its result.
+- `make scan-enable-arrival` times the scan_en tree, which every mode holds by case analysis, and
+  gives the tester's rule: scan_en settles 10 ns before a core_clk edge and holds 2.5 ns after it
+  (`runs/scan_enable.rst`).
+- The release bars (`--release`) were run once on the release layout: `SIGNOFF FAIL` on the mutation
+  score alone (`runs/release_1_2.rst`).
 
 ## Targets
 
-Figures of release 1.2 from its sign-off run (`signoff/badalona_acq_straps.toml`, `runs/signoff.csv`)
+Figures of the 8-lane grade, release 1.2, from its sign-off run (`signoff/badalona_acq_straps.toml`, `runs/signoff.csv`)
 and the project's own checks in the same `make signoff`. SRAM figures rest on the kit's Liberty views
 and are estimates.
 
@@ -60,6 +71,7 @@ and are estimates.
 | release 1.0 kept below TopMetal1 | no change | no change, VDD and VSS rerouted | sign-off frozen, `make gds-frozen` |
 | hold buffers | < 8% of cell area | 1.60% | `make hold-area` |
 | pass spacing | 4,096 cycles | 4,096 | bench `FIGURE pass_cycles` |
+| whole 2,048-offset search in a sequence | 1,048,576 cycles at 8 lanes | 1,048,576 | bench `FIGURE search_cycles` |
 | synthesized cells (LANES = 8) | about 30,000 (ceiling 60,000) | 32,511 logic, 34,420 in all | sign-off size |
 | utilization | 52% at the floorplan | 51.3% at the floorplan, 57.5% routed | floorplan log, sign-off placement |
 | die | square, with seal ring and fill | 2,570.40 um, 6.607 mm2 | sign-off placement |
@@ -70,32 +82,59 @@ and are estimates.
 | Liberty views, every mode and corner, against flat timing at every signal port | no arc over 10 ps optimistic | 9 views, 822 rows, worst +0.000 ns | `make handoff-budgets` |
 | scan shift through all 8 chains, four-state reset | pass | pass | `make scan-shift`, `make reset-x` |
 | mutants caught | 85% of 30, 70% of 20 | **83.3%**, 90% | sign-off mutants |
-| RTL coverage | 90% lines and branches | 97.5%, 94.3% | sign-off coverage |
+| RTL coverage | 90% lines and branches | 97.8%, 94.9% | sign-off coverage |
+
+### The 16-lane grade
+
+Figures of the trial layout through global routing (`make LANES=16 global-route check-floorplan
+clock-tree`, `runs/lanes16_trial.rst`) and of the sign-off's function and size checks on the grade
+(`signoff/badalona_acq_lanes16.toml`, `--only lock,design,bench,coverage,mutants,size --record`),
+both at commit 82559b3. `make signoff-lanes16` repeats both.
+
+| target | limit | measured | from |
+|---|---|---|---|
+| whole 2,048-offset search in a sequence | <= 524,288 cycles (the grade's goal) | 524,288 | bench `FIGURE search_cycles` |
+| search command to `done`, 128 passes | <= 528,742 cycles and four ring cycles | 528,733 | bench |
+| pass spacing | 4,096 cycles | 4,096 | bench `FIGURE pass_cycles` |
+| synthesized cells | ceiling 60,000 | 35,852 logic, 37,885 in all | sign-off size |
+| utilization | 52.7% at the floorplan (the grade's own figure) | 52.7% at the floorplan, 58.9% after the tree | floorplan check, trial |
+| placed setup slack, slow corner, OCV, uncertainty | within 5% of the period (-0.49 ns) | +0.95 ns, TNS 0 | trial placement |
+| setup slack at global route after repair | reported | +0.96 ns, TNS 0 | trial global route |
+| global route edges short of tracks | 0 | 0 | trial global route |
+| core clock insertion and skew after the tree | <= 3.5 ns, <= 0.6 ns | 2.764 ns rising (3.456 ns falling), 0.318 ns | `make clock-tree LANES=16` |
+| mutants caught | 85% of 30, 70% of 20 | 86.7% (26 of 30), 90% | sign-off mutants |
+| RTL coverage | 90% lines and branches | 97.8%, 95.0% | sign-off coverage |
+
+<img src="doc/images/lanes16_placed.png" alt="16-lane trial placement" width="300">
 
 ## Status
+
+The 8-lane grade, release 1.2:
 
 Closed:
 
 - Specification, review table, bit-exact model and test cases; the RTL at full size (LANES = 8, set by the
   trial synthesis in `runs/r01_lane_count.rst`), frozen at commit 97a36da with the outline derived in
   `doc/plan.rst`, and changed once after the freeze (commit b743a7f) to keep the capture clock gated while
-  armed, for the reason in `runs/power_idle.rst`.
+  armed, for the reason in `runs/power_idle.rst`. The lane-count define and the assertions added since
+  leave its synthesized netlist byte for byte as released.
 - The testbench: all runs pass in the sign-off bench check and with the RTL's assertions enabled.
   Gate-level simulation from random and all-ones starts passes on both netlists, and BIST passes there
   and reports exactly the macros given a stuck bit.
 - Constraints for func, shift and capture; synthesis, floorplan, scan (eight chains of 1,017 to 1,024
   flops), grid, placement, clock tree, routing, the ECO stage on the routed database (hold and setup
   repair on the extracted wires, `runs/hold_eco.rst`), fill, seal ring and GDS merge, all driven by
-  `make`, and the pad strap ECO of release 1.1 on a copy of that database. A fresh clone rebuilds the
-  same synthesized netlist and routed DEF bit for bit.
+  `make`, and the pad strap ECO of release 1.1 on a copy of that database. A rebuild gives the same
+  synthesized netlist and routed DEF bit for bit.
 - Every sign-off check but the mutation score, under both configurations: lock, design, bench,
   coverage, gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid, routing, antenna,
   power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions,
   goals and record, and on the release layout frozen and drc with the kit's extra rules.
-- The project's own checks: clock insertion, skew of each edge and pulse widths, gating share, power ratios, SRAMs in idle, drop
-  at 1.25 times full-search power on both releases, pad straps, the frozen GDS layers, the drop with
-  each pair unbonded, hold buffer area, scan shift through every chain, the four-state reset
-  simulation, the stricter antenna deck and the views' read-back, each seen to fail on a bad input.
+- The project's own checks: clock insertion, skew of each edge and pulse widths, gating share, power
+  ratios, SRAMs in idle, drop at 1.25 times full-search power on both releases, pad straps, the frozen
+  GDS layers, the drop with each pair unbonded, hold buffer area, scan shift through every chain, the
+  four-state reset simulation, the stricter antenna deck, the views' read-back and the scan_en timing,
+  each seen to fail on a bad input.
 - The hand-off from the release layout: `make handoff` writes the GDS, a LEF abstract, the netlists,
   Liberty views per mode and corner, SPEF views per corner and the SDC per mode, and checks that they
   agree, `make handoff-budgets` reads each Liberty view back against flat timing, and
@@ -109,11 +148,33 @@ Open (each row of `signoff/pending`):
   added no test: each survivor was simulated alone at the limits of the specification (latest queued
   search, farthest seek, extreme code NCO words, aborts and resets during capture) and gave the same
   port values in every cycle as the design. Survivors 3, 11, 21, 28 and 31 of the draw over all
-  modules, and 91 and 99 of the control draw, are argued in `runs/r02_mutants.rst`.
+  modules, and 91 and 99 of the control draw, are argued in `runs/r02_mutants.rst`. The 16-lane checks
+  of the testbench catch none of them at 8 lanes. `--release` fails on this row alone.
 
 Not run: the kit's extra DRC rules under release 1.0's configuration (its layout below TopMetal1 is
-the release layout's), `--release` on the release layout, the drop with two pad pairs unbonded, and
-LVS of the netlist with supplies.
+the release layout's), the drop with two pad pairs unbonded, and LVS of the netlist with supplies.
+Under `--release` the sign-off leaves the extra rules out, so they were run only in the release
+configuration's ordinary run.
+
+The 16-lane grade:
+
+Closed:
+
+- The define, the grade's design description and sign-off configuration, and `LANES=16` in every
+  stage and check target.
+- The testbench, model and cases at 16 lanes: all twelve runs pass with every check that they make at
+  8 lanes, and with the checks that only 16 lanes reach (FFT busy in every cycle, list hand-over in
+  consecutive cycles, group 1's upper-address writes, 128 passes and the farthest offset, the result
+  latency, and the three seek cases of the deadline). No run failed at 16 lanes, so the RTL has no
+  16-lane change. In CI: lock, design and bench at 16 lanes, and the testbench with assertions.
+- Trial layout through global routing in the fixed outline: placed and global-routed timing met, no
+  overflow, no floorplan change needed. Floorplan check, flow checks, clock tree check and equivalence
+  of the placed netlist pass.
+
+Open:
+
+- Detailed routing, the ECO stage, GDS, the whole sign-off and the hand-off of the grade. Power and drop
+  of the grade are an estimate (`doc/plan.rst`, 76 to 90 mW in full search), not measured.
 
 ## Documents
 
