@@ -97,5 +97,14 @@ The pending row of the mutation check now names ``badalona_acq`` and ``badalona_
 because the 16-lane grade passes it. At 8 lanes the figures are those of release 1.2 or better: 25 of 30
 and 18 of 20 caught, the same five survivors, and coverage of 97.8% of lines and 94.9% of branches.
 
+At commit 82559b3 the same figures came out of the runs that ``runs/signoff.csv`` and the README take
+them from. ``make test`` on a clean clone (CI, 987 s beside other runs) gave 97.8% of lines, 94.9% of
+branches and 25 of 30 and 18 of 20 mutants at 8 lanes, and passed lock, design and bench at 16 lanes.
+The 16-lane grade's ``--only lock,design,bench,coverage,mutants,size --record`` gave 97.8% and 95.0%,
+26 of 30 and 18 of 20 mutants, 35,852 logic cells, and 40.4 s of simulation in all runs while the CI run
+and a layout shared the machine. One run at a time on an idle core the runs take 26.1 s, under the
+40 s of the bench's budget, but the margin under load is small. ``make synth`` at 8 and at 16 lanes gave
+netlists byte for byte release 1.2's and the trial layout's, so the assertions change neither grade.
+
 Not checked: ``STATUS.pass_count`` at 128 or 256, because the search queued behind the long one clears
 it in the cycle after the last pass. ``SIGNATURE_TAG`` covers pass numbers up to 127 and 255.
