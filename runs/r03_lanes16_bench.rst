@@ -102,7 +102,7 @@ them from. ``make test`` on a clean clone (CI, 987 s beside other runs) gave 97.
 branches and 25 of 30 and 18 of 20 mutants at 8 lanes, and passed lock, design and bench at 16 lanes.
 The 16-lane grade's ``--only lock,design,bench,coverage,mutants,size --record`` gave 97.8% and 95.0%,
 26 of 30 and 18 of 20 mutants, 35,852 logic cells, and 40.4 s of simulation in all runs while the CI run
-and a layout shared the machine. One run at a time on an idle core the runs take 26.1 s, under the
+shared the machine. One run at a time on an idle core the runs take 26.1 s, under the
 40 s of the bench's budget, but the margin under load is small. ``make synth`` at 8 and at 16 lanes gave
 netlists byte for byte release 1.2's and the trial layout's, so the assertions change neither grade.
 
