@@ -80,3 +80,5 @@ Records:
   routing, with its worst paths, the write gather and the cell counts.
 - ``r03_lanes16_bench.rst``: the testbench, model and cases for both lane counts, the new checks, the
   search cycles and the run times at 8 and 16 lanes.
+- ``grades_rebuild.rst``: ``make signoff`` of both grades from a fresh clone, the 8-lane grade compared
+  with release 1.2.

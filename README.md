@@ -21,12 +21,12 @@ The design is **not signed off**. It comes in two grades from one RTL, set by th
   taken through global routing (`runs/lanes16_trial.rst`). It is not yet routed in detail, so it has no
   sign-off of its layout.
 
-The 8-lane figures below come from `make signoff` at commit 7965079 in our build, whose synthesis to
-routing stages were rebuilt at that commit. Its synthesized netlist and routed DEFs are byte for byte
-those of release 1.2, and every figure of both sign-off reports and of the project's own checks equals
-that of the fresh-clone run of release 1.2 at commit 65efab9 (`runs/release_1_2.rst`), so they are
-release 1.2's. Later commits add assertions to the RTL, which leave both grades' netlists unchanged,
-and change the testbench, whose figures were recorded at commit 82559b3 (`runs/signoff.csv`, coverage and mutants from `make test` at that commit).
+The figures below come from `make signoff` on a fresh clone of commit 7a12c70, with an empty `build/`
+and home folder (`runs/grades_rebuild.rst`, 7,266 s). The 8-lane synthesized netlist and routed DEFs are
+byte for byte those of release 1.2, and every figure of both sign-off reports and of the project's own
+checks equals that of the fresh-clone run of release 1.2 at commit 65efab9 (`runs/release_1_2.rst`),
+except the testbench's: the new `bench_search_cycles` and coverage, which rose. Later commits change
+documents only.
 
 Changed since release 1.2:
 
@@ -89,7 +89,7 @@ and are estimates.
 Figures of the trial layout through global routing (`make LANES=16 global-route check-floorplan
 clock-tree`, `runs/lanes16_trial.rst`) and of the sign-off's function and size checks on the grade
 (`signoff/badalona_acq_lanes16.toml`, `--only lock,design,bench,coverage,mutants,size --record`),
-both at commit 82559b3. `make signoff-lanes16` repeats both.
+both at commit 82559b3. `make signoff-lanes16` in the fresh-clone run of 7a12c70 gave the same.
 
 | target | limit | measured | from |
 |---|---|---|---|
