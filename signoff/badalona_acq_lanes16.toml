@@ -1,4 +1,4 @@
-include = ["signoff/badalona_acq.limits.toml", "signoff/badalona_acq.common.toml"]
+include = ["signoff/badalona_acq_lanes16.limits.toml", "signoff/badalona_acq.common.toml"]
 name = "badalona_acq_lanes16"
 design = "design_lanes16.json"
 patience = 2
@@ -11,6 +11,3 @@ synth = "$layout/synth/synth.v"
 def = "$layout/8_eco.def"
 gds = "$layout/8_final.gds"
 
-[[goal]]
-figure = "bench_search_cycles"
-max = 524288

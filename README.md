@@ -93,7 +93,7 @@ both at commit 82559b3. `make signoff-lanes16` in the fresh-clone run of 7a12c70
 
 | target | limit | measured | from |
 |---|---|---|---|
-| whole 2,048-offset search in a sequence | <= 524,288 cycles (the grade's goal) | 524,288 | bench `FIGURE search_cycles` |
+| whole 2,048-offset search in a sequence | <= 524,288 cycles (the grade's locked goal) | 524,288 | bench `FIGURE search_cycles` |
 | search command to `done`, 128 passes | <= 528,742 cycles and four ring cycles | 528,733 | bench |
 | pass spacing | 4,096 cycles | 4,096 | bench `FIGURE pass_cycles` |
 | synthesized cells | ceiling 60,000 | 35,852 logic, 37,885 in all | sign-off size |
