@@ -11,12 +11,18 @@ SIGNOFF_DIR := build/signoff
 DESIGN := design.json
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 SYNTH_DEFINES :=
+CHECKS_BUILD := build/checks
 else ifeq ($(LANES),16)
 BUILD := build/lanes16
 SIGNOFF_DIR := build/signoff/lanes16
 DESIGN := design_lanes16.json
 SIGNOFF_CONFIG := signoff/$(TOP)_lanes16.toml
 SYNTH_DEFINES := ACQ_LANES=16
+CHECKS_BUILD := build/lanes16/checks
+POWER_BUILD := build/lanes16/power
+HANDOFF_DIR := build/handoff_lanes16
+HANDOFF_PROBE := build/handoff_probe_lanes16
+SIGNOFF_PARASITICS := build/signoff/lanes16/full/parasitics
 else
 $(error LANES is 8 or 16, not $(LANES))
 endif
@@ -215,7 +221,7 @@ clock-tree-signoff: pad-straps
 	test $$slow -eq 0 && test $$fast -eq 0
 
 # The skew of the same parasitics under the sign-off's measure and under ours, one change a row.
-CLOCK_SKEW_DIR = build/checks/clock_skew
+CLOCK_SKEW_DIR = $(CHECKS_BUILD)/clock_skew
 clock_arrivals = PLATFORM_DIR=$(PLATFORM_DIR) CLOCK_MODE=$(1) CLOCK_DEF=$(STRAPS_DB).def CLOCK_SPEF=$(SIGNOFF_SPEF) \
   CLOCK_OUT=$(CLOCK_SKEW_DIR)/$(1).tsv openroad -exit -no_init scripts/clock_arrivals.tcl > $(CLOCK_SKEW_DIR)/$(1).log 2>&1 \
   || { tail -5 $(CLOCK_SKEW_DIR)/$(1).log; false; }
@@ -255,7 +261,7 @@ clock-tree-edge-fails: pad-straps
 # Every mode holds scan_en by case analysis, so the sign-off never times its tree. The check
 # times it on the release layout as a tester input on core_clk, at each corner in a session of
 # its own, and holds the window around the edge to the rule of doc/integration.rst.
-SCAN_ENABLE_DIR = build/checks/scan_enable
+SCAN_ENABLE_DIR = $(CHECKS_BUILD)/scan_enable
 SCAN_ENABLE_SETTLE = 10.0
 SCAN_ENABLE_HOLD = 2.5
 scan_enable_check = PLATFORM_DIR=$(PLATFORM_DIR) SCAN_ENABLE_DB=$(1) SCAN_ENABLE_PARASITICS=$(2) \
@@ -313,7 +319,7 @@ scan-enable-arrival-fails:
 # of the nets into the pad cells. The deck is rewritten from the installed kit at run time, and
 # reads the GDS of release 1.1.
 ANTENNA_DECKS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
-ANTENNA_DIR = build/checks/antenna_strict
+ANTENNA_DIR = $(CHECKS_BUILD)/antenna_strict
 ANTENNA_GDS = $(STRAPS_GDS)
 antenna-strict: gds pad-straps-gds
 	rm -rf $(ANTENNA_DIR) && mkdir -p $(ANTENNA_DIR)
@@ -382,12 +388,22 @@ signoff: gds
 	$(MAKE) scan-enable-arrival scan-enable-arrival-fails
 	$(MAKE) signoff-lanes16
 
-# The 16-lane grade's trial layout through global routing, with its floorplan and clock tree
-# checks, and the sign-off's function checks and size on its synthesis.
-LANES16_CHECKS := lock,design,bench,coverage,mutants,size
+# The 16-lane grade, built and checked as release 1.1 is, on its own strapped layout. Its
+# sign-off runs the kit's extra rules. The release run follows the whole one.
 signoff-lanes16:
-	$(MAKE) LANES=16 global-route check-floorplan clock-tree
-	signoff run signoff/$(TOP)_lanes16.toml --only $(LANES16_CHECKS) --out build/signoff/lanes16/trial -j $(THREADS)
+	$(MAKE) LANES=16 pad-straps-gds check-flow check-floorplan
+	$(MAKE) LANES=16 handoff pinout-grades pinout-grades-fails
+	$(MAKE) LANES=16 handoff-budgets
+	$(MAKE) LANES=16 clock-tree-routed gating-share
+	$(MAKE) LANES=16 scan-shift PLACED_NETLIST=build/lanes16/8_eco.v
+	$(MAKE) LANES=16 reset-x SYNTH_NETLIST=build/lanes16/8_eco.v
+	$(MAKE) LANES=16 power-ratio sram-idle hold-area power-units
+	$(MAKE) LANES=16 pad-straps-check gds-frozen straps-ir
+	$(MAKE) LANES=16 -j 3 straps-unbonded
+	$(MAKE) LANES=16 straps-currents
+	signoff run signoff/$(TOP)_lanes16.toml --out build/signoff/lanes16/full -j $(THREADS)
+	$(MAKE) LANES=16 clock-tree-signoff scan-enable-arrival
+	signoff run signoff/$(TOP)_lanes16.toml --release --out build/signoff/lanes16/release -j $(THREADS)
 
 # CI runs coverage and mutants at 16 lanes only in signoff-lanes16, to stay within its time.
 ifeq ($(LANES),16)

@@ -1,10 +1,11 @@
 # RELEASE 1.1
 # Straps from the north and south core supply pads, and from any other that lacks one, to the
 # core ring, drawn on TopMetal1 and TopMetal2 of a copy of the release 1.0 database.
-STRAPS := build/eco_straps
+# The 16-lane grade draws the same straps in its own flow, and its sign-off reads that layout.
+STRAPS := $(if $(filter 16,$(LANES)),$(BUILD)/straps,build/eco_straps)
 STRAPS_DB := $(STRAPS)/9_straps
 STRAPS_GDS := $(STRAPS)/9_final.gds
-STRAPS_CONFIG := signoff/$(TOP)_straps.toml
+STRAPS_CONFIG := $(if $(filter 16,$(LANES)),$(SIGNOFF_CONFIG),signoff/$(TOP)_straps.toml)
 STRAPS_KEY := $(call key,$(ECO_KEY),eco/pad_straps.tcl)
 STRAPS_GDS_KEY := $(call key,$(STRAPS_KEY) $(GDS_KEY),flow/gds.py flow/fill.py flow/metal_fill.py)
 RELEASE_1_0_DEF := $(FINAL).def
@@ -70,7 +71,7 @@ gds-frozen-fails: pad-straps-gds gds
 # STATIC DROP OF RELEASE 1.1
 # At 1.25 times full-search power from all six pad pairs, the drop must stay within the
 # limit and below release 1.0's, on the same power table.
-STRAPS_BELOW := VDD 0.883 VSS 0.739
+STRAPS_BELOW := $(if $(filter 16,$(LANES)),,VDD 0.883 VSS 0.739)
 straps-ir: $(IR_POWER) pad-straps scripts/ir_scaled.tcl
 	mkdir -p $(STRAPS)/ir
 	$(call ir_scaled,$(STRAPS)/ir,,$(STRAPS_DB).def,$(STRAPS_BELOW)); status=$$?; \
@@ -120,7 +121,7 @@ straps-currents: straps-unbonded straps-ir
 
 # SIGN-OFF OF RELEASE 1.1
 straps-signoff: pad-straps-gds
-	signoff run $(STRAPS_CONFIG) --out build/signoff/straps -j $(THREADS)
+	signoff run $(STRAPS_CONFIG) --out $(if $(filter 16,$(LANES)),$(SIGNOFF_DIR)/full,build/signoff/straps) -j $(THREADS)
 
 # PICTURE
 picture-straps: pad-straps

@@ -39,7 +39,7 @@ check_handoff = python3 scripts/check_handoff.py $(1) --top $(TOP) --corners $(H
 pinout_table = python3 scripts/pinout.py $(1) --bond-pad bondpad_70x70 --bond-lef $(BOND_PAD_LEF) \
   --pads $(HANDOFF_PADS) --output $(2)
 
-.PHONY: handoff handoff-fails handoff-budgets handoff-budgets-fails pinout pinout-fails
+.PHONY: handoff handoff-fails handoff-budgets handoff-budgets-fails pinout pinout-fails pinout-grades pinout-grades-fails
 
 # VIEWS
 # Every view of the die, from the routed database and the GDS, which must be built first. The
@@ -158,6 +158,22 @@ handoff-budgets-fails: $(HANDOFF_LAYOUT).odb $(HANDOFF_GDS)
 # PINOUT
 pinout: $(HANDOFF_LAYOUT).def
 	$(call pinout_table,$<,doc/pinout.rst)
+
+# A grade's pinout, from its own database, must equal the released table.
+pinout-grades: $(HANDOFF_LAYOUT).def
+	mkdir -p $(HANDOFF_PROBE)
+	$(call pinout_table,$<,$(HANDOFF_PROBE)/pinout.rst)
+	$(call pinout_same,$(HANDOFF_PROBE)/pinout.rst)
+
+# The first line names the source layout, so the tables are compared from the second on. Two
+# pads with their nets swapped must fail.
+pinout_same = { tail -n +2 doc/pinout.rst > $(1).released && tail -n +2 $(1) > $(1).body && \
+  diff $(1).released $(1).body > $(1).diff && echo "PINOUT SAME: $(1) equals doc/pinout.rst"; }
+pinout-grades-fails: pinout-grades
+	sed -e 's/^\(2  *south  *\)scan_out\[0\]  /\1core_clk     /' -e 's/^\(1  *south  *\)core_clk     /\1scan_out[0]  /' \
+	  $(HANDOFF_PROBE)/pinout.rst > $(HANDOFF_PROBE)/pinout_swapped.rst
+	! $(call pinout_same,$(HANDOFF_PROBE)/pinout_swapped.rst)
+	test $$(grep -c '^[<>]' $(HANDOFF_PROBE)/pinout_swapped.rst.diff) -eq 4
 
 # The table must not be written from a layout that has lost a bond pad.
 PINOUT_CASES = $(HANDOFF_PROBE)/pinout
