@@ -41,9 +41,10 @@ define newline
 endef
 
 .PHONY: all synth floorplan scan pdn place cts route global-route eco gds clock-tree clock-tree-routed \
-  clock-tree-signoff clock-skew-steps clock-tree-fails clock-tree-edge-fails scan-enable-arrival \
+  clock-tree-signoff clock-skew-steps clock-tree-fails clock-tree-edge-fails clock-tree-fall-fails scan-enable-arrival \
   scan-enable-arrival-fails picture-routed signoff signoff-lanes16 ci-flow check-flow equiv early check-floorplan \
-  check-floorplan-fails antenna-strict antenna-strict-fails hold-correlation picture signoff-ci model-test test clean versions
+  check-floorplan-fails antenna-strict antenna-strict-fails hold-correlation picture signoff-ci model-test test \
+  test-grade-8 test-grade-16 clean versions
 
 .DEFAULT_GOAL := all
 all: place
@@ -244,7 +245,9 @@ clock-tree-fails: place
 LATE_FALL_PIN = scan_lockup_2_4/GATE_N
 LATE_FALL = $(CLOCK_TREE_OUT)/late_fall
 LATE_FALL_EDGE = skew 0.800 ns over 0.6 ns, falling edge, u_core.u_fft.u_stage2.line_im[11][4]$$_DFF_P_/CLK to scan_lockup_2_4/GATE_N
-LATE_FALL_FAILS = 'CLOCK-TREE FAIL: shift: $(LATE_FALL_EDGE)' 'CLOCK-TREE FAIL: capture: $(LATE_FALL_EDGE)'
+LATE_FALL_INSERTION = insertion 3.834 ns over 3.50 ns, falling edge, at scan_lockup_2_4/GATE_N
+LATE_FALL_FAILS = 'CLOCK-TREE FAIL: shift: $(LATE_FALL_INSERTION)' 'CLOCK-TREE FAIL: shift: $(LATE_FALL_EDGE)' \
+  'CLOCK-TREE FAIL: capture: $(LATE_FALL_INSERTION)' 'CLOCK-TREE FAIL: capture: $(LATE_FALL_EDGE)'
 clock-tree-edge-fails: pad-straps
 	test -s $(SIGNOFF_SPEF)
 	mkdir -p $(LATE_FALL)
@@ -256,6 +259,16 @@ clock-tree-edge-fails: pad-straps
 	  $(LATE_FALL)/clock_tree.rpt,$(LATE_FALL)/clock_tree.log); test $$? -eq 1
 	grep '^CLOCK-TREE FAIL' $(LATE_FALL)/clock_tree.rpt > $(LATE_FALL)/fails.txt
 	printf '%s\n' $(LATE_FALL_FAILS) | diff - $(LATE_FALL)/fails.txt
+
+# Under a limit of 3.3 ns, between the two edges' insertions on release 1.1, the check must
+# fail on the falling edge alone.
+EDGE_LIMIT = $(CLOCK_TREE_OUT)/edge_limit
+clock-tree-fall-fails: pad-straps
+	test -s $(SIGNOFF_SPEF)
+	export CLOCK_TREE_INSERTION_LIMIT=3.3; $(call clock_tree_check,$(STRAPS_DB).odb,$(SIGNOFF_SPEF),$(EDGE_LIMIT)/clock_tree.rpt,\
+	  $(EDGE_LIMIT)/clock_tree.log); test $$? -eq 1
+	grep '^CLOCK-TREE FAIL: .*: insertion [0-9.]* ns over 3.30 ns, falling edge' $(EDGE_LIMIT)/clock_tree.rpt
+	! grep '^CLOCK-TREE FAIL: .*rising edge' $(EDGE_LIMIT)/clock_tree.rpt
 
 # SCAN ENABLE
 # Every mode holds scan_en by case analysis, so the sign-off never times its tree. The check
@@ -384,7 +397,7 @@ signoff: gds
 	$(MAKE) straps-currents
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full -j $(THREADS)
 	signoff run $(STRAPS_CONFIG) --out build/signoff/straps -j $(THREADS)
-	$(MAKE) clock-tree-signoff clock-skew-steps clock-tree-edge-fails
+	$(MAKE) clock-tree-signoff clock-skew-steps clock-tree-edge-fails clock-tree-fall-fails
 	$(MAKE) scan-enable-arrival scan-enable-arrival-fails
 	$(MAKE) signoff-lanes16
 
@@ -418,12 +431,19 @@ signoff-ci:
 model-test:
 	python3 model/test_model.py
 
-# What CI runs, in this order.
+# What CI runs. The two grades run side by side, each in its own folders, and each log is
+# printed whole when its grade ends.
 test:
 	$(MAKE) model-test
-	$(MAKE) signoff-ci
-	$(MAKE) signoff-ci LANES=16
-	$(MAKE) ci-flow equiv early check-floorplan-fails gating-share bench-assert
+	$(MAKE) -j 2 --output-sync=recurse test-grade-8 test-grade-16
+
+test-grade-8:
+	$(MAKE) -j 1 signoff-ci
+	$(MAKE) -j 1 ci-flow equiv early check-floorplan-fails gating-share bench-assert
+
+test-grade-16:
+	$(MAKE) -j 1 LANES=16 signoff-ci
+	$(MAKE) -j 1 LANES=16 ci-flow equiv early
 
 # PICTURES
 # Drawn by OpenROAD's viewer, then cut to 64 colours to keep them small. The 16-lane grade's

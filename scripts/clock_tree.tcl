@@ -14,7 +14,7 @@ set database $::env(CLOCK_TREE_DB)
 set report_file $::env(CLOCK_TREE_REPORT)
 set parasitics [expr {[info exists ::env(CLOCK_TREE_PARASITICS)] ? $::env(CLOCK_TREE_PARASITICS) : "placement"}]
 set corner [expr {[info exists ::env(CLOCK_TREE_CORNER)] ? $::env(CLOCK_TREE_CORNER) : "slow"}]
-set insertion_limit 3.5
+set insertion_limit [expr {[info exists ::env(CLOCK_TREE_INSERTION_LIMIT)] ? $::env(CLOCK_TREE_INSERTION_LIMIT) : 3.5}]
 set skew_limit 0.6
 set late_derate 1.05                  ;# the SDC's set_timing_derate -late
 set clock core_clk
@@ -185,7 +185,7 @@ if {[catch {
   puts $report "  database $database"
   puts $report "  parasitics $parasitics"
   if {$limits_apply} {
-    puts $report [format "  limits: insertion %.1f ns at the rising edge, skew %.1f ns at each edge by the midpoint" \
+    puts $report [format "  limits: insertion %.2f ns and skew %.1f ns by the midpoint, at each edge" \
       $insertion_limit $skew_limit]
   } else {
     puts $report "  limits: none at this corner but the minimum pulse width"
@@ -311,7 +311,8 @@ if {[catch {
     puts $report [format "  both  sign-off measure   %.3f %-25s  %.3f %-25s  %.3f ns" \
       {*}$low {*}$high [expr {[lindex $high 0] - [lindex $low 0]}]]
     foreach edge {rise fall} {
-      puts $report [format "  insertion, %s  %.3f ns at %s" $edge {*}$insertion($edge)]
+      puts $report [format "  insertion, %s  %.3f ns at %s, margin %.3f ns" $edge {*}$insertion($edge) \
+        [expr {$insertion_limit - [lindex $insertion($edge) 0]}]]
     }
 
     # Duty cycle
@@ -366,10 +367,11 @@ if {[catch {
     }
 
     if {$limits_apply} {
-      if {[lindex $insertion(rise) 0] > $insertion_limit} {
-        lappend misses [format "%s: insertion %.3f ns over %.1f ns" $mode [lindex $insertion(rise) 0] $insertion_limit]
-      }
       foreach edge {rise fall} name {rising falling} {
+        if {[lindex $insertion($edge) 0] > $insertion_limit} {
+          lappend misses [format "%s: insertion %.3f ns over %.2f ns, %s edge, at %s" $mode \
+            [lindex $insertion($edge) 0] $insertion_limit $name [lindex $insertion($edge) 1]]
+        }
         if {$skew($edge) > $skew_limit} {
           lappend misses [format "%s: skew %.3f ns over %.1f ns, %s edge, %s to %s" $mode \
             $skew($edge) $skew_limit $name {*}$pairs($edge)]
