@@ -461,7 +461,7 @@ picture-routed: eco
 	mkdir -p doc/images
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(FINAL).def ROUTED_PNG=$(BUILD)/routed.png \
 	  openroad -gui flow/picture.tcl > $(BUILD)/picture_routed.log 2>&1
-	magick $(BUILD)/routed.png -colors 64 doc/images/routed.png
+	magick $(BUILD)/routed.png -colors 64 $(IMAGES)routed.png
 
 clean:
 	rm -rf $(BUILD) $(SIGNOFF_DIR)/ci $(SIGNOFF_DIR)/early
