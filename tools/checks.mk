@@ -6,13 +6,14 @@ PLACED_NETLIST ?= $(BUILD)/5_place.v
 CHAIN_REPORT ?= $(BUILD)/reports/scan_chains.rpt
 SCAN_CHAINS ?= 8
 GATE_SIM_SEED ?= 1
+GATE_SIM_THREADS ?= 4
 
 .PHONY: reset-x reset-x-fails scan-shift scan-shift-fails
 
 # GATE-LEVEL SIMULATION
 # Four states from an unknown start, with the kit's cell and SRAM models and no specify blocks.
 # $(call gate_simulation,FILE_LIST,NETLIST,TOP,LOG,PLUSARGS)
-gate_simulation = $(POPPY) sim -f $(1) $(2) --top $(3) --seed $(GATE_SIM_SEED) -nospecify -DFUNCTIONAL $(5) > $(4) 2>&1
+gate_simulation = $(POPPY) sim -f $(1) $(2) --top $(3) --seed $(GATE_SIM_SEED) --threads $(GATE_SIM_THREADS) -nospecify -DFUNCTIONAL $(5) > $(4) 2>&1
 chain_lengths = python3 scripts/chain_lengths.py $(CHAIN_REPORT) $(SCAN_CHAINS)
 CASES := $(CHECKS_BUILD)/cases
 

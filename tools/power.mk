@@ -6,4 +6,4 @@ POWER_SIM_SEED ?= 1
 # specify blocks. The bench dumps the netlist's own nets from the start of its window.
 # $(call power_simulation,NETLIST,TEST,VCD,LOG,THREADS)
 power_simulation = $(POPPY) sim -f tests/gate/power.f $(1) --top power_tb --seed $(POWER_SIM_SEED) -nospecify \
-  -DFUNCTIONAL --threads $(5) +test=$(2) +vcd=$(3) > $(4) 2>&1
+  -DFUNCTIONAL --threads $(5) +lanes=$(POWER_LANES) +test=$(2) +vcd=$(3) > $(4) 2>&1
