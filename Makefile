@@ -20,6 +20,7 @@ SIGNOFF_CONFIG := signoff/$(TOP)_lanes16.toml
 SYNTH_DEFINES := ACQ_LANES=16
 CHECKS_BUILD := build/lanes16/checks
 POWER_BUILD := build/lanes16/power
+POWER_LANES := 16
 HANDOFF_DIR := build/handoff_lanes16
 HANDOFF_PROBE := build/handoff_probe_lanes16
 SIGNOFF_PARASITICS := build/signoff/lanes16/full/parasitics

@@ -144,17 +144,20 @@ module power_tb;
   endtask
 
   // CASE
+  // Each grade has its own workload searches, in its own case folder.
+  int          lanes;
+  string       workload;
   logic [32:0] searches [64];
 
   task automatic load_workload();
     bit loaded;
 
-    frontend.load("tests/cases/workload/samples.hex", loaded);
+    frontend.load({workload, "/samples.hex"}, loaded);
     foreach (searches[n])
       searches[n] = {1'b1, 32'h0};
-    $readmemh("tests/cases/workload/searches.hex", searches);
+    $readmemh({workload, "/searches.hex"}, searches);
     if (!loaded || searches[4 * (SEARCHES - 1) + 3][32]) begin
-      $error("POWER-BENCH FAIL: cannot read the workload case in tests/cases/workload");
+      $error("POWER-BENCH FAIL: cannot read the workload case in %s", workload);
       $finish;
     end
   endtask
@@ -200,7 +203,18 @@ module power_tb;
     $display("FIGURE power_to_ns %0.3f", to);
   endtask
 
+  // The ID is read after the window has closed, to keep ring traffic out of the window.
+  task automatic check_id();
+    access(1'b0, REG_ID, 32'h0);
+    access(1'b0, REG_ID, 32'h0);
+    if (!response_valid || response[31:8] != 24'hBA0C01 || response[7:0] != 8'(lanes)) begin
+      $error("POWER-BENCH FAIL: ID %08h, expected %0d lanes", response, lanes);
+      errors++;
+    end
+  endtask
+
   task automatic end_run();
+    check_id();
     $dumpflush;
     if (errors == 0)
       $display("POWER-BENCH PASS");
@@ -397,7 +411,15 @@ module power_tb;
     if (!$value$plusargs("window_us=%f", window_us))
       window_us = 400.0;
     window_ns = window_us * 1000.0;
+    if (!$value$plusargs("lanes=%d", lanes))
+      lanes = 8;
+    if (lanes != 8 && lanes != 16) begin
+      $error("POWER-BENCH FAIL: %0d lanes, the grades have 8 or 16", lanes);
+      $finish;
+    end
+    workload = lanes == 8 ? "tests/cases/workload" : "tests/cases/lanes16/workload";
     $display("bench: test %s, window %0.1f us, dump to %s", test_name, window_us, vcd_file);
+    $display("bench: %0d lanes, workload from %s", lanes, workload);
     case (test_name)
       "search":  run_search();
       "capture": run_capture();
