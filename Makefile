@@ -44,7 +44,7 @@ endef
 .PHONY: all synth floorplan scan pdn place cts route global-route eco gds clock-tree clock-tree-routed \
   clock-tree-signoff clock-skew-steps clock-tree-fails clock-tree-edge-fails clock-tree-fall-fails scan-enable-arrival \
   scan-enable-arrival-fails picture-routed signoff signoff-lanes16 ci-flow check-flow equiv early check-floorplan \
-  check-floorplan-fails antenna-strict antenna-strict-fails hold-correlation picture signoff-ci model-test test \
+  check-floorplan-fails antenna-strict antenna-strict-fails hold-correlation picture picture-congestion picture-congestion-fails signoff-ci model-test test \
   test-grade-8 test-grade-16 clean versions
 
 .DEFAULT_GOAL := all
@@ -158,7 +158,8 @@ $(KLAYOUT_ENV) klayout -n sg13g2 -zz -r $(KIT_SCRIPTS)/filler.py -rd output_file
   -rd no_activ $(2)/merged.gds > $(2)/metal_fill.log 2>&1
 klayout -zz -r flow/gds.py -rd in_file=$(2)/metal_fill.gds -rd out_file=$(2)/flat.gds \
   -rd flatten='.*_FILL_CELL' > $(2)/flatten.log 2>&1
-klayout -zz -r flow/metal_fill.py -rd in_file=$(2)/flat.gds -rd out_file=$(3) > $(2)/metal_top_up.log 2>&1
+klayout -zz -r flow/metal_fill.py -rd in_file=$(2)/flat.gds -rd out_file=$(3) $(if $(filter 16,$(LANES)),-rd lanes=16) \
+  > $(2)/metal_top_up.log 2>&1
 endef
 
 gds: $(call stamp,gds,$(GDS_KEY))
@@ -457,6 +458,30 @@ picture: place
 	  openroad -gui flow/picture.tcl > $(BUILD)/picture.log 2>&1
 	magick $(BUILD)/placed.png -colors 64 $(IMAGES)placed.png
 	magick $(BUILD)/congestion.png -colors 64 $(IMAGES)congestion.png
+
+# The router's congestion at global routing on the 16-lane trial, drawn from the capacity and usage
+# that it leaves in the database and the nets of its guides. The figures that the map must meet
+# are those that the router printed for that trial (runs/lanes16_trial.rst): its tightest area
+# and each layer's capacity.
+ROUTER_TIGHTEST := 82
+ROUTER_AREA := 1569.6,1713.6,1598.4,1742.4
+ROUTER_CAPACITY := Metal1=210575,Metal2=315309,Metal3=576596,Metal4=764758,Metal5=1105012
+congestion_map = python3 scripts/congestion_map.py $(1)/gcells.txt $(1)/global.guide $(1)/global.def \
+  --lef-dir $(PLATFORM_DIR)/lef --router-tightest $(2) --router-area $(ROUTER_AREA) \
+  --router-capacity $(ROUTER_CAPACITY) --output $(3)
+picture-congestion: global-route
+	test "$(LANES)" = 16
+	mkdir -p doc/images $(BUILD)/congestion
+	CONGESTION_DB=$(BUILD)/7_1_global.odb CONGESTION_DIR=$(BUILD)/congestion \
+	  $(call layout,flow/congestion_dump.tcl,$(BUILD)/congestion_dump.log)
+	$(call congestion_map,$(BUILD)/congestion,$(ROUTER_TIGHTEST),$(BUILD)/grt_congestion.png)
+	magick $(BUILD)/grt_congestion.png -colors 64 $(IMAGES)grt_congestion.png
+
+# Held to a tightest area of 90%, the same map must fail.
+picture-congestion-fails: picture-congestion
+	$(call congestion_map,$(BUILD)/congestion,90,$(BUILD)/congestion/tight.png) > $(BUILD)/congestion/tight.txt; \
+	  test $$? -eq 1
+	grep "CONGESTION-MAP FAIL" $(BUILD)/congestion/tight.txt
 
 picture-routed: eco
 	mkdir -p doc/images

@@ -11,6 +11,10 @@ import pya
 layers = {"Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67}
 drawing, pin, filler, no_fill_datatype = 0, 2, 22, 23
 squares = (2.0, 1.0)
+# The 16-lane grade's Metal2 left one 800 um window of the core at 24.7% with these squares
+# alone, so 4 um squares (MFil.a2 allows 5) go first there.
+if globals().get("lanes") == "16":
+    squares = (4.0, 2.0, 1.0)
 fill_space = 0.45
 wire_space = 0.45
 block_margin = 2.0
