@@ -33,6 +33,7 @@ pad strap ECO, 1.1       GDS, whole sign-off    +0.800    -        +0.109    - /
 release 1.2, extra DRC   GDS, whole sign-off    +0.800    -        +0.109    - / -        0      1,957,003
 scan_en arrival, 1.2     GDS, scan_en timing    +31.353   -        -         - / -        -      1,957,003
 16-lane trial            global route, repair   +0.96     0        +0.10     0.100 / 0    -      2,015,314
+16-lane routed, first    GDS, whole sign-off    +0.924    -        +0.084    - / 0        1      2,019,067
 =======================  =====================  ========  =======  ========  ===========  =====  ================
 
 The sign-off row takes its timing from the sign-off parasitics at each corner, and its DRC
@@ -80,5 +81,7 @@ Records:
   routing, with its worst paths, the write gather and the cell counts.
 - ``r03_lanes16_bench.rst``: the testbench, model and cases for both lane counts, the new checks, the
   search cycles and the run times at 8 and 16 lanes.
+- ``lanes16_route.rst``: the 16-lane grade routed to GDS with its pad straps, its first whole
+  sign-off (drc failed on one Metal2 density window), the fill change and the project's checks.
 - ``grades_rebuild.rst``: ``make signoff`` of both grades from a fresh clone, the 8-lane grade compared
   with release 1.2.

@@ -17,16 +17,20 @@ The design is **not signed off**. It comes in two grades from one RTL, set by th
   check passes but the testbench's mutation score, which stays open in `signoff/pending`.
 - The 16-lane grade (`design_lanes16.json`, `signoff/badalona_acq_lanes16.toml`, layout in
   `build/lanes16/`) searches 2,048 offsets in 524,288 cycles, half the 8-lane time, in the same die, pads
-  and macro placement. Its testbench, model and cases pass at 16 lanes, and a trial layout has been
-  taken through global routing (`runs/lanes16_trial.rst`). It is not yet routed in detail, so it has no
-  sign-off of its layout.
+  and macro placement. It is routed to GDS with the pad straps of release 1.1 (`runs/lanes16_route.rst`,
+  picture below). Its first whole sign-off gave `SIGNOFF FAIL` on one Metal2 density window (24.747%
+  against 25%) and on the record; the core fill now places larger squares in this grade, which gives
+  26.0% in that window, and the closing sign-off run on the new GDS has not yet finished. Both items
+  stand in `signoff/pending`.
 
-The figures below come from `make signoff` on a fresh clone of commit 7a12c70, with an empty `build/`
+The 8-lane figures below come from `make signoff` on a fresh clone of commit 7a12c70, with an empty `build/`
 and home folder (`runs/grades_rebuild.rst`, 7,266 s). The 8-lane synthesized netlist and routed DEFs are
 byte for byte those of release 1.2, and every figure of both sign-off reports and of the project's own
 checks equals that of the fresh-clone run of release 1.2 at commit 65efab9 (`runs/release_1_2.rst`),
 except the testbench's: the new `bench_search_cycles` and coverage, which rose. Later commits change
 documents only.
+
+The 16-lane grade's routed figures come from runs at commits 290fe0f and earlier of this work (`runs/lanes16_route.rst`); the table of its trial below is unchanged.
 
 Changed since release 1.2:
 
@@ -105,7 +109,7 @@ both at commit 82559b3. `make signoff-lanes16` in the fresh-clone run of 7a12c70
 | mutants caught | 85% of 30, 70% of 20 | 86.7% (26 of 30), 90% | sign-off mutants |
 | RTL coverage | 90% lines and branches | 97.8%, 95.0% | sign-off coverage |
 
-<img src="doc/images/lanes16_placed.png" alt="16-lane trial placement" width="300">
+<img src="doc/images/lanes16_routed.png" alt="16-lane routed layout" width="300"> <img src="doc/images/lanes16_grt_congestion.png" alt="16-lane global-route congestion" width="300">
 
 ## Status
 
@@ -171,10 +175,20 @@ Closed:
   overflow, no floorplan change needed. Floorplan check, flow checks, clock tree check and equivalence
   of the placed netlist pass.
 
+- Detailed routing, the ECO stage, GDS and the pad straps (`runs/lanes16_route.rst`): no router or
+  antenna violation, setup +0.924 ns and hold +0.084 ns in the first whole sign-off, which passed
+  every check but drc and record. The project's checks on the routed grade pass: full-search power
+  69.96 mW, capture 6.9% and idle 4.4% of it, no SRAM active in idle, 92.9% of flops gated, drop at
+  1.25 times full-search power 0.519% VDD and 0.661% VSS (at most 0.757% with one pair unbonded),
+  hold buffers 1.59%, scan shift and reset, and the pinout equal to the 8-lane one. CI runs both
+  grades side by side: a clean clone of 290fe0f passed `.ci/run` in 728 s.
+
 Open:
 
-- Detailed routing, the ECO stage, GDS, the whole sign-off and the hand-off of the grade. Power and drop
-  of the grade are an estimate (`doc/plan.rst`, 76 to 90 mW in full search), not measured.
+- The closing whole sign-off of the grade on the GDS with the new fill, with `--record`, and then
+  `--release` (`signoff/pending`: drc, record).
+- The clock tree and scan_en checks on that run's parasitics, the read-back of the grade's views,
+  and `make signoff` of both grades from a fresh clone (release 2.0).
 
 ## Documents
 
