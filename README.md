@@ -27,8 +27,9 @@ The 8-lane figures below come from `make signoff` on a fresh clone of commit 7a1
 and home folder (`runs/grades_rebuild.rst`, 7,266 s). The 8-lane synthesized netlist and routed DEFs are
 byte for byte those of release 1.2, and every figure of both sign-off reports and of the project's own
 checks equals that of the fresh-clone run of release 1.2 at commit 65efab9 (`runs/release_1_2.rst`),
-except the testbench's: the new `bench_search_cycles` and coverage, which rose. Later commits change
-documents only.
+except the testbench's: the new `bench_search_cycles` and coverage, which rose. Later commits change the
+16-lane flow, the checks and documents; a rebuild of the 8-lane grade during that work gave the same
+synthesized netlist and routed DEFs byte for byte.
 
 The 16-lane grade's routed figures come from runs at commits 290fe0f and earlier of this work (`runs/lanes16_route.rst`); the table of its trial below is unchanged.
 
