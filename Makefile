@@ -43,7 +43,8 @@ endef
 
 .PHONY: all synth floorplan scan pdn place cts route global-route eco gds clock-tree clock-tree-routed \
   clock-tree-signoff clock-skew-steps clock-tree-fails clock-tree-edge-fails clock-tree-fall-fails scan-enable-arrival \
-  scan-enable-arrival-fails picture-routed signoff signoff-lanes16 ci-flow check-flow equiv early check-floorplan \
+  scan-enable-arrival-fails picture-routed signoff signoff-side-8 signoff-side-16 signoff-8 \
+  signoff-lanes16 checks-lanes16 signoff-runs-lanes16 ci-flow check-flow equiv early check-floorplan \
   check-floorplan-fails antenna-strict antenna-strict-fails hold-correlation picture picture-congestion picture-congestion-fails signoff-ci model-test test \
   test-grade-8 test-grade-16 clean versions
 
@@ -383,10 +384,23 @@ equiv: place
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/5_place.def --out $(SIGNOFF_DIR)/early -j $(THREADS)
 
+# Both grades. The 8-lane grade's whole chain runs beside the 16-lane grade's layout and own
+# checks, each side in a make of its own at -j 1; the 16-lane grade's two sign-off runs follow,
+# so that one whole sign-off runs at a time. Each side's log is printed whole when it ends.
+signoff:
+	$(MAKE) -j 2 --output-sync=recurse signoff-side-8 signoff-side-16
+	$(MAKE) -j 1 signoff-runs-lanes16
+
+signoff-side-8:
+	$(MAKE) -j 1 signoff-8
+
+signoff-side-16:
+	$(MAKE) -j 1 checks-lanes16
+
 # The whole sign-off of release 1.0 and of the release layout, release 1.0 with its pad strap
 # ECO, with the project's own checks beside them. The clock tree and scan_en are checked last,
 # on the parasitics of the sign-off.
-signoff: gds
+signoff-8: gds
 	$(MAKE) pad-straps-gds
 	$(MAKE) handoff pinout
 	$(MAKE) handoff-budgets handoff-compare
@@ -401,11 +415,14 @@ signoff: gds
 	signoff run $(STRAPS_CONFIG) --out build/signoff/straps -j $(THREADS)
 	$(MAKE) clock-tree-signoff clock-skew-steps clock-tree-edge-fails clock-tree-fall-fails
 	$(MAKE) scan-enable-arrival scan-enable-arrival-fails
-	$(MAKE) signoff-lanes16
 
 # The 16-lane grade, built and checked as release 1.1 is, on its own strapped layout. Its
 # sign-off runs the kit's extra rules. The release run follows the whole one.
 signoff-lanes16:
+	$(MAKE) checks-lanes16
+	$(MAKE) signoff-runs-lanes16
+
+checks-lanes16:
 	$(MAKE) LANES=16 pad-straps-gds check-flow check-floorplan
 	$(MAKE) LANES=16 handoff pinout-grades pinout-grades-fails
 	$(MAKE) LANES=16 handoff-budgets
@@ -416,6 +433,8 @@ signoff-lanes16:
 	$(MAKE) LANES=16 pad-straps-check gds-frozen straps-ir
 	$(MAKE) LANES=16 -j 3 straps-unbonded
 	$(MAKE) LANES=16 straps-currents
+
+signoff-runs-lanes16:
 	signoff run signoff/$(TOP)_lanes16.toml --out build/signoff/lanes16/full -j $(THREADS)
 	$(MAKE) LANES=16 clock-tree-signoff scan-enable-arrival
 	signoff run signoff/$(TOP)_lanes16.toml --release --out build/signoff/lanes16/release -j $(THREADS)
