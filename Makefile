@@ -433,6 +433,7 @@ checks-lanes16:
 	$(MAKE) LANES=16 pad-straps-check gds-frozen straps-ir
 	$(MAKE) LANES=16 -j 3 straps-unbonded
 	$(MAKE) LANES=16 straps-currents
+	$(MAKE) LANES=16 handoff-reports
 
 signoff-runs-lanes16:
 	signoff run signoff/$(TOP)_lanes16.toml --out build/signoff/lanes16/full -j $(THREADS)

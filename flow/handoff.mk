@@ -39,7 +39,7 @@ check_handoff = python3 scripts/check_handoff.py $(1) --top $(TOP) --corners $(H
 pinout_table = python3 scripts/pinout.py $(1) --bond-pad bondpad_70x70 --bond-lef $(BOND_PAD_LEF) \
   --pads $(HANDOFF_PADS) --output $(2)
 
-.PHONY: handoff handoff-fails handoff-budgets handoff-budgets-fails pinout pinout-fails pinout-grades pinout-grades-fails
+.PHONY: handoff handoff-fails handoff-budgets handoff-budgets-fails pinout pinout-fails pinout-grades pinout-grades-fails handoff-reports
 
 # VIEWS
 # Every view of the die, from the routed database and the GDS, which must be built first. The
@@ -185,3 +185,18 @@ pinout-fails: $(HANDOFF_LAYOUT).def
 	grep "PINOUT FAIL: pad u_pad_ring_in.u_cell has no bond pad" $(PINOUT_CASES)/no_bond_pad.log
 	grep "PINOUT FAIL: 51 bond pads, not $(HANDOFF_PADS)" $(PINOUT_CASES)/no_bond_pad.log
 	test ! -e $(PINOUT_CASES)/pinout.rst
+
+# REPORTS
+# The power reports of the three bench runs (full search, capture, armed idle) with their units,
+# ratios and SRAM activity, the drop reports at 1.25 times full-search power with every pair and
+# with each pair unbonded, and the pinout from the database, copied beside the views once the
+# checks that write them have run. A missing report stops the copy.
+HANDOFF_REPORTS = $(HANDOFF_DIR)/reports
+POWER_RUNS := search capture idle
+handoff-reports:
+	rm -rf $(HANDOFF_REPORTS) && mkdir -p $(HANDOFF_REPORTS)/power $(HANDOFF_REPORTS)/ir
+	$(foreach run,$(POWER_RUNS),cp $(POWER_BUILD)/$(run).rpt $(POWER_BUILD)/units_$(run).txt $(HANDOFF_REPORTS)/power/$(newline))
+	cp $(POWER_BUILD)/power_ratio.txt $(POWER_BUILD)/sram_idle.txt $(HANDOFF_REPORTS)/power/
+	cp $(STRAPS)/ir/VDD.rpt $(STRAPS)/ir/VSS.rpt $(STRAPS)/ir/ir_scaled.log $(STRAPS)/strap_currents.rst $(HANDOFF_REPORTS)/ir/
+	$(foreach pair,$(SUPPLY_PAIRS),cp $(STRAPS)/unbonded/$(pair)/ir_scaled.log $(HANDOFF_REPORTS)/ir/unbonded_$(pair).log$(newline))
+	cp $(HANDOFF_PROBE)/pinout.rst $(HANDOFF_DIR)/pinout.rst
