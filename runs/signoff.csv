@@ -23,7 +23,20 @@ badalona_acq_lanes16,bench_pass_cycles,4096
 badalona_acq_lanes16,bench_power_from_ns,8.10635e+06
 badalona_acq_lanes16,bench_power_to_ns,8.38026e+06
 badalona_acq_lanes16,bench_search_cycles,524288
+badalona_acq_lanes16,cell_area_um2,924375
+badalona_acq_lanes16,core_area_um2,3.4027e+06
+badalona_acq_lanes16,die_area_um2,6.60696e+06
+badalona_acq_lanes16,die_side_difference_um,0
+badalona_acq_lanes16,excepted_endpoints,17200
+badalona_acq_lanes16,exceptions,20
+badalona_acq_lanes16,hold_slack_ns,0.083775
+badalona_acq_lanes16,max_delays_ns,9.7
+badalona_acq_lanes16,period_ns,9.76562
+badalona_acq_lanes16,power_mw,69.6758
+badalona_acq_lanes16,setup_slack_ns,0.923871
 badalona_acq_lanes16,synth_cells,37885
+badalona_acq_lanes16,timed_endpoints,67107
+badalona_acq_lanes16,wire_length_um,2.7949e+06
 badalona_acq_straps,bench_cycles,35164
 badalona_acq_straps,bench_pass_cycles,4096
 badalona_acq_straps,bench_power_from_ns,8.10635e+06
