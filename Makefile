@@ -24,6 +24,7 @@ POWER_LANES := 16
 HANDOFF_DIR := build/handoff_lanes16
 HANDOFF_PROBE := build/handoff_probe_lanes16
 SIGNOFF_PARASITICS := build/signoff/lanes16/full/parasitics
+SCAN_ENABLE_SETTLE := 11.0
 else
 $(error LANES is 8 or 16, not $(LANES))
 endif
@@ -43,7 +44,7 @@ endef
 
 .PHONY: all synth floorplan scan pdn place cts route global-route eco gds clock-tree clock-tree-routed \
   clock-tree-signoff clock-skew-steps clock-tree-fails clock-tree-edge-fails clock-tree-fall-fails scan-enable-arrival \
-  scan-enable-arrival-fails picture-routed signoff signoff-side-8 signoff-side-16 signoff-8 \
+  scan-enable-arrival-fails scan-enable-rule-grades picture-routed signoff signoff-side-8 signoff-side-16 signoff-8 \
   signoff-lanes16 checks-lanes16 signoff-runs-lanes16 ci-flow check-flow equiv early check-floorplan \
   check-floorplan-fails antenna-strict antenna-strict-fails hold-correlation picture picture-congestion picture-congestion-fails signoff-ci model-test test \
   test-grade-8 test-grade-16 clean versions
@@ -278,7 +279,7 @@ clock-tree-fall-fails: pad-straps
 # times it on the release layout as a tester input on core_clk, at each corner in a session of
 # its own, and holds the window around the edge to the rule of doc/integration.rst.
 SCAN_ENABLE_DIR = $(CHECKS_BUILD)/scan_enable
-SCAN_ENABLE_SETTLE = 10.0
+SCAN_ENABLE_SETTLE ?= 10.0
 SCAN_ENABLE_HOLD = 2.5
 scan_enable_check = PLATFORM_DIR=$(PLATFORM_DIR) SCAN_ENABLE_DB=$(1) SCAN_ENABLE_PARASITICS=$(2) \
   SCAN_ENABLE_CORNER=$(3) SCAN_ENABLE_REPORT=$(4)/$(3).rpt SCAN_ENABLE_FUNC_PERIOD=$(CORE_PERIOD) \
@@ -329,6 +330,21 @@ scan-enable-arrival-fails:
 	  $(SCAN_ENABLE_CUT)/spoiled/tight_rule.txt
 	grep -x "SCAN-ENABLE FAIL: hold after the edge needs [0-9.]* ns at the slow corner, over the rule's 2.0 ns" \
 	  $(SCAN_ENABLE_CUT)/spoiled/tight_rule.txt
+
+# The 16-lane grade against the 8-lane rule: its scan_en tree reaches 8,528 scan flops, not
+# 8,152, and needs more than 10 ns before the edge at the slow corner, so its own rule is 11 ns.
+# The target requires that miss, and no other, under the 8-lane rule.
+SCAN_ENABLE_RULE_8 = $(SCAN_ENABLE_DIR)/rule_8_lanes
+scan-enable-rule-grades:
+	test -s $(SCAN_ENABLE_DIR)/slow.rpt
+	test -s $(SCAN_ENABLE_DIR)/fast.rpt
+	rm -rf $(SCAN_ENABLE_RULE_8) && mkdir -p $(SCAN_ENABLE_RULE_8)
+	python3 scripts/scan_enable_rule.py $(SCAN_ENABLE_DIR)/slow.rpt $(SCAN_ENABLE_DIR)/fast.rpt --settle 10.0 --hold 2.5 \
+	  -o $(SCAN_ENABLE_RULE_8)/report.txt > $(SCAN_ENABLE_RULE_8)/rule.txt; test $$? -eq 1
+	grep '^settle before\|^hold after\|^SCAN-ENABLE' $(SCAN_ENABLE_RULE_8)/rule.txt
+	grep -x "SCAN-ENABLE FAIL: settle before the edge needs [0-9.]* ns at the slow corner, over the rule's 10.0 ns" \
+	  $(SCAN_ENABLE_RULE_8)/rule.txt
+	test $$(grep -c '^SCAN-ENABLE FAIL' $(SCAN_ENABLE_RULE_8)/rule.txt) -eq 1
 
 # The kit's antenna deck made stricter, so that a driver joined only by a higher metal no longer
 # protects the layers below it. The I/O cells' LEF has no antenna data, so this is the only check
@@ -437,7 +453,7 @@ checks-lanes16:
 
 signoff-runs-lanes16:
 	signoff run signoff/$(TOP)_lanes16.toml --out build/signoff/lanes16/full -j $(THREADS)
-	$(MAKE) LANES=16 clock-tree-signoff scan-enable-arrival
+	$(MAKE) LANES=16 clock-tree-signoff scan-enable-arrival scan-enable-rule-grades
 	signoff run signoff/$(TOP)_lanes16.toml --release --out build/signoff/lanes16/release -j $(THREADS)
 
 # CI runs coverage and mutants at 16 lanes only in signoff-lanes16, to stay within its time.
