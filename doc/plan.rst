@@ -481,6 +481,47 @@ proportion. Static drop is linear in current, so the sign-off's 0.73% at 55.4 mW
 1.2% at the grade's full-search power, against the limit of 1.6%. The grade's own power and drop are
 measured on its routed layout.
 
+Estimates against the routed grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The routed grade (``runs/lanes16_route.rst``) gives these figures beside the estimates above. Power
+is the typical corner's, from the three bench runs on the routed netlist with its parasitics
+(``make LANES=16 power-ratio power-units``); the drop is the sign-off's own at full-search power.
+
+==========================  ==============  ==============  ========================================
+figure                      estimate        measured        from
+==========================  ==============  ==============  ========================================
+matched filter              3.420 mW        3.675 mW        power units, full search
+partial-sum store and SRAM  7.526 mW        4.611 mW        (store 3.686, its eight SRAMs 0.925)
+FFT                         33.9 to 45.3    29.831 mW
+peak detector               5.648 mW        2.911 mW
+clocks                      14.3 to 16.2    13.971 mW
+other units                 10.9 to 12.0    14.961 mW       code 2.614, top-level rest 7.960,
+                                                            capture SRAMs 1.205, the rest 3.183
+full search, total          75.7 to 90.1    69.959 mW       7.6% below the low case
+capture / full search       improves        6.9%            8.5% at 8 lanes
+armed idle / full search    improves        4.4%            5.5% at 8 lanes
+sign-off static drop        1.0 to 1.2%     0.536%          sign-off ir, VSS (VDD 0.417%)
+utilization, routed         59 to 60%       59%             ECO stage, design area 2,019,067 um2
+logic cells (size check)    35,852          35,852          sign-off size, same synthesis
+==========================  ==============  ==============  ========================================
+
+The total lies within 10% of the low case, but the units moved apart from the plan. What was
+measured is the power of each unit in both grades (``doc/power.rst`` for 8 lanes); why each unit
+moved as it did is our reading of the RTL, not a measurement of its registers:
+
+- The partial-sum store rose 6% and the peak detector 3%, where the plan doubled them. Both do
+  twice the work per pass, so most of their power must come from registers that toggle or are
+  clocked at the same rate at either lane count. The eight partial-sum SRAMs, written twice as
+  often, rose 3.2 times, from 0.289 to 0.925 mW.
+- The FFT rose by 32%, below the low case's 50%, although it is now busy in every cycle of a pass
+  against half of them: a large part of its 8-lane power does not follow its duty.
+- The top-level rest (the flattened logic and repair buffers outside the named units) nearly
+  doubled, from 4.23 to 7.96 mW, and the code unit rose 11%, where the plan gave these units 10% at
+  most.
+- The sign-off's drop is below the estimate because the estimate scaled release 1.0's 0.73%,
+  measured before the pad straps of release 1.1 (0.43% at 8 lanes with them).
+
 Checks
 ------
 
