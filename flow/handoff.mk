@@ -107,7 +107,8 @@ handoff-fails: handoff
 # corner's libraries and parasitics and that mode's constraints, one mode and corner a session.
 # Every signal port is compared but the mode's clocks. Pins inside the die are left out of the
 # top's constraints. The last run reads the view without the derates, to show which of its arcs
-# already hold them.
+# already hold them. A port's worst path that ends unclocked, at a pin that case analysis cuts
+# off, is named and the port judged on its clocked paths (scripts/budget_table.py).
 BUDGET_DIR = $(HANDOFF_PROBE)/budgets
 BUDGET_TOLERANCE := 0.010
 budget_run = BUDGET_MODE=$(3) BUDGET_CORNER=$(4) BUDGET_VIEW=$(5) BUDGET_LIBRARY=$(call liberty_name,$(3),$(4)) \
@@ -154,6 +155,12 @@ handoff-budgets-fails: $(HANDOFF_LAYOUT).odb $(HANDOFF_GDS)
 	sed -i '3s/\t[^\t]*$$//' $(BUDGET_CASES)/line_cut/$(HANDOFF_MODE)_fast_1p32V_m40C_flat.tsv
 	$(call budget_table,$(BUDGET_CASES)/line_cut,$(HANDOFF_MODE)) > $(BUDGET_CASES)/line_cut.log; test $$? -eq 2
 	grep "BUDGETS ERROR: .*$(HANDOFF_MODE)_fast_1p32V_m40C_flat.tsv: unparsed line" $(BUDGET_CASES)/line_cut.log
+	rm -rf $(BUDGET_CASES)/unclocked && cp -r $(BUDGET_CASES)/runs $(BUDGET_CASES)/unclocked
+	awk -F'\t' -v OFS='\t' '$$3 == "rst_n" && $$5 == "max" { if ($$6 == "-") $$9 = "-"; else { $$7 = "-"; $$8 = "-"; $$9 = "-" } } 1' \
+	  $(BUDGET_CASES)/runs/$(HANDOFF_MODE)_slow_1p08V_125C_flat.tsv > $(BUDGET_CASES)/unclocked/$(HANDOFF_MODE)_slow_1p08V_125C_flat.tsv
+	$(call budget_table,$(BUDGET_CASES)/unclocked,$(HANDOFF_MODE)) > $(BUDGET_CASES)/unclocked.log; test $$? -eq 1
+	grep "BUDGETS FAIL: rst_n input setup $(HANDOFF_MODE) slow_1p08V_125C: flat timing's path ends unclocked at .*, and no arc can carry it" \
+	  $(BUDGET_CASES)/unclocked.log
 
 # PINOUT
 pinout: $(HANDOFF_LAYOUT).def

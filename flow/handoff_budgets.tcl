@@ -85,16 +85,25 @@ foreach direction {input output} {
 # BUDGETS
 # The worst slack of the paths from each input or to each output, late and early, then the same
 # for each clock that captures from the input or launches to the output, which gives every arc
-# of the view its own row.
+# of the view its own row. The last field names the clock that captures the path's end (or
+# launches its start, for an output), and is - where there is none: a path bounded by
+# set_max_delay alone can end at a pin that case analysis cuts off, which no arc can carry.
 proc budget_row {report mode corner port direction delay clock ends} {
   if {[llength $ends] == 0} {
-    puts $report "$mode\t$corner\t$port\t$direction\t$delay\t$clock\t-\t-"
+    puts $report "$mode\t$corner\t$port\t$direction\t$delay\t$clock\t-\t-\t-"
     return
   }
   set end [lindex $ends 0]
-  set inner [expr {$direction eq "input" ? [get_property $end endpoint] : [get_property $end startpoint]}]
-  puts $report [format "%s\t%s\t%s\t%s\t%s\t%s\t%.3f\t%s" $mode $corner $port $direction $delay $clock \
-    [get_property $end slack] [get_full_name $inner]]
+  if {$direction eq "input"} {
+    set inner [get_property $end endpoint]
+    set end_clock [get_property $end endpoint_clock]
+  } else {
+    set inner [get_property $end startpoint]
+    set end_clock [get_property $end startpoint_clock]
+  }
+  set end_clock [expr {$end_clock eq "" ? "-" : [get_name $end_clock]}]
+  puts $report [format "%s\t%s\t%s\t%s\t%s\t%s\t%.3f\t%s\t%s" $mode $corner $port $direction $delay $clock \
+    [get_property $end slack] [get_full_name $inner] $end_clock]
 }
 
 set report [open $report_file w]

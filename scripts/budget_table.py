@@ -13,7 +13,7 @@ def fail_to_run(message):
     sys.exit(2)
 
 
-def read(path, mode, corner):
+def read(path, mode, corner, ends):
     rows = {}
     try:
         lines = open(path).read().splitlines()
@@ -21,15 +21,19 @@ def read(path, mode, corner):
         fail_to_run(str(error))
     for line in lines:
         fields = line.split("\t")
-        if len(fields) != 8 or (fields[3], fields[4]) not in CHECKS:
+        if len(fields) != 9 or (fields[3], fields[4]) not in CHECKS:
             fail_to_run(f"{path}: unparsed line: {line}")
-        run_mode, run_corner, port, direction, delay, clock, slack, inner = fields
+        run_mode, run_corner, port, direction, delay, clock, slack, inner, end_clock = fields
         if (run_mode, run_corner) != (mode, corner):
             fail_to_run(f"{path} holds {run_mode} at {run_corner}, not {mode} at {corner}")
         try:
-            rows[(port, direction, delay, clock)] = None if slack == "-" else float(slack)
+            value = None if slack == "-" else float(slack)
         except ValueError:
             fail_to_run(f"{path}: unparsed slack: {line}")
+        if clock != "-" and value is not None and end_clock != clock:
+            fail_to_run(f"{path}: the path of clock {clock} ends at clock {end_clock}: {line}")
+        rows[(port, direction, delay, clock)] = value
+        ends[(port, direction, delay, clock)] = (inner, end_clock)
     if not rows:
         fail_to_run(f"{path} is empty")
     return rows
@@ -75,9 +79,12 @@ def main():
     # READ
     # Every run of every view is read before anything is judged, so that a missing one stops the check.
     results = {}
+    flat_ends = {}
     for mode in args.modes:
         for corner in args.corners:
-            runs = {run: read(os.path.join(args.runs, f"{mode}_{corner}_{run}.tsv"), mode, corner) for run in RUNS}
+            flat_ends[(mode, corner)] = {}
+            runs = {run: read(os.path.join(args.runs, f"{mode}_{corner}_{run}.tsv"), mode, corner,
+                              flat_ends[(mode, corner)] if run == "flat" else {}) for run in RUNS}
             if any(rows.keys() != runs["flat"].keys() for rows in runs.values()):
                 fail_to_run(f"the runs of {mode} at {corner} time different ports")
             results[(mode, corner)] = runs
@@ -90,6 +97,9 @@ def main():
     # The view must be no more optimistic than flat timing, on the worst path of each port and
     # check and on that of each clock, and must time every check that flat timing does. A port
     # and check fails once, on its largest optimism.
+    # Where flat timing's worst path of a port ends with no clock, at a pin that case analysis
+    # cuts off, no arc can carry it: that row is judged on the port's worst clocked path, and
+    # the path is named. A port whose timed paths all end so fails.
     failures = {}
     worst = None
     for (mode, corner), runs in results.items():
@@ -99,6 +109,17 @@ def main():
             at = "" if clock == "-" else f" at {clock}"
             if flat is None:
                 continue
+            inner, end_clock = flat_ends[(mode, corner)][(port, direction, delay, clock)]
+            if clock == "-" and end_clock == "-":
+                clocked = [slack for (other, *check, other_clock), slack in runs["flat"].items()
+                           if (other, *check) == (port, direction, delay) and other_clock != "-" and slack is not None]
+                if not clocked:
+                    failures.setdefault(name, (float("inf"), f"flat timing's path ends unclocked at {inner} "
+                                                             f"({flat:+.3f} ns), and no arc can carry it"))
+                    continue
+                print(f"BUDGETS NOTE: {name}: flat timing's worst path ends unclocked at {inner} ({flat:+.3f} ns), "
+                      f"where no arc can reach; judged on its worst clocked path ({min(clocked):+.3f} ns)")
+                flat = min(clocked)
             if view is None:
                 failures.setdefault(name, (float("inf"), f"view has no arc{at}, flat timing has {flat:+.3f} ns"))
                 continue
