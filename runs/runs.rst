@@ -34,6 +34,9 @@ release 1.2, extra DRC   GDS, whole sign-off    +0.800    -        +0.109    - /
 scan_en arrival, 1.2     GDS, scan_en timing    +31.353   -        -         - / -        -      1,957,003
 16-lane trial            global route, repair   +0.96     0        +0.10     0.100 / 0    -      2,015,314
 16-lane routed, first    GDS, whole sign-off    +0.924    -        +0.084    - / 0        1      2,019,067
+16-lane closing run      GDS, whole sign-off    +0.924    -        +0.084    - / -        0      2,019,067
+16-lane scan_en, 2.0     GDS, scan_en timing    +30.785   -        -         - / -        -      2,019,067
+release 2.0, 16 lanes    GDS, whole sign-off    +0.924    -        +0.084    - / -        0      2,019,067
 =======================  =====================  ========  =======  ========  ===========  =====  ================
 
 The sign-off row takes its timing from the sign-off parasitics at each corner, and its DRC
@@ -42,7 +45,10 @@ signals, so it has no overflow, and its area is release 1.0's. Release 1.2 has t
 1.1, and its DRC count includes the kit's extra rules. The scan_en row times the scan_en tree alone,
 switching at the core_clk edge on the release layout, so its WNS is the least setup slack at 40 ns and
 its hold need goes into the tester's rule. The 16-lane trial is timed on its global routes after their
-repair, and its area is that of the same database.
+repair, and its area is that of the same database. The 16-lane closing run passed every check on the
+GDS with the changed fill and ended ``SIGNOFF FAIL`` only on its two pending rows, which matched
+nothing and were then removed (``lanes16_route.rst``). The 16-lane scan_en row needs 10.835 ns before
+the edge, over the 8-lane rule of 10 ns, and the grade has its own rule of 11 ns.
 
 Records:
 
@@ -85,3 +91,5 @@ Records:
   sign-off (drc failed on one Metal2 density window), the fill change and the project's checks.
 - ``grades_rebuild.rst``: ``make signoff`` of both grades from a fresh clone, the 8-lane grade compared
   with release 1.2.
+- ``release_2_0.rst``: release 2.0, ``make signoff`` of both grades from a fresh clone, with the
+  16-lane grade's whole sign-off, its ``--release`` run, its own checks and its views.

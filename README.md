@@ -1,37 +1,33 @@
 # Badalona-ACQ
 
 Badalona-ACQ is a GNSS snapshot acquisition chip in IHP SG13G2. It captures 8 ms of 2-bit I/Q samples
-from an RF front-end into two SRAMs, searches the snapshot for one GPS C/A PRN at a time with an 8-lane
-partial matched filter and a 128-point FFT across sub-blocks, and keeps the eight strongest code-phase and
-Doppler cells for the host, which reads them through a daisy-chained register ring. The core runs at
-102.4 MHz. The die has about 32,500 logic cells, ten SRAMs and a ring of 52 pads.
+from an RF front-end into two SRAMs, searches the snapshot for one GPS C/A PRN at a time with a partial
+matched filter of 8 or 16 lanes and a 128-point FFT across sub-blocks, and keeps the eight strongest
+code-phase and Doppler cells for the host, which reads them through a daisy-chained register ring. The
+core runs at 102.4 MHz. The die has about 32,500 logic cells at 8 lanes and 35,900 at 16, ten SRAMs and
+a ring of 52 pads.
 
-<img src="doc/images/routed.png" alt="routed layout" width="360">
+<img src="doc/images/lanes16_routed.png" alt="16-lane routed layout" width="330"> <img src="doc/images/routed.png" alt="8-lane routed layout" width="330">
 
-The design is **not signed off**. It comes in two grades from one RTL, set by the define `ACQ_LANES`:
+It comes in two grades from one RTL, set by the define `ACQ_LANES`, in the same die, pads, pinout and
+macro placement (the 16-lane grade left, the 8-lane grade right):
 
-- The 8-lane grade is the released part. Release 1.2 is its hand-off database. Its layout is that of
-  release 1.1: release 1.0, the layout of the flow at commit b743a7f, with straps from every core supply
-  pad to its core ring drawn as a metal-only ECO (`eco/pad_straps.tcl`, `runs/pad_straps.rst`). Both
-  sign-off configurations, release 1.0's and the release layout's, give `SIGNOFF OPEN`: every sign-off
-  check passes but the testbench's mutation score, which stays open in `signoff/pending`.
-- The 16-lane grade (`design_lanes16.json`, `signoff/badalona_acq_lanes16.toml`, layout in
-  `build/lanes16/`) searches 2,048 offsets in 524,288 cycles, half the 8-lane time, in the same die, pads
-  and macro placement. It is routed to GDS with the pad straps of release 1.1 (`runs/lanes16_route.rst`,
-  picture below). Its first whole sign-off gave `SIGNOFF FAIL` on one Metal2 density window (24.747%
-  against 25%) and on the record; the core fill now places larger squares in this grade, which gives
-  26.0% in that window, and the closing sign-off run on the new GDS has not yet finished. Both items
-  stand in `signoff/pending`.
+- The 16-lane grade, release 2.0 (`design_lanes16.json`, `signoff/badalona_acq_lanes16.toml`,
+  layout in `build/lanes16/`), searches 2,048 offsets in 524,288 cycles, half the 8-lane time. It is
+  routed to GDS with the pad straps of release 1.1 (`runs/lanes16_route.rst`). It is **signed off**: its
+  whole sign-off and its `--release` run both give `SIGNOFF PASS`, with no pending row, in the
+  fresh-clone run of release 2.0.
+- The 8-lane grade, release 1.2, is **not signed off**. Its layout is that of release 1.1: release
+  1.0, the layout of the flow at commit b743a7f, with straps from every core supply pad to its core ring
+  drawn as a metal-only ECO (`eco/pad_straps.tcl`, `runs/pad_straps.rst`). Both of its sign-off
+  configurations give `SIGNOFF OPEN`: every check passes but the testbench's mutation score, which
+  stays open in `signoff/pending`.
 
-The 8-lane figures below come from `make signoff` on a fresh clone of commit 7a12c70, with an empty `build/`
-and home folder (`runs/grades_rebuild.rst`, 7,266 s). The 8-lane synthesized netlist and routed DEFs are
-byte for byte those of release 1.2, and every figure of both sign-off reports and of the project's own
-checks equals that of the fresh-clone run of release 1.2 at commit 65efab9 (`runs/release_1_2.rst`),
-except the testbench's: the new `bench_search_cycles` and coverage, which rose. Later commits change the
-16-lane flow, the checks and documents; a rebuild of the 8-lane grade during that work gave the same
-synthesized netlist and routed DEFs byte for byte.
-
-The 16-lane grade's routed figures come from runs at commits 290fe0f and earlier of this work (`runs/lanes16_route.rst`); the table of its trial below is unchanged.
+The figures of both grades come from `make signoff` on a fresh clone of commit 0dd9572, with an empty
+`build/` and home folder (`runs/release_2_0.rst`). There the 8-lane synthesized netlist and routed DEFs
+are byte for byte those of release 1.2, and every 8-lane figure below equals that of release 1.2's
+fresh-clone run at commit 65efab9 (`runs/release_1_2.rst`) except the testbench's, whose
+`bench_search_cycles` and coverage are new. Later commits change documents only.
 
 Changed since release 1.2:
 
@@ -41,13 +37,71 @@ Changed since release 1.2:
   reach (`runs/r03_lanes16_bench.rst`), the seek of a search queued at the deadline with the farthest
   start chip, and the search time (`FIGURE search_cycles`). The specification gives the seek budget at
   both lane counts and the bound from a search command to its result.
+- The 16-lane grade's core fill places 4 um squares first, for Metal2 density (`flow/metal_fill.py`).
 - `make scan-enable-arrival` times the scan_en tree, which every mode holds by case analysis, and
-  gives the tester's rule: scan_en settles 10 ns before a core_clk edge and holds 2.5 ns after it
-  (`runs/scan_enable.rst`).
-- The release bars (`--release`) were run once on the release layout: `SIGNOFF FAIL` on the mutation
-  score alone (`runs/release_1_2.rst`).
+  gives the tester's rule: scan_en settles 10 ns before a core_clk edge and holds 2.5 ns after it at
+  8 lanes, and 11 ns and 2.5 ns at 16 lanes (`runs/scan_enable.rst`, `doc/integration.rst`, Grades).
+- The clock check holds both edges to 3.5 ns of insertion and prints each edge's margin; the views'
+  read-back names a port's worst path where it ends unclocked and judges that port on its clocked
+  paths.
+- `make signoff` builds and checks both grades, the 8-lane chain beside the 16-lane layout.
+- The release bars (`--release`) were run once on the 8-lane release layout: `SIGNOFF FAIL` on the
+  mutation score alone (`runs/release_1_2.rst`).
 
 ## Targets
+
+### The 16-lane grade, release 2.0
+
+Figures of the grade's whole sign-off run (`signoff/badalona_acq_lanes16.toml`, `runs/signoff.csv`)
+and the project's own checks at `LANES=16`, all in the fresh-clone `make signoff` of 0dd9572
+(`runs/release_2_0.rst`), unless the last column names another run. SRAM figures rest on the kit's
+Liberty views and are estimates.
+
+| target | limit | measured | from |
+|---|---|---|---|
+| functional clock, slow corner, 5% OCV, 0.3 ns uncertainty | 102.4 MHz, setup slack >= 0 | +0.924 ns | sign-off slack |
+| scan shift and capture clock | 25 MHz | +1.849 ns (recovery from `rst_n`) | sign-off slack |
+| hold, slow and fast corners, every mode | >= 0 | +0.269 ns slow, +0.084 ns fast | sign-off slack |
+| hold fixed in the ECO stage, hold buffers | < 8% of cell area | 493 buffers, 1.59% | ECO log, `make hold-area` |
+| core clock insertion from the pad, slow, sign-off parasitics, every mode | <= 3.5 ns each edge | rise 2.708 ns (margin 0.792), fall 3.352 ns (margin 0.148, shift and capture) | `make clock-tree-signoff` |
+| core clock skew by midpoint, each edge | < 0.6 ns | rise 0.300 ns, fall 0.336 ns (shift, capture), 0.245 ns (func) | `make clock-tree-signoff` |
+| core clock pulse at any sink, slow and fast | >= the cell's minimum pulse width | 3.686 ns least margin (func, low) | `make clock-tree-signoff` |
+| core_clk pad duty-cycle distortion | reported | 0.611 ns slow, 0.254 ns fast; 0.462 to 0.718 ns at the sinks | `make clock-tree-signoff` |
+| sign-off's clock_skew_ns, both edges mixed | no limit of its own | 0.712 ns | sign-off clocks |
+| flops behind a clock gate | >= 90% | 92.9% | `make gating-share` |
+| full-search power, typical, eight passes on a preloaded snapshot (passes 1 to 7) | against the plan's 76 to 90 mW | 69.96 mW (cells 67.82), 7.6% below the low case (`doc/plan.rst`) | `make power-ratio power-units` |
+| armed idle standard-cell power / full search | <= 15% | 4.4% (2.98 of 67.82 mW) | `make power-ratio` |
+| capture (0.4 ms) standard-cell power / full search | <= 25% | 6.9% (4.69 of 67.82 mW) | `make power-ratio` |
+| SRAM enabled or clocked in idle | none | none | `make sram-idle` |
+| static IR drop at full-search power | <= 1.6% (locked) | 0.536% VSS, 0.417% VDD | sign-off ir |
+| static IR drop at 1.25x full-search power, six core pad pairs | <= 2% per rail | 0.519% VDD, 0.661% VSS | `make straps-ir` |
+| the same with any one pad pair unbonded | <= 2% per rail | at most 0.659% VDD, 0.757% VSS | `make straps-unbonded` |
+| core supply pads with a strap of their own | 12 | 12 | `make pad-straps-check` |
+| strapped GDS below TopMetal1 | the grade's own GDS | equal on every layer | `make gds-frozen` |
+| pass spacing | 4,096 cycles | 4,096 | bench `FIGURE pass_cycles` |
+| whole 2,048-offset search in a sequence | <= 524,288 cycles (locked goal) | 524,288 | bench `FIGURE search_cycles` |
+| search command to `done`, 128 passes | <= 528,742 cycles and four ring cycles | 528,733 | bench |
+| synthesized cells | about 30,000 (ceiling 60,000) | 35,852 logic, 37,885 in all | sign-off size |
+| utilization | 52.7% at the floorplan (the grade's own figure) | 52.7% at the floorplan, 59.3% routed | floorplan check, sign-off placement |
+| die | square, with seal ring and fill | 2,570.40 um, 6.607 mm2 | sign-off placement |
+| signal wire on TopMetal1 and TopMetal2 | 0 | 0 | sign-off goals |
+| DRC with the kit's extra rules, LVS | clean | clean (863 rules, no marker) | sign-off drc, lvs |
+| router violations, antennas | 0 | 0, 0 | sign-off routing, antenna |
+| antennas on the pad cells' core-side pins, stricter deck | ratio <= 200 | no marker | `make LANES=16 antenna-strict` on the working tree's GDS, outside `make signoff` |
+| Liberty views, every mode and corner, against flat timing at every signal port | no arc over 10 ps optimistic | 9 views, 804 rows, worst +0.000 ns | `make handoff-budgets` |
+| pinout from the database | equal to the 8-lane pinout | equal | `make pinout-grades` |
+| scan shift through all 8 chains, four-state reset | pass | pass | `make scan-shift`, `make reset-x` |
+| scan_en at the pads, slow and fast | the tester's rule | 10.835 ns before, 1.811 ns after the edge: within 11 ns and 2.5 ns, over the 8-lane rule's 10 ns | `make scan-enable-arrival scan-enable-rule-grades` |
+| memory BIST in netlist simulation | pass | pass, with the stuck-bit cases | sign-off gatesim |
+| mutants caught | 85% of 30, 70% of 20 | 86.7% (26 of 30), 90% | sign-off mutants |
+| RTL coverage | 90% lines and branches | 97.8%, 95.0% | sign-off coverage |
+
+<img src="doc/images/lanes16_grt_congestion.png" alt="16-lane global-route congestion" width="300">
+
+The router's congestion map of the 16-lane grade at global routing (`make LANES=16 picture-congestion`,
+tightest area 82% of its tracks).
+
+### The 8-lane grade, release 1.2
 
 Figures of the 8-lane grade, release 1.2, from its sign-off run (`signoff/badalona_acq_straps.toml`, `runs/signoff.csv`)
 and the project's own checks in the same `make signoff`. SRAM figures rest on the kit's Liberty views
@@ -88,29 +142,6 @@ and are estimates.
 | scan shift through all 8 chains, four-state reset | pass | pass | `make scan-shift`, `make reset-x` |
 | mutants caught | 85% of 30, 70% of 20 | **83.3%**, 90% | sign-off mutants |
 | RTL coverage | 90% lines and branches | 97.8%, 94.9% | sign-off coverage |
-
-### The 16-lane grade
-
-Figures of the trial layout through global routing (`make LANES=16 global-route check-floorplan
-clock-tree`, `runs/lanes16_trial.rst`) and of the sign-off's function and size checks on the grade
-(`signoff/badalona_acq_lanes16.toml`, `--only lock,design,bench,coverage,mutants,size --record`),
-both at commit 82559b3. `make signoff-lanes16` in the fresh-clone run of 7a12c70 gave the same.
-
-| target | limit | measured | from |
-|---|---|---|---|
-| whole 2,048-offset search in a sequence | <= 524,288 cycles (the grade's locked goal) | 524,288 | bench `FIGURE search_cycles` |
-| search command to `done`, 128 passes | <= 528,742 cycles and four ring cycles | 528,733 | bench |
-| pass spacing | 4,096 cycles | 4,096 | bench `FIGURE pass_cycles` |
-| synthesized cells | ceiling 60,000 | 35,852 logic, 37,885 in all | sign-off size |
-| utilization | 52.7% at the floorplan (the grade's own figure) | 52.7% at the floorplan, 58.9% after the tree | floorplan check, trial |
-| placed setup slack, slow corner, OCV, uncertainty | within 5% of the period (-0.49 ns) | +0.95 ns, TNS 0 | trial placement |
-| setup slack at global route after repair | reported | +0.96 ns, TNS 0 | trial global route |
-| global route edges short of tracks | 0 | 0 | trial global route |
-| core clock insertion and skew after the tree | <= 3.5 ns, <= 0.6 ns | 2.764 ns rising (3.456 ns falling), 0.318 ns | `make clock-tree LANES=16` |
-| mutants caught | 85% of 30, 70% of 20 | 86.7% (26 of 30), 90% | sign-off mutants |
-| RTL coverage | 90% lines and branches | 97.8%, 95.0% | sign-off coverage |
-
-<img src="doc/images/lanes16_routed.png" alt="16-lane routed layout" width="300"> <img src="doc/images/lanes16_grt_congestion.png" alt="16-lane global-route congestion" width="300">
 
 ## Status
 
@@ -176,20 +207,49 @@ Closed:
   overflow, no floorplan change needed. Floorplan check, flow checks, clock tree check and equivalence
   of the placed netlist pass.
 
-- Detailed routing, the ECO stage, GDS and the pad straps (`runs/lanes16_route.rst`): no router or
-  antenna violation, setup +0.924 ns and hold +0.084 ns in the first whole sign-off, which passed
-  every check but drc and record. The project's checks on the routed grade pass: full-search power
-  69.96 mW, capture 6.9% and idle 4.4% of it, no SRAM active in idle, 92.9% of flops gated, drop at
-  1.25 times full-search power 0.519% VDD and 0.661% VSS (at most 0.757% with one pair unbonded),
-  hold buffers 1.59%, scan shift and reset, and the pinout equal to the 8-lane one. CI runs both
-  grades side by side: a clean clone of 290fe0f passed `.ci/run` in 728 s.
+- Detailed routing, the ECO stage with its hold repair, fill, seal ring, GDS and the pad straps
+  (`runs/lanes16_route.rst`): no router or antenna violation, 493 hold buffers (1.59% of the cell
+  area). The first whole sign-off failed one Metal2 density window (24.747% against 25%); the grade's
+  core fill now places 4 um squares first, and the closing run with `--record` passed every check.
+- The whole sign-off (`signoff/badalona_acq_lanes16.toml`): `SIGNOFF PASS`, 29 passed, in the
+  fresh-clone run of 0dd9572 (`runs/release_2_0.rst`), record 21 of 21 against the closing run's
+  row. `--release`, run once after it: `SIGNOFF PASS`, every bar held; under it the sign-off ran the
+  main deck alone, as it does for any release of over 10,000 cells.
+- The clock tree on the sign-off's parasitics, every mode, slow corner: rise 2.708 ns and fall
+  3.352 ns of insertion (margins 0.792 and 0.148 ns), skew 0.300 and 0.336 ns, pulse widths and the
+  pad's distortion reported at both corners.
+- The project's checks on the routed grade: power of the three bench runs (69.96 mW full search,
+  capture 6.9% and idle 4.4% of it, compared with the plan in `doc/plan.rst`), no SRAM active in
+  idle, 92.9% of flops gated, drop at 1.25 times full-search power 0.519% VDD and 0.661% VSS (at most
+  0.757% with one pair unbonded), twelve pads strapped, the GDS below TopMetal1 unchanged by the
+  straps, scan shift through the eight chains, the four-state reset, the floorplan and flow checks,
+  and memory BIST in netlist simulation (the sign-off's gatesim). These are the 8-lane scripts,
+  whose failing cases ran at 8 lanes; at 16 lanes the pinout's case ran, and the scan_en check was
+  seen to fail under the 8-lane rule.
+- The hand-off views of release 2.0 in `build/handoff_lanes16/` (`make LANES=16 handoff
+  handoff-reports`): GDS, LEF, netlists, Liberty of three modes at three corners, SPEF at three
+  corners, SDC per mode, the pinout from the database (equal to the 8-lane pinout) and the power and
+  drop reports. The read-back finds no arc over 10 ps optimistic (804 rows, worst +0.000 ns); two
+  rows of `rst_n` whose worst flat path ends unclocked at the reset bypass mux are named and judged
+  on their clocked paths (`runs/release_2_0.rst`). The integration notes list what differs between
+  the grades (`doc/integration.rst`, Grades).
+- CI runs both grades side by side: a clean clone of 0dd9572 passed `.ci/run` in 692 s with an
+  empty HOME, while a fresh-clone `make signoff` ran beside it.
 
-Open:
+Open and weak points:
 
-- The closing whole sign-off of the grade on the GDS with the new fill, with `--record`, and then
-  `--release` (`signoff/pending`: drc, record).
-- The clock tree and scan_en checks on that run's parasitics, the read-back of the grade's views,
-  and `make signoff` of both grades from a fresh clone (release 2.0).
+- The grade needs its own tester rule for scan_en, 11 ns before a core_clk edge against 10 ns at
+  8 lanes, because its scan_en tree, built for slew alone as at 8 lanes, reaches 8,528 scan flops
+  and arrives 10.454 ns after the tester's edge at the slow corner. The tree was not rebuilt;
+  a tester program written to 11 ns serves both grades.
+- The falling edge keeps only 0.148 ns of its 3.5 ns insertion limit in shift and capture; the tree
+  was not changed.
+- Four mutants of 30 survive (3, 12, 21, 28) and two of 20 in control logic (91, 99); the score
+  passes its bar, and the survivors were not argued one by one at 16 lanes.
+
+Not run: LVS of the netlist with supplies, the drop with two pad pairs unbonded, the drop in the
+capture and idle runs (the drop checks scale full-search power), and the stricter antenna deck inside
+`make signoff` (it passed on the working tree's GDS, run by hand).
 
 ## Documents
 
@@ -208,13 +268,19 @@ Open:
 The test command is `make test`, which CI runs through `.ci/run`. It runs the sign-off command's lock,
 design, bench, coverage and mutation checks, the flow through placement with its checks, the equivalence of the
 placed netlist to the RTL, the early sign-off on the placed layout, the floorplan check and its
-failure case, and the testbench with the RTL's assertions. `make signoff` builds every stage of release
-1.0 to GDS, applies the pad strap ECO, writes the hand-off views and the pinout and reads the views
-back, runs the project's own checks and then the whole sign-off under each configuration, and last the
-clock tree check on both edges on the sign-off's parasitics, with its failing case. `make handoff` alone writes the views into `build/handoff/`.
-The stage and check targets take `LANES=16` to build the 16-lane grade in `build/lanes16/` from
-`design_lanes16.json`, in the same outline. Its trial layout stops at `make global-route LANES=16`
-(`runs/lanes16_trial.rst`).
+failure case, the gating share, and the testbench with the RTL's assertions at both lane counts.
+Beside it, the 16-lane side runs lock, design and bench, the grade's flow through placement with its
+checks, the equivalence of its placed netlist and its early sign-off. `make signoff`
+builds both grades. The 8-lane chain builds every stage of release 1.0 to GDS, applies the pad strap
+ECO, writes the hand-off views and the pinout and reads the views back, runs the project's own
+checks and then the whole sign-off under each configuration, and last the clock tree check on both
+edges on the sign-off's parasitics, with its failing case, and the scan_en check. Beside it, the
+16-lane grade is built to GDS with its straps, its views (`build/handoff_lanes16/`, with the power
+and drop reports in `reports/`) are written and read back and its own checks run; then its whole
+sign-off, the clock tree and scan_en checks on that run's parasitics, and its `--release` run.
+`make handoff` alone writes the 8-lane views into `build/handoff/`. The stage and check targets take
+`LANES=16` to build the 16-lane grade in `build/lanes16/` from `design_lanes16.json`, in the same
+outline.
 
 The project needs the installed `signoff` command (the sign-off), the team's synthesis, layout,
 simulation and equivalence tools (versions and the step each runs in `tools/README.rst`), OpenROAD for
