@@ -1,6 +1,7 @@
 // Acquisition core: every functional unit and the wiring between them.
 module acq_core #(
-  parameter int LANES = 8
+  parameter int LANES = 8,
+  parameter bit FFT_BANKED = 1'b0     // banked delay lines in the FFT
 ) (
   input  logic       core_clk,
   input  logic       sample_clk,
@@ -364,10 +365,12 @@ module acq_core #(
 
   // FFT
   acq_fft #(
-    .TAG_BITS (TAG_BITS)
+    .TAG_BITS (TAG_BITS),
+    .BANKED   (FFT_BANKED)
   ) u_fft (
     .clk       (clk_fft),
     .rst_n     (rst_core_n),
+    .scan_en   (scan_en),
     .in_valid  (psum_fft_valid),
     .in_first  (psum_fft_first),
     .in_negate (psum_fft_negate),

@@ -1,10 +1,12 @@
 // 128-point radix-2^2 single-path delay feedback FFT over the sub-block sums of one lane.
 module acq_fft #(
   parameter int TAG_BITS = 6,
+  parameter bit BANKED = 1'b0,       // banked delay lines in stages 1 to 3 (acq_fft_line)
   localparam int OUT_BITS = 19
 ) (
   input  logic                       clk,
   input  logic                       rst_n,
+  input  logic                       scan_en,
   input  logic                       in_valid,
   input  logic                       in_first,
   input  logic                       in_negate,
@@ -48,6 +50,12 @@ module acq_fft #(
   logic                read_slot;
   logic [6:0]          out_count;
 
+  // Banks of the delay lines of stages 1 to 3 (64, 32 and 16 words); the shorter lines stay
+  // shift registers.
+  localparam int BANKS1 = BANKED ? 8 : 1;
+  localparam int BANKS2 = BANKED ? 8 : 1;
+  localparam int BANKS3 = BANKED ? 4 : 1;
+
   // INPUT POSITION
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -70,8 +78,8 @@ module acq_fft #(
   assign point_im = in_negate ? -in_im[10:0] : in_im[10:0];
 
   // PIPELINE
-  acq_fft_butterfly #(.DELAY_LOG2(6), .IN_BITS(11)) u_stage1 (
-    .clk, .position(input_position), .in_re(point_re), .in_im(point_im),
+  acq_fft_butterfly #(.DELAY_LOG2(6), .IN_BITS(11), .BANKS(BANKS1)) u_stage1 (
+    .clk, .rst_n, .scan_en, .position(input_position), .in_re(point_re), .in_im(point_im),
     .first_next(first_next[1]), .out_re(stage1_re), .out_im(stage1_im)
   );
   acq_fft_counter u_count2 (
@@ -79,8 +87,8 @@ module acq_fft #(
     .position(position[2]), .next_position(next_position[2]), .active(active[2])
   );
 
-  acq_fft_butterfly #(.DELAY_LOG2(5), .IN_BITS(12), .ROTATE(1'b1)) u_stage2 (
-    .clk, .position(position[2]), .in_re(stage1_re), .in_im(stage1_im),
+  acq_fft_butterfly #(.DELAY_LOG2(5), .IN_BITS(12), .ROTATE(1'b1), .BANKS(BANKS2)) u_stage2 (
+    .clk, .rst_n, .scan_en, .position(position[2]), .in_re(stage1_re), .in_im(stage1_im),
     .first_next(first_next[2]), .out_re(stage2_re), .out_im(stage2_im)
   );
   acq_fft_counter u_count3 (
@@ -98,8 +106,8 @@ module acq_fft #(
     .position(position[4]), .next_position(next_position[4]), .active(active[4])
   );
 
-  acq_fft_butterfly #(.DELAY_LOG2(4), .IN_BITS(14)) u_stage3 (
-    .clk, .position(position[4]), .in_re(rotate1_re), .in_im(rotate1_im),
+  acq_fft_butterfly #(.DELAY_LOG2(4), .IN_BITS(14), .BANKS(BANKS3)) u_stage3 (
+    .clk, .rst_n, .scan_en, .position(position[4]), .in_re(rotate1_re), .in_im(rotate1_im),
     .first_next(first_next[4]), .out_re(stage3_re), .out_im(stage3_im)
   );
   acq_fft_counter u_count5 (
@@ -108,7 +116,7 @@ module acq_fft #(
   );
 
   acq_fft_butterfly #(.DELAY_LOG2(3), .IN_BITS(15), .ROTATE(1'b1)) u_stage4 (
-    .clk, .position(position[5]), .in_re(stage3_re), .in_im(stage3_im),
+    .clk, .rst_n, .scan_en, .position(position[5]), .in_re(stage3_re), .in_im(stage3_im),
     .first_next(first_next[5]), .out_re(stage4_re), .out_im(stage4_im)
   );
   acq_fft_counter u_count6 (
@@ -127,7 +135,7 @@ module acq_fft #(
   );
 
   acq_fft_butterfly #(.DELAY_LOG2(2), .IN_BITS(16)) u_stage5 (
-    .clk, .position(position[7]), .in_re(rotate2_re), .in_im(rotate2_im),
+    .clk, .rst_n, .scan_en, .position(position[7]), .in_re(rotate2_re), .in_im(rotate2_im),
     .first_next(first_next[7]), .out_re(stage5_re), .out_im(stage5_im)
   );
   acq_fft_counter u_count8 (
@@ -136,7 +144,7 @@ module acq_fft #(
   );
 
   acq_fft_butterfly #(.DELAY_LOG2(1), .IN_BITS(17), .ROTATE(1'b1)) u_stage6 (
-    .clk, .position(position[8]), .in_re(stage5_re), .in_im(stage5_im),
+    .clk, .rst_n, .scan_en, .position(position[8]), .in_re(stage5_re), .in_im(stage5_im),
     .first_next(first_next[8]), .out_re(stage6_re), .out_im(stage6_im)
   );
   acq_fft_counter u_count9 (
@@ -154,7 +162,7 @@ module acq_fft #(
   );
 
   acq_fft_butterfly #(.DELAY_LOG2(0), .IN_BITS(18)) u_stage7 (
-    .clk, .position(position[10]), .in_re(rotate3_re), .in_im(rotate3_im),
+    .clk, .rst_n, .scan_en, .position(position[10]), .in_re(rotate3_re), .in_im(rotate3_im),
     .first_next(first_next[10]), .out_re(out_re), .out_im(out_im)
   );
 

@@ -2,9 +2,12 @@
 module acq_fft_butterfly #(
   parameter int DELAY_LOG2 = 6,
   parameter int IN_BITS = 11,
-  parameter bit ROTATE = 1'b0        // second stage of a radix-2^2 pair
+  parameter bit ROTATE = 1'b0,       // second stage of a radix-2^2 pair
+  parameter int BANKS = 1            // 1: the line is a shift register; else acq_fft_line's banks
 ) (
   input  logic                       clk,
+  input  logic                       rst_n,     // the banked line's phase; unused with BANKS = 1
+  input  logic                       scan_en,   // the banked line's gates; unused with BANKS = 1
   input  logic [6:0]                 position,
   input  logic signed [IN_BITS-1:0]  in_re,
   input  logic signed [IN_BITS-1:0]  in_im,
@@ -45,8 +48,6 @@ module acq_fft_butterfly #(
   end
 
   // BUTTERFLY
-  assign held_re = line_re[DELAY-1];
-  assign held_im = line_im[DELAY-1];
   assign operand_re = turn ? in_im : in_re;
   assign operand_im = turn ? in_re : in_im;
   assign sum_re = held_re + operand_re;
@@ -60,13 +61,27 @@ module acq_fft_butterfly #(
   assign result_im = combine ? sum_im : held_im;
 
   // DELAY LINE
-  always_ff @(posedge clk) begin
-    line_re[0] <= combine ? difference_re : SUM_BITS'(in_re);
-    line_im[0] <= combine ? difference_im : SUM_BITS'(in_im);
-    for (int i = 1; i < DELAY; i++) begin
-      line_re[i] <= line_re[i-1];
-      line_im[i] <= line_im[i-1];
+  // The line delays each word by DELAY cycles of clk, as a shift register or in banks.
+  if (BANKS == 1) begin : g_shift
+    assign held_re = line_re[DELAY-1];
+    assign held_im = line_im[DELAY-1];
+
+    always_ff @(posedge clk) begin
+      line_re[0] <= combine ? difference_re : SUM_BITS'(in_re);
+      line_im[0] <= combine ? difference_im : SUM_BITS'(in_im);
+      for (int i = 1; i < DELAY; i++) begin
+        line_re[i] <= line_re[i-1];
+        line_im[i] <= line_im[i-1];
+      end
     end
+  end else begin : g_banked
+    acq_fft_line #(.WIDTH(2 * SUM_BITS), .DEPTH(DELAY), .BANKS(BANKS)) u_line (
+      .clk      (clk),
+      .rst_n    (rst_n),
+      .scan_en  (scan_en),
+      .in_word  ({combine ? difference_re : SUM_BITS'(in_re), combine ? difference_im : SUM_BITS'(in_im)}),
+      .out_word ({held_re, held_im})
+    );
   end
 
   // OUTPUT

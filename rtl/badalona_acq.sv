@@ -5,6 +5,11 @@
 `define ACQ_LANES 8
 `endif
 
+// The FFT's delay lines: shift registers unless ACQ_FFT_BANKED is 1 (banked, acq_fft_line).
+`ifndef ACQ_FFT_BANKED
+`define ACQ_FFT_BANKED 0
+`endif
+
 module badalona_acq (
   input  wire       core_clk,
   input  wire       sample_clk,
@@ -43,6 +48,7 @@ module badalona_acq (
   wire [7:0] scan_out_gated;
 
   localparam int LANES = `ACQ_LANES;
+  localparam bit FFT_BANKED = `ACQ_FFT_BANKED;
 
   // WEST SIDE
   acq_pad_in u_pad_sample_clk      (.pad(sample_clk),      .core(sample_clk_pad));
@@ -106,7 +112,8 @@ module badalona_acq (
 
   // CORE
   acq_core #(
-    .LANES (LANES)
+    .LANES      (LANES),
+    .FFT_BANKED (FFT_BANKED)
   ) u_core (
     .core_clk        (core_clk_pad),
     .sample_clk      (sample_clk_pad),
