@@ -4,7 +4,15 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 
 # GRADE
 # LANES=16 builds the 16-lane grade in a folder of its own, from its own design description.
+# With FFT_BANKED=1 it builds release 2.1, whose FFT has banked delay lines, in folders named
+# lanes16_lp.
 LANES ?= 8
+FFT_BANKED ?= 0
+GRADE_16 := lanes16$(if $(filter 1,$(FFT_BANKED)),_lp)
+BUILD_16 := build/$(GRADE_16)
+ifeq ($(LANES)$(FFT_BANKED),81)
+$(error FFT_BANKED=1 needs LANES=16)
+endif
 ifeq ($(LANES),8)
 BUILD := build/flow
 SIGNOFF_DIR := build/signoff
@@ -13,17 +21,17 @@ SIGNOFF_CONFIG := signoff/$(TOP).toml
 SYNTH_DEFINES :=
 CHECKS_BUILD := build/checks
 else ifeq ($(LANES),16)
-BUILD := build/lanes16
-SIGNOFF_DIR := build/signoff/lanes16
-DESIGN := design_lanes16.json
-SIGNOFF_CONFIG := signoff/$(TOP)_lanes16.toml
-SYNTH_DEFINES := ACQ_LANES=16
-CHECKS_BUILD := build/lanes16/checks
-POWER_BUILD := build/lanes16/power
+BUILD := $(BUILD_16)
+SIGNOFF_DIR := build/signoff/$(GRADE_16)
+DESIGN := design_$(GRADE_16).json
+SIGNOFF_CONFIG := signoff/$(TOP)_$(GRADE_16).toml
+SYNTH_DEFINES := ACQ_LANES=16$(if $(filter 1,$(FFT_BANKED)), ACQ_FFT_BANKED=1)
+CHECKS_BUILD := $(BUILD_16)/checks
+POWER_BUILD := $(BUILD_16)/power
 POWER_LANES := 16
-HANDOFF_DIR := build/handoff_lanes16
-HANDOFF_PROBE := build/handoff_probe_lanes16
-SIGNOFF_PARASITICS := build/signoff/lanes16/full/parasitics
+HANDOFF_DIR := build/handoff_$(GRADE_16)
+HANDOFF_PROBE := build/handoff_probe_$(GRADE_16)
+SIGNOFF_PARASITICS := build/signoff/$(GRADE_16)/full/parasitics
 SCAN_ENABLE_SETTLE := 11.0
 else
 $(error LANES is 8 or 16, not $(LANES))
@@ -443,8 +451,8 @@ checks-lanes16:
 	$(MAKE) LANES=16 handoff pinout-grades pinout-grades-fails
 	$(MAKE) LANES=16 handoff-budgets
 	$(MAKE) LANES=16 clock-tree-routed gating-share
-	$(MAKE) LANES=16 scan-shift PLACED_NETLIST=build/lanes16/8_eco.v
-	$(MAKE) LANES=16 reset-x SYNTH_NETLIST=build/lanes16/8_eco.v
+	$(MAKE) LANES=16 scan-shift PLACED_NETLIST=$(BUILD_16)/8_eco.v
+	$(MAKE) LANES=16 reset-x SYNTH_NETLIST=$(BUILD_16)/8_eco.v
 	$(MAKE) LANES=16 power-ratio sram-idle hold-area power-units
 	$(MAKE) LANES=16 pad-straps-check gds-frozen straps-ir
 	$(MAKE) LANES=16 -j 3 straps-unbonded
@@ -452,9 +460,9 @@ checks-lanes16:
 	$(MAKE) LANES=16 handoff-reports
 
 signoff-runs-lanes16:
-	signoff run signoff/$(TOP)_lanes16.toml --out build/signoff/lanes16/full -j $(THREADS)
+	signoff run signoff/$(TOP)_$(GRADE_16).toml --out build/signoff/$(GRADE_16)/full -j $(THREADS)
 	$(MAKE) LANES=16 clock-tree-signoff scan-enable-arrival scan-enable-rule-grades
-	signoff run signoff/$(TOP)_lanes16.toml --release --out build/signoff/lanes16/release -j $(THREADS)
+	signoff run signoff/$(TOP)_$(GRADE_16).toml --release --out build/signoff/$(GRADE_16)/release -j $(THREADS)
 
 # CI runs coverage and mutants at 16 lanes only in signoff-lanes16, to stay within its time.
 ifeq ($(LANES),16)
@@ -486,7 +494,7 @@ test-grade-16:
 # PICTURES
 # Drawn by OpenROAD's viewer, then cut to 64 colours to keep them small. The 16-lane grade's
 # pictures take its name as a prefix.
-IMAGES := doc/images/$(if $(filter 16,$(LANES)),lanes16_)
+IMAGES := doc/images/$(if $(filter 16,$(LANES)),$(GRADE_16)_)
 picture: place
 	mkdir -p doc/images
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(BUILD)/5_place.def \

@@ -42,8 +42,42 @@ It is derived below and shows that no stage can overflow its width.
 Each stage has its own position counter (``u_count2`` to ``u_count10``) that restarts when the first
 point of a frame reaches the stage and rests at 0 between frames. A butterfly at position 0 passes its
 delay line through, so the last frame drains with no further input, and a frame can follow the previous
-one after any gap, including none. The delay lines shift every cycle that the clock runs and hold 127
-complex words, 3,350 flops in all. Only the control registers are reset.
+one after any gap, including none. The delay lines hold 127 complex words, 3,350 flops in all, and
+delay every word by exactly D cycles of the running clock, as shift registers or in banks (below).
+Only the control registers are reset.
+
+Banked delay lines
+~~~~~~~~~~~~~~~~~~
+
+The parameter ``BANKED`` of ``acq_fft`` follows the define ``ACQ_FFT_BANKED`` (0 when it is not
+defined). With ``BANKED`` = 0 every delay line is a shift register that is clocked at every edge.
+With ``BANKED`` = 1 the lines of stages 1 to 3 are ``acq_fft_line`` instances, each split into k
+banks of D/k words, and stages 4 to 7 keep their shift registers:
+
+=============  =====  =========  ============
+instance       delay  banks (k)  words a bank
+=============  =====  =========  ============
+``u_stage1``   64     8          8
+``u_stage2``   32     8          4
+``u_stage3``   16     4          4
+=============  =====  =========  ============
+
+Each banked line has a phase counter that runs modulo k and advances at every edge of ``clk``. Bank j
+is a shift register behind a clock gate of its own (``acq_clock_gate``) and shifts only at the edge
+that ends a cycle of phase j. A word written in cycle t therefore enters bank t mod k, shifts D/k - 1
+more times, once in every k cycles, and is the last word of the bank from cycle t + D - k + 1 on. In
+every cycle the read multiplexer passes the last word of the bank of the current phase to the
+butterfly, before that bank shifts, so the word is read in cycle t + D, the next cycle of phase j,
+as from the shift register. This holds for any phase at the start of a stream.
+
+The gate enables come from registers (``bank_enable``) that are loaded at every edge with the decode
+of the next phase, so in a cycle of phase j only the enable of bank j is high. The assertions
+``one_bank`` and ``phase_enable`` check this. The phase and the enables are reset with the other
+control registers, and the banks are not. While ``scan_en`` is high every gate passes every edge, so
+in shift every bank shifts like a shift register.
+
+The banked lines keep the latency and every output of the table below. Their cost and the power they
+save are estimated in ``doc/plan.rst`` (release 2.1).
 
 Interface
 ---------
@@ -53,6 +87,7 @@ port             dir   function
 ===============  ====  ========================================================================
 ``clk``          in    the FFT's gated root clock
 ``rst_n``        in    core-domain reset, asserted asynchronously, active low
+``scan_en``      in    scan shift, opens every bank gate of the banked lines (unused when ``BANKED`` is 0)
 ``in_valid``     in    a point this cycle
 ``in_first``     in    point s = 0 of a frame
 ``in_negate``    in    the point is negated before the first butterfly

@@ -156,6 +156,12 @@ the frequency b/8 kHz for b < 64 and (b - 128)/8 kHz otherwise. Its magnitude es
 
 which is an 18-bit unsigned value for any input.
 
+Release 2.1 of the 16-lane grade builds the FFT's long delay lines from clock-gated banks
+(``doc/fft.rst``). This changes nothing at the ports or in the registers. The transform's latency and
+outputs, the timing of result sets and ``done``, and the register map, ``ID`` included, are those of
+release 2.0. In test mode the scan chains also pass through the lines' phase and bank enable
+registers, 28 in all.
+
 Peak list
 ~~~~~~~~~
 

@@ -507,7 +507,7 @@ logic cells (size check)    35,852          35,852          sign-off size, same 
 ==========================  ==============  ==============  ========================================
 
 The total lies within 10% of the low case, but the units moved apart from the plan. What was
-measured is the power of each unit in both grades (``doc/power.rst`` for 8 lanes); why each unit
+measured is the power of each unit in both grades (``doc/power.rst``); why each unit
 moved as it did is our reading of the RTL, not a measurement of its registers:
 
 - The partial-sum store rose 6% and the peak detector 3%, where the plan doubled them. Both do
@@ -521,6 +521,162 @@ moved as it did is our reading of the RTL, not a measurement of its registers:
   most.
 - The sign-off's drop is below the estimate because the estimate scaled release 1.0's 0.73%,
   measured before the pad straps of release 1.1 (0.43% at 8 lanes with them).
+
+Release 2.1: lower full-search power
+------------------------------------
+
+Release 2.1 is the 16-lane grade with banked delay lines in the FFT. It lowers the power of full
+search and changes nothing that the ports or the host can see.
+
+Release 2.0 draws 69.96 mW in full search at the typical corner, 67.82 mW of it in standard cells,
+over passes 1 to 7 of the power bench on the routed parasitics (``make LANES=16 power-units``,
+``runs/lanes16_route.rst``). The FFT unit takes 29.83 mW of it (42.6%) and the clock network
+13.97 mW, and no other unit draws as much as 8 mW (``doc/power.rst`` lists them all). The FFT unit
+holds the FFT's flops and little else, and 3,350 of its 4,263 flops are the delay lines of its seven
+butterflies (``doc/fft.rst``). At 16 lanes the FFT takes a point in every cycle of a pass, so in full
+search every line flop is clocked at every edge, and most of them change.
+
+The banked delay line
+~~~~~~~~~~~~~~~~~~~~~
+
+A line of D words is split into k banks of D/k words, where k divides D. Every bank has a clock gate
+of its own, and a phase counter runs modulo k. Bank j shifts only at the edges that end a cycle of
+phase j, so it is clocked once in k cycles. In a cycle of phase j the line's output is the last word
+of bank j, read through a k-to-1 multiplexer before that bank shifts. A word written in cycle t
+enters bank t mod k, shifts D/k - 1 more times and leaves in cycle t + D, as in a shift register of
+D words. The butterfly therefore gets the same word in every cycle, and the FFT's arithmetic, latency
+and outputs do not change.
+
+Only the long lines of stages 1 to 3 are banked:
+
+=======  ===========  =======  =======  ============  ===================================
+stage    words (D)    bits     banks    words a       line flops clocked in a cycle,
+                               (k)      bank          release 2.0 and 2.1
+=======  ===========  =======  =======  ============  ===================================
+1        64           1,536    8        8             1,536 and 192
+2        32           832      8        4             832 and 104
+3        16           480      4        4             480 and 120
+4 to 7   8, 4, 2, 1   502      1        8, 4, 2, 1    502 and 502
+all      127          3,350                           3,350 and 918
+=======  ===========  =======  =======  ============  ===================================
+
+Phase
+~~~~~
+
+Each banked line has a phase counter of its own, clocked by the FFT's clock below the FFT's root
+gate. In release 2.0 the lines shift at every edge of that clock, with no enable, and the banked
+lines keep that rule. The phase advances at every edge of the FFT's clock and is never held, so a
+line never holds while its clock runs, and a stop at the root gate freezes the phase and the banks
+together. The phase is not taken from the frame position, which rests at 0 between frames while
+the lines still drain.
+
+The phase is reset with the FFT's control registers by the core-domain reset, so a core reset also
+clears it. The delay does not depend on the phase at which a stream starts, and the lines' contents
+matter only within a stream of frames, which a reset ends.
+
+The enable of bank j's gate is decoded from the next phase into a register beside the gates, so
+every gate's enable comes from a nearby flop.
+
+Clocking and test
+~~~~~~~~~~~~~~~~~
+
+The bank gates are leaf gates built from the clock gate wrapper (``acq_clock_gate``) below the FFT's
+root gate, so no register has more than two gating levels. A stage 1 gate drives 8 words (192
+flops). The gates' test enable is ``scan_en``, as for every other gate, so in shift every bank
+shifts at every edge and the chains pass through the banks like any other gated flops.
+
+The new gates and their trees change the FFT's part of the clock tree. In release 2.0 the falling
+edge had only 0.148 ns of margin to the 3.5 ns insertion limit in shift and capture
+(``runs/lanes16_route.rst``), so both edges must be checked again on the routed layout of release
+2.1.
+
+Timing
+~~~~~~
+
+The read multiplexer lies between a bank's last register and the butterfly's adders and output
+select, beside the path of the stage's input. Its select comes from the phase register through
+buffers. These are single-cycle paths with no exception, even though a bank's last word stays still
+for k cycles, so the constraints do not change.
+
+Estimates
+~~~~~~~~~
+
+Synthesis of the banked 16-lane RTL at commit 97ac9a6 gives:
+
+=============  ===========  ===========
+figure         release 2.0  release 2.1
+=============  ===========  ===========
+cells          37,915       38,395
+registers      8,528        8,556
+clock gates    116          136
+=============  ===========  ===========
+
+The 28 new registers are the phases (3, 3 and 2 bits) and the bank enables (8, 8 and 4), and the
+20 new gates are the bank gates. The read multiplexers come to 440 two-input multiplexers (24 x 7,
+26 x 7 and 30 x 3 bits). We carry an estimate of about 1,000 cells and 0.5 points of utilization at
+the floorplan, which leaves room for the select buffers and the repair that placement adds, all of
+it in the FFT, in the same outline. Release 2.1 would then enter the floorplan at about 53.2%. Its
+trial sets the figure that the floorplan check holds it to.
+
+In full search the line flops clocked in a cycle fall from 3,350 to about 920. If the FFT unit's
+29.83 mW were spread evenly over its 4,263 flops, the lines would draw about 23.4 mW. With 918 of
+their 3,350 flops clocked at each edge, the estimated saving is about 17 mW, plus part of the FFT's
+clock tree below the new gates. The target below needs a saving of 10.2 mW. Armed idle and capture
+do not change, because the FFT's root gate stops its clock in both, so their ratios rise with the
+lower full-search power. At 57.6 mW they would be about 5.2% and 8.1%, against 15% and 25%. The
+static drop falls with the power.
+
+Configuration and names
+~~~~~~~~~~~~~~~~~~~~~~~
+
+- The define ``ACQ_FFT_BANKED`` (0 when it is not defined) sets ``BANKED`` of ``acq_fft``, which
+  gives stages 1 to 3 their 8, 8 and 4 banks. With the define off, synthesis gives the 8-lane and
+  16-lane netlists of releases 1.2 and 2.0 byte for byte (sha256 2540d313... and 1bb9ed4b...).
+- ``design_lanes16_lp.json`` sets ``ACQ_LANES`` = 16 and ``ACQ_FFT_BANKED`` = 1 for the RTL and the
+  testbench. ``make LANES=16 FFT_BANKED=1 ...`` builds the layout under ``build/lanes16_lp/``.
+- The sign-off configuration is ``signoff/badalona_acq_lanes16_lp.toml`` (name
+  ``badalona_acq_lanes16_lp``). It includes the locked ``signoff/badalona_acq_lanes16.limits.toml``
+  unchanged and adds a goal on the sign-off's ``power_mw``.
+- The die, pads, pinout, macros and their places, power grid, pad straps, clocks, modes,
+  constraints, locked limits, testbench and cases stay as in release 2.0.
+- A setting that only release 2.1 needs sits in a file or variable that its design description
+  selects. Every script change must leave the synthesized netlists and routed DEFs of releases 1.2
+  and 2.0 byte for byte as released.
+- Release 2.0 stays signed off in ``make signoff`` until release 2.1 passes. From then on ``make
+  signoff`` signs off the 8-lane chain and release 2.1, and it still builds release 2.0 to its
+  strapped DEF and compares its netlist and DEFs with the released ones.
+- The trial through global routing is recorded in ``runs/lanes16_lp_trial.rst`` and the release in
+  ``runs/release_2_1.rst``.
+
+The locked testbench sees the FFT mostly through the peak list, so it cannot show on its own that the
+banked lines equal the shift registers. The block test ``make fft-banked`` (``tests/unit/fft_banked/``,
+run in CI by ``make test``) runs a shift-register line beside each banked line on the same inputs and
+compares the two outputs in every cycle, through back-to-back frames, the drain, root gate stops in
+mid-stream, resets and aborts. ``make fft-banked-fails`` runs it on a copy whose banks are read in the
+wrong order, and it must fail.
+
+Target
+~~~~~~
+
+Full-search standard-cell power is measured as for release 2.0, in the same window, at the same
+corner and with the same scripts. The sign-off measures its ``power_mw`` in the testbench's own
+window, where release 2.0 read 69.68 mW (``runs/lanes16_route.rst``).
+
+===============================================  ====================  ==================================
+target                                           limit                 checked by
+===============================================  ====================  ==================================
+full-search standard-cell power, passes 1 to 7   at most 57.6 mW,      the project's power check
+                                                 15% below 67.82 mW
+sign-off ``power_mw``                            at most 59.2 mW,      goal of ``badalona_acq_lanes16_lp``
+                                                 85% of 69.68 mW
+armed idle, capture against full search          15%, 25%              ``make power-ratio``
+flops behind a clock gate                        at least 90%          ``make gating-share``
+core clock insertion, each edge                  at most 3.5 ns        ``make clock-tree-signoff`` on the
+                                                                       sign-off's parasitics
+core clock skew, each edge                       under 0.6 ns          the same
+===============================================  ====================  ==================================
+
+Every other limit is the grade's locked one.
 
 Checks
 ------

@@ -4,13 +4,109 @@ Power
 Badalona-ACQ takes its core power from the 1.2 V supply, and most of it goes into the flops and the clock
 trees of the 102.4 MHz core clock. We estimate power from gate-level activity of the routed netlist in
 three windows (full search, capture and armed idle) and report standard cells, SRAM macros and pads
-apart. Unless a figure says otherwise, it comes from ``make power-ratio power-units`` in ``make signoff`` on
-a fresh clone of commit 40c1171 (``runs/release_1_1.rst``), on the routed netlist and parasitics of
-``build/flow/8_eco``. Release 1.1 changes only supply metal, so its netlist and activity are release
-1.0's.
+apart. Both grades are measured with the same bench, corner, windows and unit table, which are
+described with the 8-lane figures.
+
+The 16-lane grade
+-----------------
+
+The bench reads the grade's own workload case and checks ``ID``. The full-search window again holds
+passes 1 to 7, 28,672 core cycles, and at 16 lanes the FFT is busy in all but its first few cycles. The
+figures of release 2.0 come from ``make LANES=16 power-ratio power-units`` on the routed netlist and
+parasitics of ``build/lanes16/``, and those of the sign-off from its closing run on the same layout
+(``runs/lanes16_route.rst``). The fresh-clone run of release 2.0 gave the same ratios, and the power
+reports in its hand-off folder equal those of the working tree that ``runs/lanes16_route.rst``
+records, byte for byte (``runs/release_2_0.rst``).
+
+Each release of the grade has a column of its own in the two tables below, measured the same way and
+named with its run record.
+
+Full search by unit
+~~~~~~~~~~~~~~~~~~~
+
+Total power in mW. The SRAM row is an estimate from the Liberty views. The BIST and the pads, which
+are not listed, make up the rest of the total.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - release 2.0, ``runs/lanes16_route.rst``
+   * - FFT
+     - 29.83
+   * - clocks
+     - 13.97
+   * - top level rest
+     - 7.96
+   * - partial-sum store
+     - 3.69
+   * - matched filter
+     - 3.68
+   * - peak
+     - 2.91
+   * - code generators
+     - 2.61
+   * - capture
+     - 1.48
+   * - sequencer
+     - 1.21
+   * - ring
+     - 0.47
+   * - standard cells
+     - 67.82
+   * - SRAMs (estimate)
+     - 2.13 (capture 1.205, partial-sum 0.925)
+   * - total
+     - 69.96
+
+The FFT unit takes 42.6% of the total and the clocks 20%. Like every core unit, the FFT unit holds its
+flops and little else, and most of its flops are its delay lines (``doc/fft.rst``). Release 2.1 is
+planned to lower this power with banked delay lines (``doc/plan.rst``).
+
+Ratios and drop
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - release 2.0, ``runs/lanes16_route.rst``
+   * - capture against full search, standard cells
+     - 25%
+     - 6.9%
+   * - armed idle against full search, standard cells
+     - 15%
+     - 4.4%
+   * - flops behind a clock gate
+     - 90%
+     - 92.9%
+   * - sign-off ``power_mw``, the testbench's own window
+     - reported
+     - 69.68 mW
+   * - sign-off static drop at full-search power
+     - 1.6%
+     - 0.417% VDD, 0.536% VSS
+   * - our drop check at 1.25 times full-search power, six core pad pairs
+     - 2%
+     - 0.519% VDD, 0.661% VSS
+   * - the same, worst with one pair unbonded
+     - 2%
+     - 0.659% VDD, 0.757% VSS
+
+At 16 lanes the split by group (sequential, combinational and clock) and the clock-once estimate of
+the 8-lane grade were not recorded.
+
+The 8-lane grade
+----------------
+
+Unless a figure says otherwise, the figures of this section come from ``make power-ratio power-units``
+in ``make signoff`` on a fresh clone of commit 40c1171 (``runs/release_1_1.rst``), on the routed
+netlist and parasitics of ``build/flow/8_eco``. Release 1.1 changes only supply metal, so its netlist
+and activity are release 1.0's.
 
 Corner and activity
--------------------
+~~~~~~~~~~~~~~~~~~~
 
 - The power runs read the typical Liberty views at 1.2 V and 25 °C: sg13g2_stdcell_typ_1p20V_25C,
   sg13g2_io_typ_1p2V_3p3V_25C and the typ_1p20V_25C views of both SRAMs.
@@ -22,7 +118,7 @@ Corner and activity
   signal bond pads, which have no Liberty view and draw no power.
 
 Windows
--------
+~~~~~~~
 
 The bench logs give the start and end of each window, and we counted the core and sample clock edges
 in the window dumps (``build/power/*_window.vcd``).
@@ -41,7 +137,7 @@ bench's earlier version to the digits given here. All three run the sample clock
 simulated core clock runs at 9.766 ns and a pass lasts 40,001.536 ns instead of 40 us.
 
 Full search
-~~~~~~~~~~~
+^^^^^^^^^^^
 
 The bench captures the workload snapshot with a 40 ns sample clock, returns the sample clock to its real
 period and queues the workload's two searches of four passes each. The second search starts at the edge
@@ -95,7 +191,7 @@ total (mW)                    54.879         54.828
 ============================  =============  ===========
 
 Capture and armed idle
-~~~~~~~~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^^^^^^^^
 
 - The capture window opens 2 us after sample 0 of a triggered capture and lasts 0.4 ms at the real sample
   rate. It holds 1,638 of the snapshot's 32,768 samples, and the part still reads CAPTURE after it.
@@ -104,7 +200,7 @@ Capture and armed idle
   high.
 
 Power by group
---------------
+~~~~~~~~~~~~~~
 
 Total power in mW from ``build/power/search.rpt``, ``capture.rpt`` and ``idle.rpt``. Standard cells are the
 sequential, combinational and clock groups. Macro power rests on the SRAMs' Liberty views and is an
@@ -132,7 +228,7 @@ The full-search report reads::
    Clock                6.11339e-03 6.81876e-03 8.17501e-07 1.29330e-02  23.6%
 
 Power by unit
--------------
+~~~~~~~~~~~~~
 
 ``make power-units`` splits each window by unit into ``build/power/units_WINDOW.txt``. An instance
 takes its unit from its name in the flat netlist through the patterns of ``scripts/power_units.map``,
@@ -196,7 +292,7 @@ search. This fits the flop clock power described below, although we did not spli
 sequencer's, and once against the full-search report. Both runs must fail.
 
 Ratios
-------
+~~~~~~
 
 The limits compare standard-cell power in capture and in armed idle with standard-cell power in full
 search. From ``build/power/power_ratio.txt``::
@@ -211,7 +307,7 @@ armed idle  2.932                5.5%   15%
 ==========  ===================  =====  =====
 
 Flop clock power
-~~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^^
 
 The power tool counts the clock pin energy of a clocked scan flop up to twice when the flop holds D equal
 to Q (``runs/power_idle.rst``). We measured the estimate with the clock counted once on this layout again,
@@ -229,7 +325,7 @@ standard cells, armed idle   2.932 mW     2.020 mW (4.7%)  613
 Both ratios stay below their limits either way, and the limit check keeps the tool's figures.
 
 Not checked
------------
+~~~~~~~~~~~
 
 - Only the typical corner was run, and no second power tool.
 - Macro power rests on the SRAMs' Liberty tables and pin activity. It has not been compared with any
@@ -240,7 +336,7 @@ Not checked
   the D and Q pins, the lockup latches and the clock gates as reported.
 
 Static drop
------------
+~~~~~~~~~~~
 
 The core supply enters through six VDD and VSS pad pairs. In release 1.1 every one of the twelve pads
 has a strap of its own to its core ring (``runs/pad_straps.rst``). The sign-off's drop check loads the
