@@ -4,11 +4,14 @@ CHECKS_BUILD ?= build/checks
 SYNTH_NETLIST ?= $(BUILD)/synth/synth.v
 PLACED_NETLIST ?= $(BUILD)/5_place.v
 CHAIN_REPORT ?= $(BUILD)/reports/scan_chains.rpt
+FFT_BANKED_BUILD ?= build/unit/fft_banked
+FFT_BANKED_SEEDS ?= 1 2
+FFT_BANKED_THREADS ?= 1
 SCAN_CHAINS ?= 8
 GATE_SIM_SEED ?= 1
 GATE_SIM_THREADS ?= 4
 
-.PHONY: reset-x reset-x-fails scan-shift scan-shift-fails
+.PHONY: reset-x reset-x-fails scan-shift scan-shift-fails fft-banked fft-banked-fails
 
 # GATE-LEVEL SIMULATION
 # Four states from an unknown start, with the kit's cell and SRAM models and no specify blocks.
@@ -48,3 +51,26 @@ scan-shift-fails: $(PLACED_NETLIST) $(CHAIN_REPORT)
 	  ! $(call gate_simulation,tests/gate/scan_shift.f,$(CASES)/chain_short.v,scan_shift_tb,$(CASES)/scan_shift.log,$$lengths)
 	grep "chain 3: .* [1-9][0-9]* mismatches" $(CASES)/scan_shift.log
 	grep "SCAN-SHIFT FAIL" $(CASES)/scan_shift.log
+
+# FFT BANKED DELAY LINES
+# The file list leaves out the banked delay line, which each rule names.
+# $(call fft_banked_simulation,LINE_FILE,SEED,LOG)
+fft_banked_simulation = $(POPPY) sim -f tests/unit/fft_banked/fft_banked.f $(1) --top fft_banked_tb --seed $(2) \
+  --threads $(FFT_BANKED_THREADS) -nospecify -DFUNCTIONAL > $(3) 2>&1
+
+fft-banked:
+	mkdir -p $(FFT_BANKED_BUILD)
+	for seed in $(FFT_BANKED_SEEDS); do \
+	  log=$(FFT_BANKED_BUILD)/seed$$seed.log; rm -f $$log; \
+	  $(call fft_banked_simulation,rtl/acq_fft_line.sv,$$seed,$$log) || { tail -20 $$log; exit 1; }; \
+	  grep "FFT-BANKED PASS" $$log || exit 1; \
+	done
+
+# The bench must see a line that reads the bank of the next phase.
+fft-banked-fails:
+	mkdir -p $(FFT_BANKED_BUILD)/cases && rm -f $(FFT_BANKED_BUILD)/cases/line_misread.log
+	sed 's/bank_last\[phase\]/bank_last[next_phase]/' rtl/acq_fft_line.sv > $(FFT_BANKED_BUILD)/cases/line_misread.sv
+	! cmp -s rtl/acq_fft_line.sv $(FFT_BANKED_BUILD)/cases/line_misread.sv
+	! $(call fft_banked_simulation,$(FFT_BANKED_BUILD)/cases/line_misread.sv,$(firstword $(FFT_BANKED_SEEDS)),$(FFT_BANKED_BUILD)/cases/line_misread.log)
+	grep "mismatches of stage 1 line" $(FFT_BANKED_BUILD)/cases/line_misread.log
+	grep "FFT-BANKED FAIL" $(FFT_BANKED_BUILD)/cases/line_misread.log
