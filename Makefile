@@ -490,6 +490,7 @@ test-grade-8:
 test-grade-16:
 	$(MAKE) -j 1 LANES=16 signoff-ci
 	$(MAKE) -j 1 LANES=16 ci-flow equiv early
+	$(MAKE) -j 1 fft-banked fft-banked-fails
 
 # PICTURES
 # Drawn by OpenROAD's viewer, then cut to 64 colours to keep them small. The 16-lane grade's
