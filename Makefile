@@ -10,6 +10,7 @@ LANES ?= 8
 FFT_BANKED ?= 0
 GRADE_16 := lanes16$(if $(filter 1,$(FFT_BANKED)),_lp)
 BUILD_16 := build/$(GRADE_16)
+GRADE_SETTINGS := $(if $(filter 1,$(FFT_BANKED)),--settings flow/settings_lanes16_lp.tcl)
 ifeq ($(LANES)$(FFT_BANKED),81)
 $(error FFT_BANKED=1 needs LANES=16)
 endif
@@ -52,7 +53,7 @@ endef
 
 .PHONY: all synth floorplan scan pdn place cts route global-route eco gds clock-tree clock-tree-routed \
   clock-tree-signoff clock-skew-steps clock-tree-fails clock-tree-edge-fails clock-tree-fall-fails scan-enable-arrival \
-  scan-enable-arrival-fails scan-enable-rule-grades picture-routed signoff signoff-side-8 signoff-side-16 signoff-8 \
+  scan-enable-arrival-fails scan-enable-rule-grades picture-routed picture-fft-density signoff signoff-side-8 signoff-side-16 signoff-8 \
   signoff-lanes16 checks-lanes16 signoff-runs-lanes16 ci-flow check-flow equiv early check-floorplan \
   check-floorplan-fails antenna-strict antenna-strict-fails hold-correlation picture picture-congestion picture-congestion-fails signoff-ci model-test test \
   test-grade-8 test-grade-16 clean versions
@@ -188,7 +189,7 @@ ci-flow: check-flow check-floorplan
 
 check-floorplan: place
 	python3 scripts/check_floorplan.py --def $(BUILD)/5_place.def --floorplan-def $(BUILD)/2_floorplan.def \
-	  --settings flow/settings.tcl --lef-dir $(PLATFORM_DIR)/lef --lanes $(LANES)
+	  --settings flow/settings.tcl $(GRADE_SETTINGS) --lef-dir $(PLATFORM_DIR)/lef --lanes $(LANES)
 
 # The check must fail, for the right reason, on a cell placed inside a macro halo.
 check-floorplan-fails:
@@ -508,9 +509,16 @@ picture: place
 # that it leaves in the database and the nets of its guides. The figures that the map must meet
 # are those that the router printed for that trial (runs/lanes16_trial.rst): its tightest area
 # and each layer's capacity.
+# Release 2.1's trial (runs/lanes16_lp_trial.rst) printed its own.
+ifeq ($(GRADE_16),lanes16_lp)
+ROUTER_TIGHTEST := 86
+ROUTER_AREA := 1569.6,1713.6,1598.4,1742.4
+ROUTER_CAPACITY := Metal1=210186,Metal2=315309,Metal3=576596,Metal4=764758,Metal5=1105012
+else
 ROUTER_TIGHTEST := 82
 ROUTER_AREA := 1569.6,1713.6,1598.4,1742.4
 ROUTER_CAPACITY := Metal1=210575,Metal2=315309,Metal3=576596,Metal4=764758,Metal5=1105012
+endif
 congestion_map = python3 scripts/congestion_map.py $(1)/gcells.txt $(1)/global.guide $(1)/global.def \
   --lef-dir $(PLATFORM_DIR)/lef --router-tightest $(2) --router-area $(ROUTER_AREA) \
   --router-capacity $(ROUTER_CAPACITY) --output $(3)
@@ -527,6 +535,13 @@ picture-congestion-fails: picture-congestion
 	$(call congestion_map,$(BUILD)/congestion,90,$(BUILD)/congestion/tight.png) > $(BUILD)/congestion/tight.txt; \
 	  test $$? -eq 1
 	grep "CONGESTION-MAP FAIL" $(BUILD)/congestion/tight.txt
+
+# The FFT's placed cells by 100 um tile, white where they would fill it, and the figures behind it.
+picture-fft-density: place
+	mkdir -p doc/images $(BUILD)/density
+	python3 scripts/unit_density.py $(BUILD)/5_place.def --lef-dir $(PLATFORM_DIR)/lef --unit u_core.u_fft. \
+	  --pgm $(BUILD)/density/fft.pgm > $(BUILD)/density/fft.txt; status=$$?; cat $(BUILD)/density/fft.txt; exit $$status
+	magick $(BUILD)/density/fft.pgm -filter point -resize 520x520 $(IMAGES)fft_density.png
 
 picture-routed: eco
 	mkdir -p doc/images

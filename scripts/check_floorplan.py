@@ -409,7 +409,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="placed")
     parser.add_argument("--floorplan-def")
-    parser.add_argument("--settings")
+    parser.add_argument("--settings", action="append", default=[],
+                        help="settings files, a later one overriding an earlier one's values")
     parser.add_argument("--lef-dir")
     parser.add_argument("--flow-report", action="append", default=[])
     parser.add_argument("--only", choices=["macros", "pads", "chains", "utilization", "layers"])
@@ -421,7 +422,9 @@ def main():
         for report in arguments.flow_report:
             check_flow_report(check, report)
         if arguments.placed:
-            settings = read_settings(arguments.settings)
+            settings = {}
+            for path in arguments.settings:
+                settings.update(read_settings(path))
             lefs = [os.path.join(arguments.lef_dir, name) for name in sorted(os.listdir(arguments.lef_dir))]
             masters = read_lef([path for path in lefs if path.endswith(".lef")])
             placed = read_def(arguments.placed)

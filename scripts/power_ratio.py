@@ -47,6 +47,7 @@ def main():
     parser.add_argument("--idle", required=True, help="report of the armed idle window")
     parser.add_argument("--capture-limit", type=float, default=0.25)
     parser.add_argument("--idle-limit", type=float, default=0.15)
+    parser.add_argument("--search-limit-mw", type=float, help="largest full-search standard-cell power")
     args = parser.parse_args()
 
     runs = {"full search": read_report(args.search), "capture": read_report(args.capture),
@@ -69,6 +70,13 @@ def main():
             misses.append(f"{name} standard-cell power is {100 * ratio:.1f}% of full search, above {100 * limit:.0f}%")
     for miss in misses:
         print(f"POWER-RATIO FAIL: {miss}")
+    if args.search_limit_mw is not None:
+        verdict = "PASS" if 1e3 * full <= args.search_limit_mw else "FAIL"
+        relation = "within" if verdict == "PASS" else "over"
+        print(f"POWER-TARGET {verdict}: full-search standard-cell power {1e3 * full:.3f} mW, "
+              f"{relation} {args.search_limit_mw:.1f} mW")
+        if verdict == "FAIL":
+            sys.exit(1)
     if misses:
         sys.exit(1)
     print("POWER-RATIO PASS: capture {:.1f}% (limit {:.0f}%), armed idle {:.1f}% (limit {:.0f}%)".format(

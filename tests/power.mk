@@ -18,7 +18,7 @@ ir_scaled = $(POWER_ENV) $(if $(3),POWER_DEF=$(3)) IR_POWER=$(IR_POWER) IR_DIR=$
   openroad -exit -no_init scripts/ir_scaled.tcl > $(1)/ir_scaled.log 2>&1
 hold_area = python3 scripts/hold_area.py $(1) --lef-dir $(PLATFORM_DIR)/lef > $(2)
 
-.PHONY: power-ratio power-ratio-fails sram-idle sram-idle-fails ir-scaled ir-scaled-fails ir-map hold-area hold-area-fails
+.PHONY: power-ratio power-ratio-fails power-target power-target-fails sram-idle sram-idle-fails ir-scaled ir-scaled-fails ir-map hold-area hold-area-fails
 .SECONDARY: $(foreach window,$(POWER_WINDOWS),$(POWER_BUILD)/$(window)_dump.vcd $(POWER_BUILD)/$(window)_window.vcd)
 
 # PARASITICS
@@ -73,6 +73,19 @@ power-ratio-fails: $(POWER_BUILD)/search.rpt $(POWER_BUILD)/capture.rpt
 	mkdir -p $(POWER_CASES)
 	$(call power_ratio,$(POWER_BUILD)/search.rpt,$(POWER_CASES)/power_ratio_busy.txt); test $$? -eq 1
 	grep "POWER-RATIO FAIL: armed idle" $(POWER_CASES)/power_ratio_busy.txt
+
+# Release 2.1's target: full-search standard-cell power at most 57.6 mW, 15% below release 2.0's
+# 67.82 mW. Against 40 mW the same reports must miss it.
+POWER_TARGET_MW ?= 57.6
+power_target = $(call power_ratio,$(POWER_BUILD)/idle.rpt,$(2)) --search-limit-mw $(1)
+power-target: $(foreach window,$(POWER_WINDOWS),$(POWER_BUILD)/$(window).rpt)
+	$(call power_target,$(POWER_TARGET_MW),$(POWER_BUILD)/power_target.txt); \
+	  status=$$?; cat $(POWER_BUILD)/power_target.txt; exit $$status
+
+power-target-fails: $(foreach window,$(POWER_WINDOWS),$(POWER_BUILD)/$(window).rpt)
+	mkdir -p $(POWER_CASES)
+	$(call power_target,40.0,$(POWER_CASES)/power_target_40.txt); test $$? -eq 1
+	grep "POWER-TARGET FAIL: full-search standard-cell power [0-9.]* mW, over 40.0 mW" $(POWER_CASES)/power_target_40.txt
 
 # SRAM ENABLES IN IDLE
 sram-idle: $(POWER_BUILD)/idle_window.vcd $(ROUTED_NETLIST)
