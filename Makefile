@@ -53,7 +53,7 @@ endef
 
 .PHONY: all synth floorplan scan pdn place cts route global-route eco gds clock-tree clock-tree-routed \
   clock-tree-signoff clock-skew-steps clock-tree-fails clock-tree-edge-fails clock-tree-fall-fails scan-enable-arrival \
-  scan-enable-arrival-fails scan-enable-rule-grades picture-routed picture-fft-density signoff signoff-side-8 signoff-side-16 signoff-8 \
+  scan-enable-arrival-fails scan-enable-rule-grades released-1-2 released-2-0 released-fails picture-routed picture-fft-density signoff signoff-side-8 signoff-side-16 signoff-8 \
   signoff-lanes16 checks-lanes16 signoff-runs-lanes16 ci-flow check-flow equiv early check-floorplan \
   check-floorplan-fails antenna-strict antenna-strict-fails hold-correlation picture picture-congestion picture-congestion-fails signoff-ci model-test test \
   test-grade-8 test-grade-16 clean versions
@@ -409,6 +409,24 @@ equiv: place
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/5_place.def --out $(SIGNOFF_DIR)/early -j $(THREADS)
 
+# RELEASED LAYOUTS
+# Releases 1.2 and 2.0 must come out of the current RTL and scripts byte for byte: their
+# synthesized netlists and their DEFs after routing, the ECO and the pad straps. The check must
+# fail on a list that names release 2.1's files in place of release 2.0's.
+released-1-2:
+	$(MAKE) LANES=8 pad-straps
+	sha256sum --strict -c runs/released_1_2.sha256
+
+released-2-0:
+	$(MAKE) LANES=16 FFT_BANKED=0 pad-straps
+	sha256sum --strict -c runs/released_2_0.sha256
+
+released-fails:
+	mkdir -p build/checks/cases
+	sed 's| build/lanes16/| build/lanes16_lp/|' runs/released_2_0.sha256 > build/checks/cases/released_2_1.sha256
+	sha256sum --strict -c build/checks/cases/released_2_1.sha256 > build/checks/cases/released_2_1.txt 2>&1; test $$? -eq 1
+	grep -c 'FAILED$$' build/checks/cases/released_2_1.txt | grep -qx 4
+
 # Both grades. The 8-lane grade's whole chain runs beside the 16-lane grade's layout and own
 # checks, each side in a make of its own at -j 1; the 16-lane grade's two sign-off runs follow,
 # so that one whole sign-off runs at a time. Each side's log is printed whole when it ends.
@@ -479,7 +497,7 @@ model-test:
 	python3 model/test_model.py
 
 # What CI runs. The two grades run side by side, each in its own folders, and each log is
-# printed whole when its grade ends.
+# printed whole when its grade ends. The 16-lane side runs release 2.1 and the FFT's block test.
 test:
 	$(MAKE) model-test
 	$(MAKE) -j 2 --output-sync=recurse test-grade-8 test-grade-16
@@ -489,8 +507,8 @@ test-grade-8:
 	$(MAKE) -j 1 ci-flow equiv early check-floorplan-fails gating-share bench-assert
 
 test-grade-16:
-	$(MAKE) -j 1 LANES=16 signoff-ci
-	$(MAKE) -j 1 LANES=16 ci-flow equiv early
+	$(MAKE) -j 1 LANES=16 FFT_BANKED=1 signoff-ci
+	$(MAKE) -j 1 LANES=16 FFT_BANKED=1 ci-flow equiv early
 	$(MAKE) -j 1 fft-banked fft-banked-fails
 
 # PICTURES
