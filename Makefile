@@ -11,6 +11,11 @@ FFT_BANKED ?= 0
 GRADE_16 := lanes16$(if $(filter 1,$(FFT_BANKED)),_lp)
 BUILD_16 := build/$(GRADE_16)
 GRADE_SETTINGS := $(if $(filter 1,$(FFT_BANKED)),--settings flow/settings_lanes16_lp.tcl)
+# Release 2.1's own flow settings, which placement reads after flow/settings.tcl.
+ifeq ($(LANES)$(FFT_BANKED),161)
+FLOW_GRADE_SETTINGS := flow/settings_lanes16_lp.tcl
+export FLOW_GRADE_SETTINGS
+endif
 ifeq ($(LANES)$(FFT_BANKED),81)
 $(error FFT_BANKED=1 needs LANES=16)
 endif
@@ -33,7 +38,9 @@ POWER_LANES := 16
 HANDOFF_DIR := build/handoff_$(GRADE_16)
 HANDOFF_PROBE := build/handoff_probe_$(GRADE_16)
 SIGNOFF_PARASITICS := build/signoff/$(GRADE_16)/full/parasitics
-SCAN_ENABLE_SETTLE := 11.0
+# Release 2.0's scan_en tree needs its own tester rule. Release 2.1's balanced tree meets the
+# 8-lane grade's.
+SCAN_ENABLE_SETTLE := $(if $(filter 1,$(FFT_BANKED)),10.0,11.0)
 else
 $(error LANES is 8 or 16, not $(LANES))
 endif
@@ -54,7 +61,7 @@ endef
 .PHONY: all synth floorplan scan pdn place cts route global-route eco gds clock-tree clock-tree-routed \
   clock-tree-signoff clock-skew-steps clock-tree-fails clock-tree-edge-fails clock-tree-fall-fails scan-enable-arrival \
   scan-enable-arrival-fails scan-enable-rule-grades released-1-2 released-2-0 released-fails picture-routed picture-fft-density signoff signoff-side-8 signoff-side-16 signoff-8 \
-  signoff-lanes16 checks-lanes16 signoff-runs-lanes16 ci-flow check-flow equiv early check-floorplan \
+  signoff-lanes16 checks-lanes16 checks-lanes16-lp signoff-runs-lanes16 ci-flow check-flow equiv early check-floorplan \
   check-floorplan-fails antenna-strict antenna-strict-fails hold-correlation picture picture-congestion picture-congestion-fails signoff-ci model-test test \
   test-grade-8 test-grade-16 clean versions
 
@@ -65,12 +72,12 @@ all: place
 # Each stage is redone when the content of its inputs changes, whatever their dates say.
 # A stage key hashes the previous key, the stage's files and its settings.
 key = $(shell (echo '$(1)'; cat $(2)) | sha256sum | cut -c1-16)
-FLOW_COMMON := flow/settings.tcl flow/setup.tcl $(SDC_FILES) tools/tools.mk
+FLOW_COMMON := flow/settings.tcl flow/setup.tcl $(SDC_FILES) tools/tools.mk $(FLOW_GRADE_SETTINGS)
 SYNTH_KEY := $(call key,$(strip $(THREADS) $(CORE_PERIOD) $(RTL_FILES) $(SYNTH_DEFINES)),$(RTL_FILES) tools/synth.tcl)
 FLOORPLAN_KEY := $(call key,$(SYNTH_KEY),$(FLOW_COMMON) flow/floorplan.tcl)
 SCAN_KEY := $(call key,$(FLOORPLAN_KEY),$(FLOW_COMMON) flow/scan.tcl)
 PDN_KEY := $(call key,$(SCAN_KEY),$(FLOW_COMMON) flow/pdn.tcl)
-PLACE_KEY := $(call key,$(PDN_KEY),$(FLOW_COMMON) flow/place.tcl flow/stitch.tcl)
+PLACE_KEY := $(call key,$(PDN_KEY),$(FLOW_COMMON) flow/place.tcl flow/stitch.tcl flow/scan_enable_tree.tcl)
 CTS_KEY := $(call key,$(PLACE_KEY),$(FLOW_COMMON) flow/scenes.tcl flow/cts.tcl tools/layout_hooks.tcl)
 ROUTE_KEY := $(call key,$(CTS_KEY),$(FLOW_COMMON) flow/scenes.tcl flow/route.tcl)
 GLOBAL_ROUTE_KEY := $(call key,$(CTS_KEY) global_route,$(FLOW_COMMON) flow/scenes.tcl flow/route.tcl)
@@ -427,18 +434,22 @@ released-fails:
 	sha256sum --strict -c build/checks/cases/released_2_1.sha256 > build/checks/cases/released_2_1.txt 2>&1; test $$? -eq 1
 	grep -c 'FAILED$$' build/checks/cases/released_2_1.txt | grep -qx 4
 
-# Both grades. The 8-lane grade's whole chain runs beside the 16-lane grade's layout and own
-# checks, each side in a make of its own at -j 1; the 16-lane grade's two sign-off runs follow,
-# so that one whole sign-off runs at a time. Each side's log is printed whole when it ends.
+# Both grades. The 8-lane grade's whole chain runs beside release 2.1's layout and own checks, each
+# side in a make of its own at -j 1, and each side then compares the released grade's netlist and
+# DEFs: release 1.2 after the 8-lane chain, release 2.0 rebuilt to its strapped DEF. Release 2.1's
+# two sign-off runs follow, so that one whole sign-off runs at a time. Each side's log is printed
+# whole when it ends.
 signoff:
 	$(MAKE) -j 2 --output-sync=recurse signoff-side-8 signoff-side-16
-	$(MAKE) -j 1 signoff-runs-lanes16
+	$(MAKE) -j 1 LANES=16 FFT_BANKED=1 signoff-runs-lanes16
 
 signoff-side-8:
 	$(MAKE) -j 1 signoff-8
+	$(MAKE) -j 1 released-1-2
 
 signoff-side-16:
-	$(MAKE) -j 1 checks-lanes16
+	$(MAKE) -j 1 LANES=16 FFT_BANKED=1 checks-lanes16-lp
+	$(MAKE) -j 1 released-2-0 released-fails
 
 # The whole sign-off of release 1.0 and of the release layout, release 1.0 with its pad strap
 # ECO, with the project's own checks beside them. The clock tree and scan_en are checked last,
@@ -478,9 +489,15 @@ checks-lanes16:
 	$(MAKE) LANES=16 straps-currents
 	$(MAKE) LANES=16 handoff-reports
 
+# Release 2.1 takes release 2.0's checks, its power target and the stricter antenna deck.
+checks-lanes16-lp:
+	test "$(GRADE_16)" = lanes16_lp
+	$(MAKE) checks-lanes16
+	$(MAKE) LANES=16 power-target power-target-fails antenna-strict
+
 signoff-runs-lanes16:
 	signoff run signoff/$(TOP)_$(GRADE_16).toml --out build/signoff/$(GRADE_16)/full -j $(THREADS)
-	$(MAKE) LANES=16 clock-tree-signoff scan-enable-arrival scan-enable-rule-grades
+	$(MAKE) LANES=16 clock-tree-signoff scan-enable-arrival $(if $(filter 1,$(FFT_BANKED)),,scan-enable-rule-grades)
 	signoff run signoff/$(TOP)_$(GRADE_16).toml --release --out build/signoff/$(GRADE_16)/release -j $(THREADS)
 
 # CI runs coverage and mutants at 16 lanes only in signoff-lanes16, to stay within its time.

@@ -1,4 +1,7 @@
 source flow/settings.tcl
+if {[info exists ::env(FLOW_GRADE_SETTINGS)]} {
+  source $::env(FLOW_GRADE_SETTINGS)
+}
 set stage_input $build_dir/4_pdn.odb
 source flow/setup.tcl
 set_routing_layers -signal $signal_layers
@@ -13,6 +16,13 @@ global_connect
 global_placement -timing_driven -skip_initial_place -density $place_density
 estimate_parasitics -placement
 write_db $build_dir/5_1_global.odb
+
+# SCAN ENABLE TREE
+if {[info exists scan_enable_tree]} {
+  source flow/scan_enable_tree.tcl
+  global_connect
+  estimate_parasitics -placement
+}
 
 # REPAIR AND LEGALIZATION
 repair_design
