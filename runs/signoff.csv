@@ -37,6 +37,25 @@ badalona_acq_lanes16,setup_slack_ns,0.923871
 badalona_acq_lanes16,synth_cells,37885
 badalona_acq_lanes16,timed_endpoints,67107
 badalona_acq_lanes16,wire_length_um,2.7949e+06
+badalona_acq_lanes16_lp,bench_cycles,37212
+badalona_acq_lanes16_lp,bench_pass_cycles,4096
+badalona_acq_lanes16_lp,bench_power_from_ns,8.10635e+06
+badalona_acq_lanes16_lp,bench_power_to_ns,8.38026e+06
+badalona_acq_lanes16_lp,bench_search_cycles,524288
+badalona_acq_lanes16_lp,cell_area_um2,941180
+badalona_acq_lanes16_lp,core_area_um2,3.4027e+06
+badalona_acq_lanes16_lp,die_area_um2,6.60696e+06
+badalona_acq_lanes16_lp,die_side_difference_um,0
+badalona_acq_lanes16_lp,excepted_endpoints,17298
+badalona_acq_lanes16_lp,exceptions,20
+badalona_acq_lanes16_lp,hold_slack_ns,0.106172
+badalona_acq_lanes16_lp,max_delays_ns,9.7
+badalona_acq_lanes16_lp,period_ns,9.76562
+badalona_acq_lanes16_lp,power_mw,51.4914
+badalona_acq_lanes16_lp,setup_slack_ns,0.845929
+badalona_acq_lanes16_lp,synth_cells,38365
+badalona_acq_lanes16_lp,timed_endpoints,67407
+badalona_acq_lanes16_lp,wire_length_um,2.81147e+06
 badalona_acq_straps,bench_cycles,35164
 badalona_acq_straps,bench_pass_cycles,4096
 badalona_acq_straps,bench_power_from_ns,8.10635e+06
