@@ -678,6 +678,34 @@ core clock skew, each edge                       under 0.6 ns          the same
 
 Every other limit is the grade's locked one.
 
+Estimates against the routed release
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Measured on release 2.1's trial (``runs/lanes16_lp_trial.rst``) and its routed layout
+(``runs/lanes16_lp_route.rst``):
+
+====================================  =======================  =========================================
+figure                                estimate                 measured
+====================================  =======================  =========================================
+cells added by synthesis              about 1,000              480 (38,395 against 37,915)
+utilization at the floorplan          +0.5 points, 53.2%       +0.2 points, 52.9%
+line flops clocked a cycle            about 920                918
+full-search standard-cell power       at most 57.6 mW          49.45 mW (release 2.0: 67.82 mW)
+saving                                about 17 mW and part     18.36 mW: FFT 15.39, clock network 3.23
+                                      of the clock tree
+armed idle, capture ratios            about 5.2%, 8.1%         5.9%, 9.2%
+====================================  =======================  =========================================
+
+The saving is larger than the estimate because the clock network below the bank gates fell by
+3.23 mW. The ratios come out higher than estimated because full search fell further than the target.
+
+The trial showed one thing the plan did not foresee. The ``scan_en`` tree, which placement builds
+for slew alone, reached its latest SCE pin 11.236 ns after the tester's edge on the first routed
+layout, over release 2.0's tester rule of 11 ns. Release 2.1's placement therefore rebuilds the
+tree as a balanced one of 1,244 buffers, which brings that arrival to 3.033 ns and lets release 2.1
+take the 8-lane rule of 10 ns. The setting lies in release 2.1's own settings file, so the released
+layouts do not change.
+
 Checks
 ------
 

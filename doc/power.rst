@@ -11,91 +11,82 @@ The 16-lane grade
 -----------------
 
 The bench reads the grade's own workload case and checks ``ID``. The full-search window again holds
-passes 1 to 7, 28,672 core cycles, and at 16 lanes the FFT is busy in all but its first few cycles. The
-figures of release 2.0 come from ``make LANES=16 power-ratio power-units`` on the routed netlist and
-parasitics of ``build/lanes16/``, and those of the sign-off from its closing run on the same layout
-(``runs/lanes16_route.rst``). The fresh-clone run of release 2.0 gave the same ratios, and the power
-reports in its hand-off folder equal those of the working tree that ``runs/lanes16_route.rst``
-records, byte for byte (``runs/release_2_0.rst``).
+passes 1 to 7, 28,672 core cycles, and at 16 lanes the FFT is busy in all but its first few cycles.
+Release 2.1 is the grade's current release. Its figures come from ``make LANES=16 FFT_BANKED=1
+power-ratio power-target power-units`` on the routed netlist and parasitics of ``build/lanes16_lp/``
+(``runs/release_2_1.rst``), and release 2.0's from ``make LANES=16 power-ratio power-units`` on
+``build/lanes16/`` (``runs/lanes16_route.rst``). Both were measured with the same bench, window,
+corner and scripts.
 
-Each release of the grade has a column of its own in the two tables below, measured the same way and
-named with its run record.
+Release 2.1 banks the delay lines of the FFT's first three stages (``doc/fft.rst``), so that 918 of
+their 3,350 flops are clocked in a cycle of full search, against all of them in release 2.0. Its
+target is full-search standard-cell power of at most 57.6 mW, 15% below release 2.0's 67.82 mW, and
+``make power-target`` holds it there.
+
+Full search by group
+~~~~~~~~~~~~~~~~~~~~
+
+Power in mW, by the groups of the power report, summed over the units.
+
+=================  ===========  ===========  ==========
+group              release 2.0  release 2.1  change
+=================  ===========  ===========  ==========
+sequential         45.96        30.49        -15.47
+combinational      7.94         8.27         +0.33
+clock network      13.92        10.69        -3.23
+standard cells     67.82        49.45        -18.36
+SRAMs (estimate)   2.13         2.13         0
+pads               0.015        0.015        0
+total              69.96        51.60        -18.36
+=================  ===========  ===========  ==========
 
 Full search by unit
 ~~~~~~~~~~~~~~~~~~~
 
-Total power in mW. The SRAM row is an estimate from the Liberty views. The BIST and the pads, which
-are not listed, make up the rest of the total.
+Total power in mW. The BIST and the pads, which are not listed, make up the rest of the total.
 
-.. list-table::
-   :header-rows: 1
+=========================  ===========  ===========
+unit                       release 2.0  release 2.1
+=========================  ===========  ===========
+FFT                        29.83        14.44
+clocks                     13.97        10.74
+top level rest             7.96         8.29
+partial-sum store          3.69         3.67
+matched filter             3.68         3.69
+peak                       2.91         2.89
+code generators            2.61         2.61
+capture                    1.48         1.43
+sequencer                  1.21         1.21
+ring                       0.47         0.48
+standard cells             67.82        49.45
+SRAMs (estimate)           2.13         2.13
+total                      69.96        51.60
+=========================  ===========  ===========
 
-   * - Unit
-     - release 2.0, ``runs/lanes16_route.rst``
-   * - FFT
-     - 29.83
-   * - clocks
-     - 13.97
-   * - top level rest
-     - 7.96
-   * - partial-sum store
-     - 3.69
-   * - matched filter
-     - 3.68
-   * - peak
-     - 2.91
-   * - code generators
-     - 2.61
-   * - capture
-     - 1.48
-   * - sequencer
-     - 1.21
-   * - ring
-     - 0.47
-   * - standard cells
-     - 67.82
-   * - SRAMs (estimate)
-     - 2.13 (capture 1.205, partial-sum 0.925)
-   * - total
-     - 69.96
-
-The FFT unit takes 42.6% of the total and the clocks 20%. Like every core unit, the FFT unit holds its
-flops and little else, and most of its flops are its delay lines (``doc/fft.rst``). Release 2.1 is
-planned to lower this power with banked delay lines (``doc/plan.rst``).
+The FFT's registers fell by 15.39 mW, close to the plan's estimate of about 17 mW for the lines. The
+clock network fell by 3.23 mW, since the bank gates stop the leaf nets of the banked lines in seven
+cycles of eight (three of four in stage 3). The top-level rest, the read multiplexers and the FFT's
+other logic among it, rose by 0.33 mW. No other unit moved by more than 0.05 mW.
 
 Ratios and drop
 ~~~~~~~~~~~~~~~
 
-.. list-table::
-   :header-rows: 1
+==================================================================  =======  ======================  ======================
+figure                                                              limit    release 2.0             release 2.1
+==================================================================  =======  ======================  ======================
+full-search standard-cell power                                     57.6 mW  67.82 mW                49.45 mW
+capture against full search, standard cells                         25%      6.9% (4.69 mW)          9.2% (4.56 mW)
+armed idle against full search, standard cells                      15%      4.4% (2.98 mW)          5.9% (2.90 mW)
+flops behind a clock gate                                           90%      92.9%                   92.9%
+sign-off ``power_mw``, the testbench's own window                   59.2 mW  69.68 mW                51.49 mW
+sign-off static drop at full-search power                           1.6%     0.417% VDD, 0.536% VSS  0.303% VDD, 0.415% VSS
+our drop check at 1.25 times full-search power, six core pad pairs  2%       0.519% VDD, 0.661% VSS  0.377% VDD, 0.512% VSS
+the same, worst with one pair unbonded                              2%       0.659% VDD, 0.757% VSS  0.469% VDD, 0.588% VSS
+==================================================================  =======  ======================  ======================
 
-   * - Figure
-     - Limit
-     - release 2.0, ``runs/lanes16_route.rst``
-   * - capture against full search, standard cells
-     - 25%
-     - 6.9%
-   * - armed idle against full search, standard cells
-     - 15%
-     - 4.4%
-   * - flops behind a clock gate
-     - 90%
-     - 92.9%
-   * - sign-off ``power_mw``, the testbench's own window
-     - reported
-     - 69.68 mW
-   * - sign-off static drop at full-search power
-     - 1.6%
-     - 0.417% VDD, 0.536% VSS
-   * - our drop check at 1.25 times full-search power, six core pad pairs
-     - 2%
-     - 0.519% VDD, 0.661% VSS
-   * - the same, worst with one pair unbonded
-     - 2%
-     - 0.659% VDD, 0.757% VSS
-
-At 16 lanes the split by group (sequential, combinational and clock) and the clock-once estimate of
-the 8-lane grade were not recorded.
+The 57.6 mW and 59.2 mW limits are release 2.1's own targets. Capture and armed idle keep the FFT's
+clock stopped, so their power hardly moved and their ratios rose with the lower full-search power.
+No SRAM is enabled or clocked in armed idle in either release (``make sram-idle``).
 
 The 8-lane grade
 ----------------

@@ -37,6 +37,10 @@ scan_en arrival, 1.2     GDS, scan_en timing    +31.353   -        -         - /
 16-lane closing run      GDS, whole sign-off    +0.924    -        +0.084    - / -        0      2,019,067
 16-lane scan_en, 2.0     GDS, scan_en timing    +30.785   -        -         - / -        -      2,019,067
 release 2.0, 16 lanes    GDS, whole sign-off    +0.924    -        +0.084    - / -        0      2,019,067
+2.1 trial                global route, repair   +0.96     0        +0.10     0.099 / 0    -      2,022,594
+2.1 routed, first        GDS, whole sign-off    +0.951    -        +0.102    - / 0        0      2,024,261
+2.1 scan_en tree         GDS, sign-off but      +0.846    -        +0.106    - / 0        0      2,035,871
+                         drc, lvs, mutants
 =======================  =====================  ========  =======  ========  ===========  =====  ================
 
 The sign-off row takes its timing from the sign-off parasitics at each corner, and its DRC
@@ -93,3 +97,7 @@ Records:
   with release 1.2.
 - ``release_2_0.rst``: release 2.0, ``make signoff`` of both grades from a fresh clone, with the
   16-lane grade's whole sign-off, its ``--release`` run, its own checks and its views.
+- ``lanes16_lp_trial.rst``: release 2.1, the banked FFT delay lines, through global routing, with its
+  floorplan figure, the FFT's placement density and the power of the first routed layout.
+- ``lanes16_lp_route.rst``: release 2.1 routed, its first whole sign-off, the ``scan_en`` miss and the
+  balanced ``scan_en`` tree, and the closing run on the release layout.
