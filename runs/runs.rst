@@ -41,6 +41,7 @@ release 2.0, 16 lanes    GDS, whole sign-off    +0.924    -        +0.084    - /
 2.1 routed, first        GDS, whole sign-off    +0.951    -        +0.102    - / 0        0      2,024,261
 2.1 scan_en tree         GDS, sign-off but      +0.846    -        +0.106    - / 0        0      2,035,871
                          drc, lvs, mutants
+release 2.1, 16 lanes    GDS, whole sign-off    +0.846    -        +0.106    - / -        0      2,035,871
 =======================  =====================  ========  =======  ========  ===========  =====  ================
 
 The sign-off row takes its timing from the sign-off parasitics at each corner, and its DRC
@@ -101,3 +102,6 @@ Records:
   floorplan figure, the FFT's placement density and the power of the first routed layout.
 - ``lanes16_lp_route.rst``: release 2.1 routed, its first whole sign-off, the ``scan_en`` miss and the
   balanced ``scan_en`` tree, and the closing run on the release layout.
+- ``release_2_1.rst``: release 2.1, ``make signoff`` from a fresh clone, with its whole sign-off, its
+  ``--release`` run, its own checks and views, and releases 1.2 and 2.0 compared with their released
+  files.

@@ -4,102 +4,125 @@ Badalona-ACQ is a GNSS snapshot acquisition chip in IHP SG13G2. It captures 8 ms
 from an RF front-end into two SRAMs, searches the snapshot for one GPS C/A PRN at a time with a partial
 matched filter of 8 or 16 lanes and a 128-point FFT across sub-blocks, and keeps the eight strongest
 code-phase and Doppler cells for the host, which reads them through a daisy-chained register ring. The
-core runs at 102.4 MHz. The die has about 32,500 logic cells at 8 lanes and 35,900 at 16, ten SRAMs and
+core runs at 102.4 MHz. The die has about 32,500 logic cells at 8 lanes and 36,200 at 16, ten SRAMs and
 a ring of 52 pads.
 
-<img src="doc/images/lanes16_routed.png" alt="16-lane routed layout" width="330"> <img src="doc/images/routed.png" alt="8-lane routed layout" width="330">
+<img src="doc/images/lanes16_lp_routed.png" alt="16-lane routed layout, release 2.1" width="330"> <img src="doc/images/routed.png" alt="8-lane routed layout" width="330">
 
 It comes in two grades from one RTL, set by the define `ACQ_LANES`, in the same die, pads, pinout and
 macro placement (the 16-lane grade left, the 8-lane grade right):
 
-- The 16-lane grade, release 2.0 (`design_lanes16.json`, `signoff/badalona_acq_lanes16.toml`,
-  layout in `build/lanes16/`), searches 2,048 offsets in 524,288 cycles, half the 8-lane time. It is
-  routed to GDS with the pad straps of release 1.1 (`runs/lanes16_route.rst`). It is **signed off**: its
-  whole sign-off and its `--release` run both give `SIGNOFF PASS`, with no pending row, in the
-  fresh-clone run of release 2.0.
+- The 16-lane grade, release 2.1 (`design_lanes16_lp.json`, `signoff/badalona_acq_lanes16_lp.toml`,
+  layout in `build/lanes16_lp/`), searches 2,048 offsets in 524,288 cycles, half the 8-lane time. It
+  is release 2.0 with banked delay lines in the FFT's first three stages (define `ACQ_FFT_BANKED`,
+  `rtl/acq_fft_line.sv`) and a balanced scan_en tree. Its full-search power is 51.60 mW, 49.45 mW of
+  it in standard cells, 27% below release 2.0's 67.82 mW, and nothing changes at the ports or in the
+  registers. It is **signed off**: its whole sign-off and its `--release` run both give
+  `SIGNOFF PASS`, with no pending row, in the fresh-clone run of release 2.1.
+- Release 2.0 of the 16-lane grade (commit 7177d21, `runs/release_2_0.rst`) was signed off with
+  `SIGNOFF PASS` in its whole and its `--release` runs: setup +0.924 ns, hold +0.084 ns, 69.68 mW in
+  the sign-off's window, 69.96 mW full-search power (67.82 mW in standard cells), 35,852 logic cells.
+  `make LANES=16` still builds it, and `make signoff` rebuilds it to its strapped DEF and compares its
+  netlist and DEFs with the released files byte for byte.
 - The 8-lane grade, release 1.2, is **not signed off**. Its layout is that of release 1.1: release
   1.0, the layout of the flow at commit b743a7f, with straps from every core supply pad to its core ring
   drawn as a metal-only ECO (`eco/pad_straps.tcl`, `runs/pad_straps.rst`). Both of its sign-off
   configurations give `SIGNOFF OPEN`: every check passes but the testbench's mutation score, which
   stays open in `signoff/pending`.
 
-The figures of both grades come from `make signoff` on a fresh clone of commit 0dd9572, with an empty
-`build/` and home folder (`runs/release_2_0.rst`). There the 8-lane synthesized netlist and routed DEFs
-are byte for byte those of release 1.2, and every 8-lane figure below equals that of release 1.2's
-fresh-clone run at commit 65efab9 (`runs/release_1_2.rst`) except the testbench's, whose
-`bench_search_cycles` and coverage are new. Later commits change documents only.
+The figures of both grades come from `make signoff` on a fresh clone of commit 0e85928, with an empty
+`build/` and home folder (`runs/release_2_1.rst`). There the 8-lane synthesized netlist and routed DEFs,
+and release 2.0's synthesized netlist and DEFs after routing, the ECO and the pad straps, came out byte
+for byte as released, and every 8-lane figure below equals that of release 2.0's fresh-clone run
+(`runs/release_2_0.rst`). Later commits change documents only.
 
-Changed since release 1.2:
+Changed since release 2.0:
 
-- `ACQ_LANES` sets `LANES` at the top, and `make ... LANES=16` builds the 16-lane grade in the outline
-  fixed at RTL freeze. The floorplan check holds each grade to its own utilization (52% and 52.7%).
-- The testbench, the model and the cases serve both lane counts. New checks cover what only 16 lanes
-  reach (`runs/r03_lanes16_bench.rst`), the seek of a search queued at the deadline with the farthest
-  start chip, and the search time (`FIGURE search_cycles`). The specification gives the seek budget at
-  both lane counts and the bound from a search command to its result.
-- The 16-lane grade's core fill places 4 um squares first, for Metal2 density (`flow/metal_fill.py`).
-- `make scan-enable-arrival` times the scan_en tree, which every mode holds by case analysis, and
-  gives the tester's rule: scan_en settles 10 ns before a core_clk edge and holds 2.5 ns after it at
-  8 lanes, and 11 ns and 2.5 ns at 16 lanes (`runs/scan_enable.rst`, `doc/integration.rst`, Grades).
-- The clock check holds both edges to 3.5 ns of insertion and prints each edge's margin; the views'
-  read-back names a port's worst path where it ends unclocked and judges that port on its clocked
-  paths.
-- `make signoff` builds and checks both grades, the 8-lane chain beside the 16-lane layout.
-- The release bars (`--release`) were run once on the 8-lane release layout: `SIGNOFF FAIL` on the
-  mutation score alone (`runs/release_1_2.rst`).
+- `rtl/acq_fft_line.sv`: a delay line of D words in k banks, each behind a clock gate of its own, with
+  a phase counter that advances at every FFT clock edge and bank enables registered beside the gates.
+  `ACQ_FFT_BANKED=1` gives stages 1 to 3 8, 8 and 4 banks (`doc/fft.rst`, `doc/plan.rst`). With the
+  define off, synthesis gives the netlists of releases 1.2 and 2.0 byte for byte.
+- An FFT block test (`tests/unit/fft_banked/`, `make fft-banked`) builds the FFT both ways in one
+  simulation and compares every output, each banked line with its shift register, and the bank clocks,
+  in every cycle, through back-to-back frames, the drain, root gate stops, resets and aborts. It fails
+  on a line that reads the wrong bank (`make fft-banked-fails`), and CI runs both.
+- Release 2.1's placement rebuilds the scan_en tree as a balanced tree (`flow/scan_enable_tree.tcl`),
+  selected by the grade's own settings file (`flow/settings_lanes16_lp.tcl`), which also holds its
+  floorplan figure (52.9%). The tree needs 3.125 ns before a core_clk edge, within the 8-lane tester
+  rule of 10 ns, where release 2.0 needs its own 11 ns.
+- `make power-target` holds full-search standard-cell power to the release's 57.6 mW, and the
+  configuration's goal holds the sign-off's `power_mw` to 59.2 mW.
+- `make released-1-2 released-2-0` rebuild both released grades and compare their synthesized netlists
+  and routed, ECO and strapped DEFs with `runs/released_*.sha256`.
+- `make signoff` signs off the 8-lane chain and release 2.1, runs the stricter antenna deck, and
+  compares releases 1.2 and 2.0. CI's 16-lane side runs release 2.1 and the FFT block test.
 
 ## Targets
 
-### The 16-lane grade, release 2.0
+### The 16-lane grade, release 2.1
 
-Figures of the grade's whole sign-off run (`signoff/badalona_acq_lanes16.toml`, `runs/signoff.csv`)
-and the project's own checks at `LANES=16`, all in the fresh-clone `make signoff` of 0dd9572
-(`runs/release_2_0.rst`), unless the last column names another run. SRAM figures rest on the kit's
+Figures of the release run (`signoff/badalona_acq_lanes16_lp.toml`, `runs/signoff.csv`) and the
+project's own checks at `LANES=16 FFT_BANKED=1`, all in the fresh-clone `make signoff` of 0e85928
+(`runs/release_2_1.rst`), unless the last column names another run. SRAM figures rest on the kit's
 Liberty views and are estimates.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| functional clock, slow corner, 5% OCV, 0.3 ns uncertainty | 102.4 MHz, setup slack >= 0 | +0.924 ns | sign-off slack |
-| scan shift and capture clock | 25 MHz | +1.849 ns (recovery from `rst_n`) | sign-off slack |
-| hold, slow and fast corners, every mode | >= 0 | +0.269 ns slow, +0.084 ns fast | sign-off slack |
-| hold fixed in the ECO stage, hold buffers | < 8% of cell area | 493 buffers, 1.59% | ECO log, `make hold-area` |
-| core clock insertion from the pad, slow, sign-off parasitics, every mode | <= 3.5 ns each edge | rise 2.708 ns (margin 0.792), fall 3.352 ns (margin 0.148, shift and capture) | `make clock-tree-signoff` |
-| core clock skew by midpoint, each edge | < 0.6 ns | rise 0.300 ns, fall 0.336 ns (shift, capture), 0.245 ns (func) | `make clock-tree-signoff` |
-| core clock pulse at any sink, slow and fast | >= the cell's minimum pulse width | 3.686 ns least margin (func, low) | `make clock-tree-signoff` |
-| core_clk pad duty-cycle distortion | reported | 0.611 ns slow, 0.254 ns fast; 0.462 to 0.718 ns at the sinks | `make clock-tree-signoff` |
-| sign-off's clock_skew_ns, both edges mixed | no limit of its own | 0.712 ns | sign-off clocks |
-| flops behind a clock gate | >= 90% | 92.9% | `make gating-share` |
-| full-search power, typical, eight passes on a preloaded snapshot (passes 1 to 7) | against the plan's 76 to 90 mW | 69.96 mW (cells 67.82), 7.6% below the low case (`doc/plan.rst`) | `make power-ratio power-units` |
-| armed idle standard-cell power / full search | <= 15% | 4.4% (2.98 of 67.82 mW) | `make power-ratio` |
-| capture (0.4 ms) standard-cell power / full search | <= 25% | 6.9% (4.69 of 67.82 mW) | `make power-ratio` |
+| full-search standard-cell power, typical, passes 1 to 7 of the power bench, routed parasitics | <= 57.6 mW (15% below release 2.0) | 49.45 mW (51.60 mW with SRAMs and pads), 27.1% below release 2.0 | `make power-target power-units` |
+| sign-off `power_mw`, the testbench's window | <= 59.2 mW (85% of release 2.0's 69.68 mW) | 51.49 mW | sign-off goals |
+| functional clock, slow corner, 5% OCV, 0.3 ns uncertainty | 102.4 MHz, setup slack >= 0 | +0.846 ns | sign-off slack |
+| scan shift and capture clock | 25 MHz | +2.704 ns | sign-off slack |
+| hold, slow and fast corners, every mode | >= 0 | +0.294 ns slow, +0.106 ns fast | sign-off slack |
+| hold fixed in the ECO stage, hold buffers | < 8% of cell area | 291 inserted by the ECO, 1.51% of cell area | ECO log, `make hold-area` |
+| core clock insertion from the pad, slow, sign-off parasitics, every mode | <= 3.5 ns each edge | rise 2.858 ns (margin 0.642), fall 3.357 ns (margin 0.143) | `make clock-tree-signoff` |
+| core clock skew by midpoint, each edge, every mode | < 0.6 ns | rise 0.298 ns, fall 0.293 ns | `make clock-tree-signoff` |
+| core clock pulse at any sink, slow and fast | >= the cell's minimum pulse width | 3.714 ns least margin (func, low) | `make clock-tree-signoff` |
+| core_clk pad duty-cycle distortion | reported | 0.611 ns slow, 0.254 ns fast | `make clock-tree-signoff` |
+| sign-off's clock_skew_ns, both edges mixed | no limit of its own | 0.669 ns | sign-off clocks |
+| flops behind a clock gate, gating levels | >= 90%, at most 2 | 92.9%, 2 | `make gating-share` |
+| armed idle standard-cell power / full search | <= 15% | 5.9% (2.90 of 49.45 mW) | `make power-ratio` |
+| capture (0.4 ms) standard-cell power / full search | <= 25% | 9.2% (4.56 of 49.45 mW) | `make power-ratio` |
 | SRAM enabled or clocked in idle | none | none | `make sram-idle` |
-| static IR drop at full-search power | <= 1.6% (locked) | 0.536% VSS, 0.417% VDD | sign-off ir |
-| static IR drop at 1.25x full-search power, six core pad pairs | <= 2% per rail | 0.519% VDD, 0.661% VSS | `make straps-ir` |
-| the same with any one pad pair unbonded | <= 2% per rail | at most 0.659% VDD, 0.757% VSS | `make straps-unbonded` |
+| static IR drop at full-search power | <= 1.6% (locked) | 0.415% VSS, 0.303% VDD | sign-off ir |
+| static IR drop at 1.25x full-search power, six core pad pairs | <= 2% per rail | 0.377% VDD, 0.512% VSS | `make straps-ir` |
+| the same with any one pad pair unbonded | <= 2% per rail | at most 0.469% VDD, 0.588% VSS | `make straps-unbonded` |
 | core supply pads with a strap of their own | 12 | 12 | `make pad-straps-check` |
 | strapped GDS below TopMetal1 | the grade's own GDS | equal on every layer | `make gds-frozen` |
 | pass spacing | 4,096 cycles | 4,096 | bench `FIGURE pass_cycles` |
 | whole 2,048-offset search in a sequence | <= 524,288 cycles (locked goal) | 524,288 | bench `FIGURE search_cycles` |
-| search command to `done`, 128 passes | <= 528,742 cycles and four ring cycles | 528,733 | bench |
-| synthesized cells | about 30,000 (ceiling 60,000) | 35,852 logic, 37,885 in all | sign-off size |
-| utilization | 52.7% at the floorplan (the grade's own figure) | 52.7% at the floorplan, 59.3% routed | floorplan check, sign-off placement |
+| synthesized cells | about 30,000 (ceiling 60,000) | 36,226 logic, 38,365 in all | sign-off size |
+| utilization | 52.9% at the floorplan (the release's own figure) | 52.9% at the floorplan, 59.8% routed | floorplan check, sign-off placement |
 | die | square, with seal ring and fill | 2,570.40 um, 6.607 mm2 | sign-off placement |
 | signal wire on TopMetal1 and TopMetal2 | 0 | 0 | sign-off goals |
-| DRC with the kit's extra rules, LVS | clean | clean (863 rules, no marker) | sign-off drc, lvs |
+| DRC with the kit's extra rules, LVS | clean | clean (863 rules, no marker), LVS 25 of 25 | sign-off drc, lvs |
 | router violations, antennas | 0 | 0, 0 | sign-off routing, antenna |
-| antennas on the pad cells' core-side pins, stricter deck | ratio <= 200 | no marker | `make LANES=16 antenna-strict` on the working tree's GDS, outside `make signoff` |
-| Liberty views, every mode and corner, against flat timing at every signal port | no arc over 10 ps optimistic | 9 views, 804 rows, worst +0.000 ns | `make handoff-budgets` |
+| antennas on the pad cells' core-side pins, stricter deck | ratio <= 200 | no marker | `make antenna-strict` |
+| Liberty views, every mode and corner, against flat timing at every signal port | no arc over 10 ps optimistic | 9 views, 822 rows, worst +0.000 ns | `make handoff-budgets` |
 | pinout from the database | equal to the 8-lane pinout | equal | `make pinout-grades` |
 | scan shift through all 8 chains, four-state reset | pass | pass | `make scan-shift`, `make reset-x` |
-| scan_en at the pads, slow and fast | the tester's rule | 10.835 ns before, 1.811 ns after the edge: within 11 ns and 2.5 ns, over the 8-lane rule's 10 ns | `make scan-enable-arrival scan-enable-rule-grades` |
+| scan_en at the pads, slow and fast | the tester's rule, 10 ns before and 2.5 ns after the edge | 3.125 ns before, 1.238 ns after | `make scan-enable-arrival` |
 | memory BIST in netlist simulation | pass | pass, with the stuck-bit cases | sign-off gatesim |
-| mutants caught | 85% of 30, 70% of 20 | 86.7% (26 of 30), 90% | sign-off mutants |
+| banked lines equal to the shift registers | every output, every cycle | equal at seeds 1 and 2, about 400,000 comparisons each; a wrong bank order fails | `make fft-banked fft-banked-fails` |
+| mutants caught | 85% of 30, 70% of 20 | 86.7% (26 of 30), 90% (18 of 20) | sign-off mutants |
 | RTL coverage | 90% lines and branches | 97.8%, 95.0% | sign-off coverage |
 
-<img src="doc/images/lanes16_grt_congestion.png" alt="16-lane global-route congestion" width="300">
+Power before and after, full search at the typical corner (`doc/power.rst`):
 
-The router's congestion map of the 16-lane grade at global routing (`make LANES=16 picture-congestion`,
-tightest area 82% of its tracks).
+| | release 2.0 | release 2.1 |
+|---|---|---|
+| FFT registers | 29.83 mW | 14.44 mW |
+| clock network | 13.97 mW | 10.74 mW |
+| top-level logic | 7.96 mW | 8.29 mW |
+| other units | 16.05 mW | 15.98 mW |
+| standard cells | 67.82 mW | 49.45 mW |
+| SRAMs (estimate) and pads | 2.14 mW | 2.14 mW |
+| total | 69.96 mW | 51.60 mW |
+
+<img src="doc/images/lanes16_lp_grt_congestion.png" alt="release 2.1 global-route congestion" width="300"> <img src="doc/images/lanes16_lp_fft_density.png" alt="release 2.1 FFT placement density" width="300">
+
+The router's congestion map of release 2.1's trial at global routing (`make LANES=16 FFT_BANKED=1
+picture-congestion`, tightest area 86% of its tracks), and the FFT's placed cells by 100 um tile
+(`make picture-fft-density`, `runs/lanes16_lp_trial.rst`).
 
 ### The 8-lane grade, release 1.2
 
@@ -192,64 +215,64 @@ the release layout's), the drop with two pad pairs unbonded, and LVS of the netl
 Under `--release` the sign-off leaves the extra rules out, so they were run only in the release
 configuration's ordinary run.
 
-The 16-lane grade:
+The 16-lane grade, release 2.1:
 
 Closed:
 
-- The define, the grade's design description and sign-off configuration, and `LANES=16` in every
-  stage and check target.
-- The testbench, model and cases at 16 lanes: all twelve runs pass with every check that they make at
-  8 lanes, and with the checks that only 16 lanes reach (FFT busy in every cycle, list hand-over in
-  consecutive cycles, group 1's upper-address writes, 128 passes and the farthest offset, the result
-  latency, and the three seek cases of the deadline). No run failed at 16 lanes, so the RTL has no
-  16-lane change. In CI: lock, design and bench at 16 lanes, and the testbench with assertions.
-- Trial layout through global routing in the fixed outline: placed and global-routed timing met, no
-  overflow, no floorplan change needed. Floorplan check, flow checks, clock tree check and equivalence
-  of the placed netlist pass.
-
-- Detailed routing, the ECO stage with its hold repair, fill, seal ring, GDS and the pad straps
-  (`runs/lanes16_route.rst`): no router or antenna violation, 493 hold buffers (1.59% of the cell
-  area). The first whole sign-off failed one Metal2 density window (24.747% against 25%); the grade's
-  core fill now places 4 um squares first, and the closing run with `--record` passed every check.
-- The whole sign-off (`signoff/badalona_acq_lanes16.toml`): `SIGNOFF PASS`, 29 passed, in the
-  fresh-clone run of 0dd9572 (`runs/release_2_0.rst`), record 21 of 21 against the closing run's
+- The banked FFT delay lines behind `ACQ_FFT_BANKED`, the design description
+  `design_lanes16_lp.json`, the sign-off configuration `signoff/badalona_acq_lanes16_lp.toml` (the
+  grade's locked limits unchanged, and the release's power goal), and `FFT_BANKED=1` in every stage and
+  check target. With the define off, the synthesized netlists of releases 1.2 and 2.0 are byte for
+  byte as released.
+- The FFT block test in CI, with its failing case, and the locked testbench at 16 lanes with the banked
+  lines: lock, design, bench, coverage (97.8%, 95.0%) and mutants (26 of 30, 18 of 20) pass under the
+  new configuration. The draw put two mutants into the banked line (19 and 93), and the testbench
+  caught both; the survivors (3, 12, 22 and 29, 91 and 100) lie in logic that release 2.0 shares.
+- The trial through global routing (`runs/lanes16_lp_trial.rst`): 480 more cells, 52.9% at the
+  floorplan held by the floorplan check, placed setup +0.93 ns, no edge short of tracks, the tree with
+  both edges, and the FFT's placement density.
+- Layout to GDS with the pad straps in the same die, pads, macros, grid and straps
+  (`runs/lanes16_lp_route.rst`). Its first whole sign-off passed every check but record, and its
+  scan_en tree missed the tester rule; release 2.1's placement now builds a balanced scan_en tree.
+  After every script change the netlists and DEFs of releases 1.2 and 2.0 came out byte for byte
+  (`make released-1-2 released-2-0`).
+- The sign-off (`signoff/badalona_acq_lanes16_lp.toml`): `SIGNOFF PASS`, 29 passed, in the
+  fresh-clone run of 0e85928 (`runs/release_2_1.rst`), record 21 of 21 against the closing run's
   row. `--release`, run once after it: `SIGNOFF PASS`, every bar held; under it the sign-off ran the
   main deck alone, as it does for any release of over 10,000 cells.
-- The clock tree on the sign-off's parasitics, every mode, slow corner: rise 2.708 ns and fall
-  3.352 ns of insertion (margins 0.792 and 0.148 ns), skew 0.300 and 0.336 ns, pulse widths and the
-  pad's distortion reported at both corners.
-- The project's checks on the routed grade: power of the three bench runs (69.96 mW full search,
-  capture 6.9% and idle 4.4% of it, compared with the plan in `doc/plan.rst`), no SRAM active in
-  idle, 92.9% of flops gated, drop at 1.25 times full-search power 0.519% VDD and 0.661% VSS (at most
-  0.757% with one pair unbonded), twelve pads strapped, the GDS below TopMetal1 unchanged by the
-  straps, scan shift through the eight chains, the four-state reset, the floorplan and flow checks,
-  and memory BIST in netlist simulation (the sign-off's gatesim). These are the 8-lane scripts,
-  whose failing cases ran at 8 lanes; at 16 lanes the pinout's case ran, and the scan_en check was
-  seen to fail under the 8-lane rule.
-- The hand-off views of release 2.0 in `build/handoff_lanes16/` (`make LANES=16 handoff
-  handoff-reports`): GDS, LEF, netlists, Liberty of three modes at three corners, SPEF at three
-  corners, SDC per mode, the pinout from the database (equal to the 8-lane pinout) and the power and
-  drop reports. The read-back finds no arc over 10 ps optimistic (804 rows, worst +0.000 ns); two
-  rows of `rst_n` whose worst flat path ends unclocked at the reset bypass mux are named and judged
-  on their clocked paths (`runs/release_2_0.rst`). The integration notes list what differs between
-  the grades (`doc/integration.rst`, Grades).
-- CI runs both grades side by side: a clean clone of 0dd9572 passed `.ci/run` in 692 s with an
-  empty HOME, while a fresh-clone `make signoff` ran beside it.
+- Power: 49.45 mW full-search standard-cell power against the release's 57.6 mW, 51.49 mW of
+  `power_mw` against its 59.2 mW, capture 9.2% and idle 5.9%, no SRAM active in idle, 92.9% of flops
+  gated (`doc/power.rst`).
+- The clock on the sign-off's parasitics, every mode, slow corner: rise 2.858 ns and fall 3.357 ns
+  of insertion, skew 0.298 and 0.293 ns, pulse widths and the pad's distortion at both corners. Hold
+  fixed in the ECO stage, hold buffers 1.51% of the cell area.
+- Every other own check of release 2.0, now inside `make signoff`: the drop at 1.25 times full-search
+  power and with each pair unbonded, the pad straps, the frozen GDS layers, scan shift through the
+  eight chains, the four-state reset, memory BIST in netlist simulation (the sign-off's gatesim), the
+  scan_en rule, the flow and floorplan checks, hold area, the views' read-back and the stricter
+  antenna deck.
+- The hand-off views of release 2.1 in `build/handoff_lanes16_lp/`: GDS, LEF, netlists, Liberty of
+  three modes at three corners with the read-back (822 rows, worst +0.000 ns), SPEF at three corners,
+  SDC per mode, the pinout (equal to release 2.0's) and the power and drop reports. The integration
+  notes say what differs from release 2.0 (`doc/integration.rst`, Grades).
+- CI runs both grades side by side, with release 2.1 and the FFT block test on the 16-lane side: a
+  clean clone of 0e85928 passed `.ci/run` in 662 s with an empty HOME.
 
 Open and weak points:
 
-- The grade needs its own tester rule for scan_en, 11 ns before a core_clk edge against 10 ns at
-  8 lanes, because its scan_en tree, built for slew alone as at 8 lanes, reaches 8,528 scan flops
-  and arrives 10.454 ns after the tester's edge at the slow corner. The tree was not rebuilt;
-  a tester program written to 11 ns serves both grades.
-- The falling edge keeps only 0.148 ns of its 3.5 ns insertion limit in shift and capture; the tree
-  was not changed.
-- Four mutants of 30 survive (3, 12, 21, 28) and two of 20 in control logic (91, 99); the score
-  passes its bar, and the survivors were not argued one by one at 16 lanes.
+- The falling edge of core_clk keeps 0.143 ns of its 3.5 ns insertion limit in every mode (release
+  2.0: 0.148 ns). The limit holds, so the tree's structure was not changed.
+- The failing cases of the clock, scan_en, views and power-ratio checks ran at 8 lanes, with the
+  8-lane scripts; at release 2.1 the power target, the pinout and the released-file comparison were
+  seen to fail on bad inputs.
+- The FFT block test ties scan_en low, so the bank gates' test path is covered only by scan shift
+  through the eight chains in netlist simulation.
 
-Not run: LVS of the netlist with supplies, the drop with two pad pairs unbonded, the drop in the
-capture and idle runs (the drop checks scale full-search power), and the stricter antenna deck inside
-`make signoff` (it passed on the working tree's GDS, run by hand).
+Not run: LVS of the netlist with supplies, the drop with two pad pairs unbonded, and the drop in the
+capture and idle runs (the drop checks scale full-search power).
+
+Release 2.0 stays as released (commit 7177d21): its figures are those of `runs/release_2_0.rst`, and its
+scan_en tree needs the 11 ns tester rule.
 
 ## Documents
 
@@ -269,18 +292,21 @@ The test command is `make test`, which CI runs through `.ci/run`. It runs the si
 design, bench, coverage and mutation checks, the flow through placement with its checks, the equivalence of the
 placed netlist to the RTL, the early sign-off on the placed layout, the floorplan check and its
 failure case, the gating share, and the testbench with the RTL's assertions at both lane counts.
-Beside it, the 16-lane side runs lock, design and bench, the grade's flow through placement with its
-checks, the equivalence of its placed netlist and its early sign-off. `make signoff`
-builds both grades. The 8-lane chain builds every stage of release 1.0 to GDS, applies the pad strap
-ECO, writes the hand-off views and the pinout and reads the views back, runs the project's own
-checks and then the whole sign-off under each configuration, and last the clock tree check on both
-edges on the sign-off's parasitics, with its failing case, and the scan_en check. Beside it, the
-16-lane grade is built to GDS with its straps, its views (`build/handoff_lanes16/`, with the power
-and drop reports in `reports/`) are written and read back and its own checks run; then its whole
-sign-off, the clock tree and scan_en checks on that run's parasitics, and its `--release` run.
-`make handoff` alone writes the 8-lane views into `build/handoff/`. The stage and check targets take
-`LANES=16` to build the 16-lane grade in `build/lanes16/` from `design_lanes16.json`, in the same
-outline.
+Beside it, the 16-lane side runs release 2.1: lock, design and bench, the flow through placement with
+its checks, the equivalence of its placed netlist and its early sign-off, and the FFT block test with
+its failing case. `make signoff` builds both grades. The 8-lane chain builds every stage of release
+1.0 to GDS, applies the pad strap ECO, writes the hand-off views and the pinout and reads the views
+back, runs the project's own checks and then the whole sign-off under each configuration, and last
+the clock tree check on both edges on the sign-off's parasitics, with its failing case, and the
+scan_en check; then it compares release 1.2's netlist and DEFs with the released files. Beside it,
+release 2.1 is built to GDS with its straps, its views (`build/handoff_lanes16_lp/`, with the power
+and drop reports in `reports/`) are written and read back, its own checks, the power target and the
+stricter antenna deck run, and release 2.0 is rebuilt to its strapped DEF and compared with its
+released files; then release 2.1's whole sign-off, the clock tree and scan_en checks on that run's
+parasitics, and its `--release` run. `make handoff` alone writes the 8-lane views into
+`build/handoff/`. The stage and check targets take `LANES=16 FFT_BANKED=1` to build release 2.1 in
+`build/lanes16_lp/` from `design_lanes16_lp.json`, and `LANES=16` alone to build release 2.0 in
+`build/lanes16/` from `design_lanes16.json`, both in the same outline.
 
 The project needs the installed `signoff` command (the sign-off), the team's synthesis, layout,
 simulation and equivalence tools (versions and the step each runs in `tools/README.rst`), OpenROAD for
@@ -308,5 +334,5 @@ Two variables must be set before any target runs:
 | `eco/` | the pad strap ECO and its make targets |
 | `tools/` | everything that names the tools, with their command lines |
 | `scripts/` | the project's own checks |
-| `signoff/` | the sign-off configurations of both releases, their shared settings, the locked limits and the pending list |
+| `signoff/` | the sign-off configurations of every release, their shared settings, the locked limits and the pending list |
 | `tests/` | unit tests, gate-level benches and test cases |
