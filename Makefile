@@ -592,6 +592,9 @@ include tests/checks.mk
 include tests/bench.mk
 include tests/power.mk
 
+# Release 2.2, the flip point, patched onto copies of release 2.1's sources.
+include tests/flip.mk
+
 # Release 1.1, the pad strap ECO on release 1.0.
 include eco/eco.mk
 
