@@ -598,6 +598,9 @@ include tests/flip.mk
 # Release 1.1, the pad strap ECO on release 1.0.
 include eco/eco.mk
 
+# Release 2.2, the flip point as a functional ECO on release 2.1.
+include eco/flip.mk
+
 # Views of the die for chip integration, from release 1.1.
 HANDOFF_LAYOUT := $(STRAPS_DB)
 HANDOFF_GDS := $(STRAPS_GDS)
