@@ -26,6 +26,12 @@ DESIGN := design.json
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 SYNTH_DEFINES :=
 CHECKS_BUILD := build/checks
+SCAN_ENABLE_GATES := 116
+SCAN_ENABLE_TIGHT_SETTLE := 9.0
+SCAN_ENABLE_TIGHT_HOLD := 2.0
+LATE_FALL_INSERTION := 3.834
+LATE_FALL_SKEW := 0.800
+LATE_FALL_EARLY := u_core.u_fft.u_stage2.line_im[11][4]$$_DFF_P_/CLK
 else ifeq ($(LANES),16)
 BUILD := $(BUILD_16)
 SIGNOFF_DIR := build/signoff/$(GRADE_16)
@@ -41,6 +47,16 @@ SIGNOFF_PARASITICS := build/signoff/$(GRADE_16)/full/parasitics
 # Release 2.0's scan_en tree needs its own tester rule. Release 2.1's balanced tree meets the
 # 8-lane grade's.
 SCAN_ENABLE_SETTLE := $(if $(filter 1,$(FFT_BANKED)),10.0,11.0)
+# Release 2.1's banked delay lines bring 20 more clock gates. Its balanced scan_en tree needs
+# far less than the 8-lane grade's tree, so the failing case's tighter rule is set just under its
+# own needs. The late-fall figures and the tighter rule were taken on release 2.1 alone, so those
+# cases fail at release 2.0 until it has its own.
+SCAN_ENABLE_GATES := $(if $(filter 1,$(FFT_BANKED)),136,116)
+SCAN_ENABLE_TIGHT_SETTLE := $(if $(filter 1,$(FFT_BANKED)),2.5)
+SCAN_ENABLE_TIGHT_HOLD := $(if $(filter 1,$(FFT_BANKED)),1.0)
+LATE_FALL_INSERTION := $(if $(filter 1,$(FFT_BANKED)),3.824)
+LATE_FALL_SKEW := $(if $(filter 1,$(FFT_BANKED)),0.738)
+LATE_FALL_EARLY := $(if $(filter 1,$(FFT_BANKED)),u_core.u_clocks.u_rst_core_hs.stage1$$_DFF_PN0_/CLK)
 else
 $(error LANES is 8 or 16, not $(LANES))
 endif
@@ -259,15 +275,15 @@ clock-tree-fails: place
 	grep -q "CLOCK-TREE FAIL: func: insertion" $(CLOCK_TREE_OUT)/reports/clock_tree_untreed.rpt
 
 # The check must fail on the falling edge alone when one lockup latch's clock falls late. A copy
-# of release 1.1 puts two slow NOR and inverter stages in front of the latch, and a copy of the
-# sign-off's slow SPEF ends the latch's clock wire on the first of them. The latch is a core_clk
-# sink in shift and capture only.
+# of the strapped layout puts two slow NOR and inverter stages in front of the latch, and a copy
+# of the sign-off's slow SPEF ends the latch's clock wire on the first of them. The latch is a
+# core_clk sink in shift and capture only. Its figures are the grade's.
 LATE_FALL_PIN = scan_lockup_2_4/GATE_N
 LATE_FALL = $(CLOCK_TREE_OUT)/late_fall
-LATE_FALL_EDGE = skew 0.800 ns over 0.6 ns, falling edge, u_core.u_fft.u_stage2.line_im[11][4]$$_DFF_P_/CLK to scan_lockup_2_4/GATE_N
-LATE_FALL_INSERTION = insertion 3.834 ns over 3.50 ns, falling edge, at scan_lockup_2_4/GATE_N
-LATE_FALL_FAILS = 'CLOCK-TREE FAIL: shift: $(LATE_FALL_INSERTION)' 'CLOCK-TREE FAIL: shift: $(LATE_FALL_EDGE)' \
-  'CLOCK-TREE FAIL: capture: $(LATE_FALL_INSERTION)' 'CLOCK-TREE FAIL: capture: $(LATE_FALL_EDGE)'
+LATE_FALL_EDGE = skew $(LATE_FALL_SKEW) ns over 0.6 ns, falling edge, $(LATE_FALL_EARLY) to $(LATE_FALL_PIN)
+LATE_FALL_LATE = insertion $(LATE_FALL_INSERTION) ns over 3.50 ns, falling edge, at $(LATE_FALL_PIN)
+LATE_FALL_FAILS = 'CLOCK-TREE FAIL: shift: $(LATE_FALL_LATE)' 'CLOCK-TREE FAIL: shift: $(LATE_FALL_EDGE)' \
+  'CLOCK-TREE FAIL: capture: $(LATE_FALL_LATE)' 'CLOCK-TREE FAIL: capture: $(LATE_FALL_EDGE)'
 clock-tree-edge-fails: pad-straps
 	test -s $(SIGNOFF_SPEF)
 	mkdir -p $(LATE_FALL)
@@ -280,8 +296,8 @@ clock-tree-edge-fails: pad-straps
 	grep '^CLOCK-TREE FAIL' $(LATE_FALL)/clock_tree.rpt > $(LATE_FALL)/fails.txt
 	printf '%s\n' $(LATE_FALL_FAILS) | diff - $(LATE_FALL)/fails.txt
 
-# Under a limit of 3.3 ns, between the two edges' insertions on release 1.1, the check must
-# fail on the falling edge alone.
+# Under a limit of 3.3 ns, between the two edges' insertions on release 1.1 and on release 2.1,
+# the check must fail on the falling edge alone.
 EDGE_LIMIT = $(CLOCK_TREE_OUT)/edge_limit
 clock-tree-fall-fails: pad-straps
 	test -s $(SIGNOFF_SPEF)
@@ -317,10 +333,11 @@ scan-enable-arrival:
 # tighter rule.
 SCAN_ENABLE_CUT = $(SCAN_ENABLE_DIR)_cut
 SCAN_ENABLE_CUT_PIN = u_core.u_clocks.u_gate_fft.u_cell/SCE
-SCAN_ENABLE_CUT_FAILS = 'SCAN-ENABLE FAIL: clock gates: 1 of 116 SCE pins unreached, first $(SCAN_ENABLE_CUT_PIN) (slow)' \
-  'SCAN-ENABLE FAIL: clock gates at the slow corner: 115 of 116 SCE pins reached on 116 cells' \
-  'SCAN-ENABLE FAIL: clock gates: 1 of 116 SCE pins unreached, first $(SCAN_ENABLE_CUT_PIN) (fast)' \
-  'SCAN-ENABLE FAIL: clock gates at the fast corner: 115 of 116 SCE pins reached on 116 cells'
+SCAN_ENABLE_CUT_REACHED = $(shell expr $(SCAN_ENABLE_GATES) - 1)
+SCAN_ENABLE_CUT_FAILS = 'SCAN-ENABLE FAIL: clock gates: 1 of $(SCAN_ENABLE_GATES) SCE pins unreached, first $(SCAN_ENABLE_CUT_PIN) (slow)' \
+  'SCAN-ENABLE FAIL: clock gates at the slow corner: $(SCAN_ENABLE_CUT_REACHED) of $(SCAN_ENABLE_GATES) SCE pins reached on $(SCAN_ENABLE_GATES) cells' \
+  'SCAN-ENABLE FAIL: clock gates: 1 of $(SCAN_ENABLE_GATES) SCE pins unreached, first $(SCAN_ENABLE_CUT_PIN) (fast)' \
+  'SCAN-ENABLE FAIL: clock gates at the fast corner: $(SCAN_ENABLE_CUT_REACHED) of $(SCAN_ENABLE_GATES) SCE pins reached on $(SCAN_ENABLE_GATES) cells'
 scan-enable-arrival-fails:
 	test -s $(STRAPS_DB).odb
 	test -s $(SIGNOFF_SPEF)
@@ -340,11 +357,11 @@ scan-enable-arrival-fails:
 	sed 's/^setup time: .*/setup time: none/' $(SCAN_ENABLE_CUT)/slow.rpt > $(SCAN_ENABLE_CUT)/spoiled/slow.rpt
 	$(call scan_enable_rule,$(SCAN_ENABLE_CUT)/spoiled) > $(SCAN_ENABLE_CUT)/spoiled/line.txt; test $$? -eq 2
 	grep -x "SCAN-ENABLE ERROR: .*/slow.rpt, line [0-9]* can't be parsed: setup time: none" $(SCAN_ENABLE_CUT)/spoiled/line.txt
-	python3 scripts/scan_enable_rule.py $(SCAN_ENABLE_CUT)/slow.rpt $(SCAN_ENABLE_CUT)/fast.rpt --settle 9.0 --hold 2.0 \
+	python3 scripts/scan_enable_rule.py $(SCAN_ENABLE_CUT)/slow.rpt $(SCAN_ENABLE_CUT)/fast.rpt --settle $(SCAN_ENABLE_TIGHT_SETTLE) --hold $(SCAN_ENABLE_TIGHT_HOLD) \
 	  -o $(SCAN_ENABLE_CUT)/spoiled/tight.txt > $(SCAN_ENABLE_CUT)/spoiled/tight_rule.txt; test $$? -eq 1
-	grep -x "SCAN-ENABLE FAIL: settle before the edge needs [0-9.]* ns at the slow corner, over the rule's 9.0 ns" \
+	grep -x "SCAN-ENABLE FAIL: settle before the edge needs [0-9.]* ns at the slow corner, over the rule's $(SCAN_ENABLE_TIGHT_SETTLE) ns" \
 	  $(SCAN_ENABLE_CUT)/spoiled/tight_rule.txt
-	grep -x "SCAN-ENABLE FAIL: hold after the edge needs [0-9.]* ns at the slow corner, over the rule's 2.0 ns" \
+	grep -x "SCAN-ENABLE FAIL: hold after the edge needs [0-9.]* ns at the slow corner, over the rule's $(SCAN_ENABLE_TIGHT_HOLD) ns" \
 	  $(SCAN_ENABLE_CUT)/spoiled/tight_rule.txt
 
 # The 16-lane grade against the 8-lane rule: its scan_en tree reaches 8,528 scan flops, not
@@ -489,15 +506,19 @@ checks-lanes16:
 	$(MAKE) LANES=16 straps-currents
 	$(MAKE) LANES=16 handoff-reports
 
-# Release 2.1 takes release 2.0's checks, its power target and the stricter antenna deck.
+# Release 2.1 takes release 2.0's checks, its power target, the stricter antenna deck and the
+# failing cases of the clock check on the placed design and of the views' read-back.
 checks-lanes16-lp:
 	test "$(GRADE_16)" = lanes16_lp
 	$(MAKE) checks-lanes16
 	$(MAKE) LANES=16 power-target power-target-fails antenna-strict
+	$(MAKE) LANES=16 clock-tree-fails handoff-budgets-fails
 
+# The failing cases that read the whole run's parasitics follow it, for release 2.1 only.
 signoff-runs-lanes16:
 	signoff run signoff/$(TOP)_$(GRADE_16).toml --out build/signoff/$(GRADE_16)/full -j $(THREADS)
 	$(MAKE) LANES=16 clock-tree-signoff scan-enable-arrival $(if $(filter 1,$(FFT_BANKED)),,scan-enable-rule-grades)
+	$(if $(filter 1,$(FFT_BANKED)),$(MAKE) LANES=16 clock-tree-edge-fails clock-tree-fall-fails scan-enable-arrival-fails)
 	signoff run signoff/$(TOP)_$(GRADE_16).toml --release --out build/signoff/$(GRADE_16)/release -j $(THREADS)
 
 # CI runs coverage and mutants at 16 lanes only in signoff-lanes16, to stay within its time.

@@ -42,6 +42,7 @@ release 2.0, 16 lanes    GDS, whole sign-off    +0.924    -        +0.084    - /
 2.1 scan_en tree         GDS, sign-off but      +0.846    -        +0.106    - / 0        0      2,035,871
                          drc, lvs, mutants
 release 2.1, 16 lanes    GDS, whole sign-off    +0.846    -        +0.106    - / -        0      2,035,871
+2.1 failing cases        GDS, failing cases     -         -        -         - / -        -      2,035,871
 =======================  =====================  ========  =======  ========  ===========  =====  ================
 
 The sign-off row takes its timing from the sign-off parasitics at each corner, and its DRC
@@ -53,7 +54,8 @@ its hold need goes into the tester's rule. The 16-lane trial is timed on its glo
 repair, and its area is that of the same database. The 16-lane closing run passed every check on the
 GDS with the changed fill and ended ``SIGNOFF FAIL`` only on its two pending rows, which matched
 nothing and were then removed (``lanes16_route.rst``). The 16-lane scan_en row needs 10.835 ns before
-the edge, over the 8-lane rule of 10 ns, and the grade has its own rule of 11 ns.
+the edge, over the 8-lane rule of 10 ns, and the grade has its own rule of 11 ns. The row of release
+2.1's failing cases shows its checks failing on broken inputs, so it has no figures of its own.
 
 Records:
 
@@ -105,3 +107,6 @@ Records:
 - ``release_2_1.rst``: release 2.1, ``make signoff`` from a fresh clone, with its whole sign-off, its
   ``--release`` run, its own checks and views, and releases 1.2 and 2.0 compared with their released
   files.
+- ``lanes16_lp_fails.rst``: the failing cases of the clock tree, ``scan_en`` and read-back checks run on
+  release 2.1, the figures and clock gate count that follow the grade, and their place in ``make
+  signoff``.

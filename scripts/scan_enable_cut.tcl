@@ -24,7 +24,10 @@ if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
 }
 
 # CUT
+# Release 2.1 marks its scan_en tree's nets dont_touch, and the database refuses to disconnect a
+# pin of such a net. The mark is lifted in the copy alone, which is only timed.
 set net [[$pin getNet] getName]
+[$pin getNet] setDoNotTouch false
 $pin disconnect
 write_db $::env(SCAN_ENABLE_CUT_OUTPUT)
 puts "cut: $pin_name from $net"
