@@ -147,8 +147,12 @@ two's complement value.
 Doppler transform
 ~~~~~~~~~~~~~~~~~
 
-Each lane is transformed twice, plain (flip 0) and with sub-blocks 64 to 127 negated (flip 1), to allow
-for a data-bit edge at the snapshot's midpoint. The transform is the 128-point FFT of ``doc/fft.rst``
+Each lane is transformed twice, plain (flip 0) and with the sub-blocks from the flip point to 127
+negated (flip 1), to allow for a data-bit edge within the snapshot. The flip point is the value of
+``SEARCH_FLIP`` that the search took with its ``SEARCH`` command, so flip 1 takes S[k][s] for s below
+the flip point and -S[k][s] for s from the flip point on. Releases up to 2.1 have no ``SEARCH_FLIP``
+and negate sub-blocks 64 to 127. Release 2.2 resets the register to 64, so a host that never writes it
+gets the transforms of release 2.1 bit for bit. The transform is the 128-point FFT of ``doc/fft.rst``
 over the complex sums S_I + j S_Q, which gives the outputs X[b] for Doppler bins b = 0 to 127. Bin b is
 the frequency b/8 kHz for b < 64 and (b - 128)/8 kHz otherwise. Its magnitude estimate is
 
@@ -289,8 +293,8 @@ Registers
    * - 0x00
      - ``ID``
      - RO
-     - 0xBA0C01nn
-     - [7:0] ``LANES``, [15:8] version 1, [31:16] 0xBA0C
+     - 0xBA0C0vnn
+     - [7:0] ``LANES``, [15:8] version v (1 up to release 2.1, 2 from release 2.2), [31:16] 0xBA0C
    * - 0x01
      - ``CONTROL``
      - RW
@@ -321,6 +325,11 @@ Registers
      - WO
      -
      - [3:0] command code, reads as 0
+   * - 0x07
+     - ``SEARCH_FLIP``
+     - RW
+     - 64
+     - [6:0] first sub-block that the flip 1 transform negates, 1 to 127 (release 2.2)
    * - 0x08
      - ``STATUS``
      - RO
@@ -358,7 +367,10 @@ Registers
      - entry i: [10:0] offset, [22:16] bin, [24] flip
 
 Unused bits read as 0. Writes to read-only or unmapped addresses are ignored, and unmapped addresses
-read as 0. The writable registers take effect at the latch edge.
+read as 0. The writable registers take effect at the latch edge. ``SEARCH_FLIP`` exists from release
+2.2, and a host can tell that it is there from ``ID`` [15:8] = 2. In releases up to 2.1 address 0x07 is
+unmapped and reads 0, and ``ID`` [15:8] reads 1. The register takes any 7-bit value, and a flip point
+of 0 is refused when a ``SEARCH`` takes it (see Commands).
 
 ``STATUS`` fields:
 
@@ -401,8 +413,9 @@ code  name             action
 6     ``CLEAR_FLAGS``  clear ``overrun``, ``cmd_refused`` and ``ring_refused``
 ====  ===============  ========================================================================
 
-``SEARCH`` takes the values of ``SEARCH_PRN``, ``SEARCH_OFFSET``, ``SEARCH_PASSES`` and ``CODE_NCO`` at its
-latch edge. Later writes to those registers change neither the running nor the queued search.
+``SEARCH`` takes the values of ``SEARCH_PRN``, ``SEARCH_OFFSET``, ``SEARCH_PASSES``, ``CODE_NCO`` and, in
+release 2.2, ``SEARCH_FLIP`` at its latch edge. Later writes to those registers change neither the
+running nor the queued search.
 
 The sequencer refuses a command that its state does not allow and sets ``cmd_refused``:
 
@@ -416,8 +429,13 @@ search       refused  queued if none is (2)  taken    refused
 BIST         refused  refused                taken    refused
 ===========  =======  =====================  =======  =======
 
-(1) ``SEARCH`` needs ``snapshot_valid``, a PRN from 1 to 32 and a pass count from 1 to 2048 / ``LANES``.
+(1) ``SEARCH`` needs ``snapshot_valid``, a PRN from 1 to 32, a pass count from 1 to 2048 / ``LANES``
+and, in release 2.2, a flip point from 1 to 127.
 (2) With a search already queued, or with an invalid search, it is refused.
+
+A flip point of 0 is refused like PRN 0, and sets ``cmd_refused``. It would negate every sub-block,
+and because the FFT rounds half up, the flip 1 transform would then not give the magnitudes of flip 0
+exactly. Each strong cell would fill two entries of the peak list.
 
 ``ABORT`` drops the running and the queued search together and gives no result set for either. An
 aborted capture leaves ``snapshot_valid`` clear. An aborted BIST leaves the done bits of the macros it had
@@ -425,9 +443,10 @@ not finished clear.
 
 The ring itself refuses, and flags in ``ring_refused``, a command while ``CONTROL.core_reset`` is set, an
 ``ARM`` while ``CONTROL.sample_reset`` is set, and a command or a write to ``SEARCH_PRN``,
-``SEARCH_OFFSET``, ``SEARCH_PASSES`` or ``CODE_NCO`` while the previous command is still on its way to the
-core. The last can happen only if the core clock is stopped, because a command reaches the core within
-one frame. ``RELEASE`` and ``CLEAR_FLAGS`` act in the ring at once. ``CLEAR_FLAGS`` is also sent to the
+``SEARCH_OFFSET``, ``SEARCH_PASSES``, ``CODE_NCO`` or ``SEARCH_FLIP`` while the previous command is still
+on its way to the core. The last can happen only if the core clock is stopped, because a command
+reaches the core within one frame. A refused write leaves the register as it was. ``RELEASE`` and
+``CLEAR_FLAGS`` act in the ring at once. ``CLEAR_FLAGS`` is also sent to the
 core for ``cmd_refused``.
 
 Memory BIST
@@ -482,6 +501,9 @@ Requests that meet
   whole result set changes in one ring cycle. A host that reads several registers reads
   ``STATUS.result_seq`` before and after, and reads again if it changed.
 - A queued search behind an ``ABORT`` is dropped with the running one.
+- When a queued search has another flip point, the last pass of the running search, which is
+  transformed while the first pass of the queued search is filtered, keeps the running search's flip
+  point. Every pass of the queued search uses its own.
 - A new result set while ``result_ready`` is set replaces the old one and sets ``overrun``.
 - ``RELEASE`` with no result set ready does nothing.
 
@@ -491,3 +513,22 @@ Test mode
 With ``test_mode`` high the sample and ring domains are clocked from ``core_clk``, the reset
 synchronizers are bypassed so that ``rst_n`` resets every register directly, and every clock gate is
 enabled while ``scan_en`` is high. There are eight scan chains, from ``scan_in[i]`` to ``scan_out[i]``.
+
+Release 2.2 adds 36 scan flops for the flip point, clocked as the table gives.
+
+================================  ======  ==========================  ======================================
+flop                              bits    unit                        clock
+================================  ======  ==========================  ======================================
+``search_flip``                   7       ring (``u_ring``)           ring clock ``clk_ring``, no gate
+``run_flip``, ``queue_flip``      7, 7    sequencer                   core clock, no gate, as for every
+                                          (``u_sequencer``)           sequencer flop
+``buffer_flip`` [0], [1]          7, 7    partial-sum store           the store's clock ``clk_psum``,
+                                          (``u_psum``)                behind the root gate
+                                                                      ``u_clocks.u_gate_psum``
+``stage_negate``                  1       partial-sum store           the same
+================================  ======  ==========================  ======================================
+
+So 21 of the new flops have no clock gate. ``buffer_flip`` [b] takes the search's flip point with the
+first write of each pass into buffer b, and ``stage_negate`` holds the compare for the FFT's input
+register one stage ahead of ``fft_negate``. The flip point registers reset to 64 and
+``stage_negate`` to 0. The chains are therefore 36 flops longer in all than in release 2.1.

@@ -706,6 +706,173 @@ tree as a balanced one of 1,244 buffers, which brings that arrival to 3.033 ns a
 take the 8-lane rule of 10 ns. The setting lies in release 2.1's own settings file, so the released
 layouts do not change.
 
+Release 2.2: a programmable flip point
+--------------------------------------
+
+Release 2.2 lets the host choose the sub-block from which the flip 1 transform negates, in a new
+register ``SEARCH_FLIP`` at 0x07 (``doc/interface.rst``). Its reset value, 64, gives release 2.1's
+behaviour. The change is made as a functional ECO on release 2.1's final layout, so release 2.1's
+RTL and scripts stay as they are and ``make`` still rebuilds its database byte for byte.
+
+Reason
+~~~~~~
+
+GPS data bits last 20 ms and change only at a code epoch, every 1 ms or 16 sub-blocks, so an 8 ms
+snapshot holds a bit edge about two times in five, at one of its epochs. With the edge at the start
+of sub-block e, the signal changes sign from sub-block e on:
+
+- Flip 0 sums the e sub-blocks before the edge against the 128 - e after it and keeps
+  abs(128 - 2e)/128 of the amplitude.
+- Flip 1 with flip point f takes only the abs(e - f) sub-blocks between the edge and the flip point
+  with the wrong sign. It keeps abs(128 - 2 abs(e - f))/128, the figure of its own split, and full
+  gain at e = f.
+
+Release 2.1 fixes f at 64. An edge at e = 32 or 96 leaves both transforms at half the amplitude,
+6 dB below a snapshot without an edge. A tracker with time aiding knows the bit edge to within a
+millisecond, and so its epoch, and can put the flip point on it. The table gives the amplitude kept,
+as a fraction of that without an edge, for epochs that fall on multiples of 16:
+
+=====  ========  ==============  ============  ==============
+e      flip 0    flip 1, f = 64  release 2.1,  flip 1, f = e
+                                 the better    (release 2.2)
+=====  ========  ==============  ============  ==============
+16     0.75      0.25            0.75          1
+32     0.50      0.50            0.50          1
+48     0.25      0.75            0.75          1
+64     0         1               1             1
+80     0.25      0.75            0.75          1
+96     0.50      0.50            0.50          1
+112    0.75      0.25            0.75          1
+=====  ========  ==============  ============  ==============
+
+Release 2.1 therefore loses 2.5 dB at four of these edges and 6 dB at two. Flip 0 still runs in
+release 2.2, so a snapshot without an edge keeps full gain wherever the flip point is.
+
+The flip point takes 1 to 127, and the sequencer refuses a ``SEARCH`` with flip point 0. Negating
+every sub-block is not exact, because the FFT rounds half up. With one lane holding 128 in sub-block
+16 and 0 elsewhere, 32 bins come out with M = 135 for flip 0 and 136 for flip 1, so every strong
+cell would fill two entries of the peak list, with flip 1 ranked first.
+
+Logic
+~~~~~
+
+- The ring gets a 7-bit register ``search_flip`` beside ``SEARCH_OFFSET``, decoded and read back
+  with the other search registers, so a write while a command is in flight is refused and flagged in
+  the same way. It crosses to the core like them and stays still from the request toggle until the
+  acknowledge returns. The qualified crossing entry of ``signoff/badalona_acq.common.toml`` names
+  the search and command registers of releases up to 2.1, and a name that matches nothing fails, so
+  the ECO's configuration gives ``search_flip`` a qualified entry of its own and the common settings
+  stay as they are.
+- The sequencer gets a running copy ``run_flip`` and a queued copy ``queue_flip``, loaded where the
+  other search fields are. The flip point is checked with the PRN and the pass count.
+- In the partial-sum store, a search's last pass is read out to the FFT during the following pass,
+  which can be the first pass of a queued search with another flip point. The flip point therefore
+  travels with the pass. The store keeps a copy for each buffer (``buffer_flip``), written with that
+  buffer's ``buffer_last`` at the first write of a pass, and the read-out compares the sub-block with
+  its buffer's copy.
+- The compare is registered one stage ahead of ``fft_negate`` (``stage_negate``), and ``fft_negate``
+  stays a register, so no path from the SRAM data to the first butterfly grows. The compare is 7 bits
+  wide and starts from the read pipeline's registers and the buffer's copy.
+- The ``ID`` constant reads version 2.
+
+The paths from ``search_flip`` to the sequencer fall under the bound between the ring and core
+clocks that the other search registers have, so the constraints do not change. Every new flop is a
+scan flop. The ring's register has no gate, and the sequencer's copies have none because the
+sequencer is never gated. The store's copies and ``stage_negate`` take the store's clock below its
+root gate. ``doc/interface.rst`` names each of them.
+
+The ECO
+~~~~~~~
+
+Release 2.1's RTL, testbench and scripts stay as released. ``eco/flip_rtl.patch`` holds the RTL
+change, and ``make flip-src`` applies it to copies in ``build/flip_src/``, which the design
+description ``design_lanes16_flip.json`` reads. The testbench, model and case changes will be a
+second patch in ``eco/``, applied to the same copies. The locked testbench reads ``ID`` version 1
+and treats 0x07 as unmapped in three checks of its ring run (the read after reset, the write to every
+unmapped address and its read-back). The patched copy changes the ``ID`` value and those three checks
+and puts the new cases into its existing ring, queue and peak runs, because the design description
+already holds the twelve runs that the sign-off accepts.
+
+The ECO is a script on release 2.1's final database (routed, hold ECO and pad straps), which finds
+its objects by query. In order:
+
+- The new cells are placed in free sites near the logic that they serve. No existing cell moves.
+- Only the connections that the patch asks for change, in the ring's read multiplexer and decode,
+  the ``ID`` constant, the sequencer's load enables and the store's negate input.
+- The new scan flops are stitched into the nearest chains, and the eight chains stay balanced
+  (1,068 to 1,075 flops in release 2.1).
+- The new flops' SCE pins get a ``scan_en`` branch of their own, with leaves of at most 8 loads fed
+  from a buffer of the tree that has a free load. Every leaf of release 2.1's balanced tree but one
+  already drives 8 pins, the Liberty fanout limit, and the tree is kept from repair.
+- The new flops hang only on clock tree leaves that drive fewer than 8 pins, or on a new leaf.
+- Hold is repaired on the new paths, the changed nets are routed incrementally, and the layout is
+  filled and written to GDS with its seal ring as release 2.1 is.
+
+The sign-off configuration is ``signoff/badalona_acq_lanes16_flip.toml`` (name
+``badalona_acq_lanes16_flip``), with the layout under ``build/eco_flip/``. It includes the locked
+``signoff/badalona_acq_lanes16.limits.toml`` unchanged, and its ``[frozen]`` table starts from
+release 2.1's strapped DEF and keeps the ports, pins and pin order, the outline, the placement, the
+clock tree and the wires on TopMetal1 and TopMetal2. Equivalence is proved against the patched RTL,
+synthesized again.
+
+Estimates
+~~~~~~~~~
+
+We carry about 45 flops and 200 cells, about 0.15 points of utilization in the same outline. The 45
+scan flops alone take about 3,100 um2, 0.09 points of the 3.403 mm2 core. The patch adds 36 flops:
+7 in the ring, 14 in the sequencer and 15 in the store. Of these, 21 have no gate and 15 sit below
+the store's root gate, so release 2.1's 92.9% of 8,556 flops behind a gate becomes about 92.7%.
+
+Targets
+~~~~~~~
+
+- Every locked limit of the grade.
+- Both edges of the core clock within 20 ps of release 2.1's insertion (rise 2.858 ns, fall
+  3.357 ns) and at most 3.5 ns, and skew under 0.6 ns on each edge, on the sign-off's parasitics in
+  every mode.
+- Full-search standard-cell power within 1% of release 2.1's 49.45 mW, with the idle and capture
+  ratios within 15% and 25%.
+- No SRAM active in idle, and at least 90% of flops behind a clock gate.
+- Hold buffers under 8% of the cell area.
+- The drop at 1.25 times full-search power, and with each pad pair unbonded, within 2% per rail, and
+  the pad straps of all 12 core supply pads.
+- Scan shift through the eight chains, and the ``scan_en`` rule of 10 ns before and 2.5 ns after the
+  edge.
+- The four-state reset and memory BIST in netlist simulation.
+- The views' read-back and the stricter antenna deck.
+- The floorplan figure, about 0.15 points above release 2.1's 52.9%, held by the floorplan check on
+  the ECO's layout.
+- At most 500 cells added (the configuration's ``cells_added`` goal), and no existing cell moved.
+
+Measured
+~~~~~~~~
+
+Nothing of release 2.2 has been built or run yet. The ECO's runs will be recorded in
+``runs/eco_flip.rst`` and the patched testbench's in ``runs/flip_bench.rst``, and this table filled
+from them.
+
+============================================  ==============================  ==========
+figure                                        target                          measured
+============================================  ==============================  ==========
+new flops, cells added                        about 45 and 200, at most 500   not run
+setup and hold slack, every mode and corner   at least 0                      not run
+core clock insertion, rise and fall           within 20 ps of 2.1, <= 3.5 ns  not run
+core clock skew, rise and fall                under 0.6 ns                    not run
+full-search standard-cell power               48.96 to 49.94 mW               not run
+armed idle and capture ratios                 at most 15% and 25%             not run
+SRAM active in idle                           none                            not run
+flops behind a clock gate                     at least 90%                    not run
+hold buffers                                  under 8% of cell area           not run
+drop at 1.25 times, worst unbonded pair       at most 2% per rail             not run
+pad straps                                    12 of 12                        not run
+scan shift, ``scan_en`` settle and hold       pass, 10 ns and 2.5 ns          not run
+four-state reset, memory BIST                 pass                            not run
+views' read-back, stricter antenna deck       pass                            not run
+utilization at the floorplan check            52.9% and about 0.15 points     not run
+patched testbench on RTL and ECO netlist      pass, and fail on 2.1's RTL     not run
+sign-off, ``badalona_acq_lanes16_flip``       ``SIGNOFF PASS``                not run
+============================================  ==============================  ==========
+
 Checks
 ------
 
