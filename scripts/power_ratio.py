@@ -48,6 +48,8 @@ def main():
     parser.add_argument("--capture-limit", type=float, default=0.25)
     parser.add_argument("--idle-limit", type=float, default=0.15)
     parser.add_argument("--search-limit-mw", type=float, help="largest full-search standard-cell power")
+    parser.add_argument("--search-near-mw", type=float, nargs=2, metavar=("MW", "PERCENT"),
+                        help="a full-search standard-cell power that the figure must stay within PERCENT of")
     args = parser.parse_args()
 
     runs = {"full search": read_report(args.search), "capture": read_report(args.capture),
@@ -75,6 +77,14 @@ def main():
         relation = "within" if verdict == "PASS" else "over"
         print(f"POWER-TARGET {verdict}: full-search standard-cell power {1e3 * full:.3f} mW, "
               f"{relation} {args.search_limit_mw:.1f} mW")
+        if verdict == "FAIL":
+            sys.exit(1)
+    if args.search_near_mw is not None:
+        reference, percent = args.search_near_mw
+        change = 100 * (1e3 * full - reference) / reference
+        verdict = "PASS" if abs(change) <= percent else "FAIL"
+        print(f"POWER-TARGET {verdict}: full-search standard-cell power {1e3 * full:.3f} mW, "
+              f"{change:+.2f}% from {reference:.2f} mW, {'within' if verdict == 'PASS' else 'outside'} {percent:.1f}%")
         if verdict == "FAIL":
             sys.exit(1)
     if misses:

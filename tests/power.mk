@@ -18,7 +18,7 @@ ir_scaled = $(POWER_ENV) $(if $(3),POWER_DEF=$(3)) IR_POWER=$(IR_POWER) IR_DIR=$
   openroad -exit -no_init scripts/ir_scaled.tcl > $(1)/ir_scaled.log 2>&1
 hold_area = python3 scripts/hold_area.py $(1) --lef-dir $(PLATFORM_DIR)/lef > $(2)
 
-.PHONY: power-ratio power-ratio-fails power-target power-target-fails sram-idle sram-idle-fails ir-scaled ir-scaled-fails ir-map hold-area hold-area-fails
+.PHONY: power-ratio power-ratio-fails power-target power-target-fails power-near power-near-fails sram-idle sram-idle-fails ir-scaled ir-scaled-fails ir-map hold-area hold-area-fails
 .SECONDARY: $(foreach window,$(POWER_WINDOWS),$(POWER_BUILD)/$(window)_dump.vcd $(POWER_BUILD)/$(window)_window.vcd)
 
 # PARASITICS
@@ -86,6 +86,20 @@ power-target-fails: $(foreach window,$(POWER_WINDOWS),$(POWER_BUILD)/$(window).r
 	mkdir -p $(POWER_CASES)
 	$(call power_target,40.0,$(POWER_CASES)/power_target_40.txt); test $$? -eq 1
 	grep "POWER-TARGET FAIL: full-search standard-cell power [0-9.]* mW, over 40.0 mW" $(POWER_CASES)/power_target_40.txt
+
+# A full-search power that must stay within a percentage of a reference figure, given as
+# POWER_NEAR="MW PERCENT". Held to within 1% of 40 mW, the same reports must fail.
+POWER_NEAR ?=
+power-near: $(foreach window,$(POWER_WINDOWS),$(POWER_BUILD)/$(window).rpt)
+	test -n "$(POWER_NEAR)"
+	$(call power_ratio,$(POWER_BUILD)/idle.rpt,$(POWER_BUILD)/power_near.txt) --search-near-mw $(POWER_NEAR); \
+	  status=$$?; cat $(POWER_BUILD)/power_near.txt; exit $$status
+
+power-near-fails: $(foreach window,$(POWER_WINDOWS),$(POWER_BUILD)/$(window).rpt)
+	mkdir -p $(POWER_CASES)
+	$(call power_ratio,$(POWER_BUILD)/idle.rpt,$(POWER_CASES)/power_near_40.txt) --search-near-mw 40.0 1.0; test $$? -eq 1
+	grep "POWER-TARGET FAIL: full-search standard-cell power [0-9.]* mW, [-+0-9.]*% from 40.00 mW, outside 1.0%" \
+	  $(POWER_CASES)/power_near_40.txt
 
 # SRAM ENABLES IN IDLE
 sram-idle: $(POWER_BUILD)/idle_window.vcd $(ROUTED_NETLIST)

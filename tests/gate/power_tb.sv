@@ -146,6 +146,7 @@ module power_tb;
   // CASE
   // Each grade has its own workload searches, in its own case folder.
   int          lanes;
+  int          version;                 // ID [15:8]: 2 from release 2.2
   string       workload;
   logic [32:0] searches [64];
 
@@ -207,8 +208,8 @@ module power_tb;
   task automatic check_id();
     access(1'b0, REG_ID, 32'h0);
     access(1'b0, REG_ID, 32'h0);
-    if (!response_valid || response[31:8] != 24'hBA0C01 || response[7:0] != 8'(lanes)) begin
-      $error("POWER-BENCH FAIL: ID %08h, expected %0d lanes", response, lanes);
+    if (!response_valid || response[31:8] != {16'hBA0C, 8'(version)} || response[7:0] != 8'(lanes)) begin
+      $error("POWER-BENCH FAIL: ID %08h, expected %0d lanes, version %0d", response, lanes, version);
       errors++;
     end
   endtask
@@ -413,6 +414,8 @@ module power_tb;
     window_ns = window_us * 1000.0;
     if (!$value$plusargs("lanes=%d", lanes))
       lanes = 8;
+    if (!$value$plusargs("version=%d", version))
+      version = 1;
     if (lanes != 8 && lanes != 16) begin
       $error("POWER-BENCH FAIL: %0d lanes, the grades have 8 or 16", lanes);
       $finish;
