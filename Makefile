@@ -76,7 +76,7 @@ endef
 
 .PHONY: all synth floorplan scan pdn place cts route global-route eco gds clock-tree clock-tree-routed \
   clock-tree-signoff clock-skew-steps clock-tree-fails clock-tree-edge-fails clock-tree-fall-fails scan-enable-arrival \
-  scan-enable-arrival-fails scan-enable-rule-grades released-1-2 released-2-0 released-fails picture-routed picture-fft-density signoff signoff-side-8 signoff-side-16 signoff-8 \
+  scan-enable-arrival-fails scan-enable-rule-grades released-1-2 released-2-0 released-2-1 released-fails picture-routed picture-fft-density signoff signoff-side-8 signoff-side-16 signoff-side-2-1 signoff-side-2-2 signoff-8 \
   signoff-lanes16 checks-lanes16 checks-lanes16-lp signoff-runs-lanes16 ci-flow check-flow equiv early check-floorplan \
   check-floorplan-fails antenna-strict antenna-strict-fails hold-correlation picture picture-congestion picture-congestion-fails signoff-ci model-test test \
   test-grade-8 test-grade-16 clean versions
@@ -434,9 +434,13 @@ early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/5_place.def --out $(SIGNOFF_DIR)/early -j $(THREADS)
 
 # RELEASED LAYOUTS
-# Releases 1.2 and 2.0 must come out of the current RTL and scripts byte for byte: their
+# Releases 1.2, 2.0 and 2.1 must come out of the current RTL and scripts byte for byte: their
 # synthesized netlists and their DEFs after routing, the ECO and the pad straps. The check must
 # fail on a list that names release 2.1's files in place of release 2.0's.
+released-2-1:
+	$(MAKE) LANES=16 FFT_BANKED=1 pad-straps
+	sha256sum --strict -c runs/released_2_1.sha256
+
 released-1-2:
 	$(MAKE) LANES=8 pad-straps
 	sha256sum --strict -c runs/released_1_2.sha256
@@ -456,9 +460,18 @@ released-fails:
 # DEFs: release 1.2 after the 8-lane chain, release 2.0 rebuilt to its strapped DEF. Release 2.1's
 # two sign-off runs follow, so that one whole sign-off runs at a time. Each side's log is printed
 # whole when it ends.
+# Release 2.2's ECO, its GDS and its checks on the layout alone run beside release 2.1's sign-off
+# runs, and its own sign-off runs follow.
 signoff:
 	$(MAKE) -j 2 --output-sync=recurse signoff-side-8 signoff-side-16
+	$(MAKE) -j 2 --output-sync=recurse signoff-side-2-1 signoff-side-2-2
+	$(MAKE) -j 1 LANES=16 FFT_BANKED=1 flip-signoff-runs
+
+signoff-side-2-1:
 	$(MAKE) -j 1 LANES=16 FFT_BANKED=1 signoff-runs-lanes16
+
+signoff-side-2-2:
+	$(MAKE) -j 1 LANES=16 FFT_BANKED=1 flip-gds flip-equiv flip-checks-layout
 
 signoff-side-8:
 	$(MAKE) -j 1 signoff-8
@@ -466,7 +479,7 @@ signoff-side-8:
 
 signoff-side-16:
 	$(MAKE) -j 1 LANES=16 FFT_BANKED=1 checks-lanes16-lp
-	$(MAKE) -j 1 released-2-0 released-fails
+	$(MAKE) -j 1 released-2-1 released-2-0 released-fails
 
 # The whole sign-off of release 1.0 and of the release layout, release 1.0 with its pad strap
 # ECO, with the project's own checks beside them. The clock tree and scan_en are checked last,

@@ -692,6 +692,17 @@ def run(args):
         report.append(f"scan_en: {leaf} drives {len(group)} pins, fed from {source} "
                       f"({layout.driver[source][0].name})")
 
+    # FANOUT
+    buffered = fix_fanout(plan, layout)
+    for name in plan.order:
+        if name not in positions:
+            points = [positions.get(instance) or layout.where(instance)
+                      for instance, pin, net in plan.links
+                      if net in {n for i, p, n in plan.links if i == name and p == "X"} and instance != name]
+            points = [point for point in points if point]
+            positions[name] = (sum(p[0] for p in points) // len(points), sum(p[1] for p in points) // len(points))
+    report.append(f"fanout: {buffered} buffers take the new loads of nets over {MAX_FANOUT} pins")
+
     write_tcl(args.tcl, plan, layout, positions)
     report.append(f"cells added: {len(plan.cells)}, removed: {len(plan.removed)}, nets added: {len(plan.nets)}")
     with open(args.report, "w") as out:
@@ -699,6 +710,48 @@ def run(args):
         for name in plan.removed:
             out.write(f"removed {name}\n")
     return report
+
+
+def fix_fanout(plan, layout):
+    # A net that the new logic takes over the Liberty fanout limit gets buffers that carry the new
+    # cells' loads, 8 at most each.
+    def is_input(instance, pin):
+        master = plan.cells.get(instance) or layout.instance(instance).cell
+        return layout.cells[master].pins.get(pin) == "input"
+
+    counts = {}
+    for net, loads in layout.loads.items():
+        counts[net] = len(loads)
+    new_loads = {}
+    for index, (instance, pin, net) in enumerate(plan.links):
+        if not is_input(instance, pin):
+            continue
+        if instance not in plan.cells:
+            old = layout.instance(instance).pins.get(pin, [None])[0]
+            if old is not None and old != net:
+                counts[old] = counts.get(old, 0) - 1
+        else:
+            new_loads.setdefault(net, []).append(index)
+        counts[net] = counts.get(net, 0) + 1
+    buffers = 0
+    for net in sorted(counts):
+        if counts[net] <= MAX_FANOUT:
+            continue
+        movable = new_loads.get(net, [])
+        groups = [movable[start:start + MAX_FANOUT] for start in range(0, len(movable), MAX_FANOUT)]
+        if counts[net] - len(movable) + len(groups) > MAX_FANOUT or net.startswith(("clknet", "scan_enable")):
+            raise PlanError(f"{net} would drive {counts[net]} pins, and buffering the new loads does not bring it to {MAX_FANOUT}")
+        for group in groups:
+            name = f"{PREFIX}fanout_{buffers}"
+            buffers += 1
+            plan.add_cell(name, TAP_BUFFER)
+            output = plan.new_net()
+            plan.link(name, "A", net)
+            plan.link(name, "X", output)
+            for index in group:
+                instance, pin, _ = plan.links[index]
+                plan.links[index] = (instance, pin, output)
+    return buffers
 
 
 def split(items, size):
