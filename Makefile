@@ -548,7 +548,8 @@ model-test:
 	python3 model/test_model.py
 
 # What CI runs. The two grades run side by side, each in its own folders, and each log is
-# printed whole when its grade ends. The 16-lane side runs release 2.1 and the FFT's block test.
+# printed whole when its grade ends. The 16-lane side runs release 2.1, the FFT's block test and
+# release 2.2's patched bench with its failing cases.
 test:
 	$(MAKE) model-test
 	$(MAKE) -j 2 --output-sync=recurse test-grade-8 test-grade-16
@@ -561,6 +562,7 @@ test-grade-16:
 	$(MAKE) -j 1 LANES=16 FFT_BANKED=1 signoff-ci
 	$(MAKE) -j 1 LANES=16 FFT_BANKED=1 ci-flow equiv early
 	$(MAKE) -j 1 fft-banked fft-banked-fails
+	$(MAKE) -j 1 flip-model-test flip-bench flip-bench-fails
 
 # PICTURES
 # Drawn by OpenROAD's viewer, then cut to 64 colours to keep them small. The 16-lane grade's

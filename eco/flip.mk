@@ -17,7 +17,7 @@ FLIP_ECO_KEY := $(call key,$(FLIP_SYNTH_KEY) $(STRAPS_KEY) $(FLIP_REBUILT),$(FLO
   flow/corners.tcl flow/extract.tcl eco/flip_plan.py scripts/netlist.py eco/flip.tcl eco/flip_repair.tcl)
 FLIP_GDS_KEY := $(call key,$(FLIP_ECO_KEY),flow/gds.py flow/fill.py flow/metal_fill.py)
 
-.PHONY: flip-synth flip-eco flip-gds flip-equiv flip-equiv-run flip-signoff flip-signoff-runs flip-check-grade
+.PHONY: flip-synth flip-eco flip-gds flip-equiv flip-equiv-run flip-signoff flip-signoff-runs flip-check-grade picture-flip
 
 flip-check-grade:
 	test "$(GRADE_16)" = lanes16_lp -a "$(LANES)" = 16
@@ -138,3 +138,11 @@ flip-handoff:
 	cp $(FLIP_IR)/all/VDD.rpt $(FLIP_IR)/all/VSS.rpt $(FLIP_IR)/all/ir_scaled.log $(FLIP_HANDOFF)/reports/ir/
 	$(foreach pair,$(SUPPLY_PAIRS),cp $(FLIP_IR)/unbonded/$(pair)/ir_scaled.log $(FLIP_HANDOFF)/reports/ir/unbonded_$(pair).log$(newline))
 	cp build/handoff_probe_lanes16_flip/pinout.rst $(FLIP_HANDOFF)/pinout.rst
+
+# PICTURE
+# The ECO's layout with its new cells in red.
+picture-flip: flip-eco
+	mkdir -p doc/images
+	python3 eco/flip_picture.py $(FLIP)/9_flip.def --start $(FLIP_START).def --lef-dir $(PLATFORM_DIR)/lef \
+	  --ppm $(FLIP)/flip_cells.ppm
+	magick $(FLIP)/flip_cells.ppm -colors 64 doc/images/lanes16_flip_cells.png
