@@ -149,7 +149,8 @@ class Layout:
         # A full net gets a buffer that takes over its load nearest to the new logic, and the
         # new logic joins the buffer's output.
         loads = [(distance(self.where(instance.name), near) if near else 0, instance.name, pin)
-                 for instance, pin in self.loads.get(net, []) if self.where(instance.name)]
+                 for instance, pin in self.loads.get(net, [])
+                 if self.where(instance.name) and pin not in ("SCD", "SCE")]
         if not loads:
             raise PlanError(f"no load of {net} to move behind a buffer")
         _, name, pin = min(loads)
@@ -569,14 +570,19 @@ def run(args):
     positions = place(plan, layout)
 
     # CLOCK AND RESET
+    # A clock leaf counts only where it drives flops. A leaf that feeds clock gates is ahead of
+    # the gates' own trees, and a flop there would be the earliest sink of its clock.
     def sibling_nets(pin, instance):
         net = clock_source[instance.name] if pin == "CLK" else instance.pins[pin][0]
         found = {}
         for load, load_pin in new_loads.get(net, []):
-            if load_pin == pin and load.name in layout.design.instances:
+            if load_pin == pin and load.name in layout.design.instances and sequential(load):
                 layout_net = layout.net(load.name, pin)
                 found.setdefault(layout_net, layout.where(load.name))
         return found
+
+    def clock_leaf_of_flops(net):
+        return all(layout.cells[load.cell].kind != "clock_gate" for load, _ in layout.loads.get(net, []))
 
     domains = {}
     for name in new_flops:
@@ -587,7 +593,7 @@ def run(args):
             if not options:
                 raise PlanError(f"no flop of the layout shares {name}/{pin}")
             free = [(distance(where, point), net) for net, where in options.items()
-                    if layout.fanout(net) < MAX_FANOUT]
+                    if layout.fanout(net) < MAX_FANOUT and (pin != "CLK" or clock_leaf_of_flops(net))]
             if not free:
                 raise PlanError(f"every net that {name}/{pin} could join already drives {MAX_FANOUT} pins")
             chosen = min(free)[1]
