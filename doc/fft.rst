@@ -105,7 +105,9 @@ Every output is driven from a register. A frame is exactly 128 points. ``in_vali
 cycle of ``in_first`` and the 127 cycles after it and low otherwise, and ``in_first`` must not come
 before the previous frame has had its 128 points. The RTL uses ``in_first`` for its timing and checks
 both rules, and the input range, with assertions (``frame_points``, ``frame_start``, ``point_range``).
-A flipped frame is the same lane with ``in_negate`` high on points 64 to 127.
+A flipped frame is the same lane with ``in_negate`` high on points 64 to 127, or, from release 2.2,
+on the points from the search's ``SEARCH_FLIP`` to 127 (``doc/interface.rst``). The FFT itself does not
+change: it negates wherever ``in_negate`` is high.
 
 Arithmetic
 ----------

@@ -115,7 +115,7 @@ word, with I in the upper 12 bits of each 24-bit half. The sums of a sub-block a
 time, each cycle a full word to all four banks, so the byte mask is tied to all ones. With 8 lanes that is
 one write a sub-block and l[3] is 0, so each bank uses its lower 128 words. The FFT reads one lane across all
 sub-blocks, one bank at a time, while the other three banks of that buffer stay disabled. It reads each lane
-twice, plain and then with sub-blocks 64 to 127 negated, so a pass is 2 x ``LANES`` FFT frames of 128
+twice, plain and then with sub-blocks 64 to 127 negated (from the flip point on in release 2.2), so a pass is 2 x ``LANES`` FFT frames of 128
 points (2,048 cycles at 8 lanes, 4,096 at 16). The FFT of pass n starts a fixed delay d after the matched
 filter finishes pass n, with d below 32 cycles. Because the first write of pass n + 2 comes 32 cycles into
 that pass, a bank is never read and written in the same cycle.
@@ -847,31 +847,36 @@ Targets
 Measured
 ~~~~~~~~
 
-Nothing of release 2.2 has been built or run yet. The ECO's runs will be recorded in
-``runs/eco_flip.rst`` and the patched testbench's in ``runs/flip_bench.rst``, and this table filled
-from them.
+Measured on the ECO's layout: the sign-off's figures from its closing run, the others from ``make
+LANES=16 FFT_BANKED=1 flip-checks`` (``runs/eco_flip.rst``, ``runs/flip_bench.rst``).
 
-============================================  ==============================  ==========
+============================================  ==============================  ==========================================
 figure                                        target                          measured
-============================================  ==============================  ==========
-new flops, cells added                        about 45 and 200, at most 500   not run
-setup and hold slack, every mode and corner   at least 0                      not run
-core clock insertion, rise and fall           within 20 ps of 2.1, <= 3.5 ns  not run
-core clock skew, rise and fall                under 0.6 ns                    not run
-full-search standard-cell power               48.96 to 49.94 mW               not run
-armed idle and capture ratios                 at most 15% and 25%             not run
-SRAM active in idle                           none                            not run
-flops behind a clock gate                     at least 90%                    not run
-hold buffers                                  under 8% of cell area           not run
-drop at 1.25 times, worst unbonded pair       at most 2% per rail             not run
-pad straps                                    12 of 12                        not run
-scan shift, ``scan_en`` settle and hold       pass, 10 ns and 2.5 ns          not run
-four-state reset, memory BIST                 pass                            not run
-views' read-back, stricter antenna deck       pass                            not run
-utilization at the floorplan check            52.9% and about 0.15 points     not run
-patched testbench on RTL and ECO netlist      pass, and fail on 2.1's RTL     not run
-sign-off, ``badalona_acq_lanes16_flip``       ``SIGNOFF PASS``                not run
-============================================  ==============================  ==========
+============================================  ==============================  ==========================================
+new flops, cells added                        about 45 and 200, at most 500   36 flops, 388 cells added, 10 removed
+setup and hold slack, every mode and corner   at least 0                      +0.757 ns, +0.106 ns
+core clock insertion, rise and fall           within 20 ps of 2.1, <= 3.5 ns  2.858 ns, 3.357 ns (release 2.1's)
+core clock skew, rise and fall                under 0.6 ns                    0.298 ns, 0.293 ns
+full-search standard-cell power               48.96 to 49.94 mW               49.635 mW
+armed idle and capture ratios                 at most 15% and 25%             6.0%, 9.4%
+SRAM active in idle                           none                            none
+flops behind a clock gate                     at least 90%                    92.7%
+hold buffers                                  under 8% of cell area           1.50%
+drop at 1.25 times, worst unbonded pair       at most 2% per rail             0.379%/0.514%, 0.471%/0.590%
+pad straps                                    12 of 12                        12 of 12
+scan shift, ``scan_en`` settle and hold       pass, 10 ns and 2.5 ns          pass, 3.154 ns and 1.483 ns
+four-state reset, memory BIST                 pass                            pass, 24 of 24
+views' read-back, stricter antenna deck       pass                            822 rows worst +0.000 ns, no marker
+utilization at the floorplan check            52.9% and about 0.15 points     +0.16 points (5,380 um2)
+patched testbench on RTL and ECO netlist      pass, and fail on 2.1's RTL     pass; fails on 2.1's RTL and the variant
+sign-off, ``badalona_acq_lanes16_flip``       ``SIGNOFF PASS``                ``SIGNOFF PASS``, 30 passed
+============================================  ==============================  ==========================================
+
+The estimates held but for the cells. Synthesis gave 36 new flops, not about 45, and the ECO 388
+cells, not about 200, because it copies each new register's fan-in whole from the patched netlist,
+including the logic that it shares with release 2.1's own (``runs/eco_flip.rst``). Synthesis gated
+``search_flip`` by clock gates of its own, which the ECO replaces by hold multiplexers, so 21 of the
+new flops are ungated as planned and the gated share fell from 92.9% to 92.7%.
 
 Checks
 ------

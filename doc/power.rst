@@ -84,6 +84,31 @@ our drop check at 1.25 times full-search power, six core pad pairs  2%       0.5
 the same, worst with one pair unbonded                              2%       0.659% VDD, 0.757% VSS  0.469% VDD, 0.588% VSS
 ==================================================================  =======  ======================  ======================
 
+Release 2.2
+~~~~~~~~~~~
+
+Release 2.2 adds the flip point's 36 registers and their logic to release 2.1's layout as an ECO
+(``runs/eco_flip.rst``). Its target is full-search standard-cell power within 1% of release 2.1's
+49.45 mW, which ``make power-near POWER_NEAR="49.45 1.0"`` holds on the ECO's layout (from ``make
+LANES=16 FFT_BANKED=1 flip-checks``):
+
+==================================================  =======================  =======================
+figure                                              release 2.1              release 2.2
+==================================================  =======================  =======================
+full-search standard-cell power                     49.45 mW                 49.635 mW (+0.37%)
+capture and armed idle against full search          9.2%, 5.9%               9.4%, 6.0%
+partial-sum store, sequencer, clock network, ring   3.674, 1.205, 10.742,    3.747, 1.269, 10.778,
+(total, mW)                                         0.475                    0.478
+sign-off ``power_mw``                               51.49 mW                 51.67 mW
+sign-off static drop at full-search power           0.303% VDD, 0.415% VSS   0.305% VDD, 0.416% VSS
+drop at 1.25 times, six pairs and worst unbonded    0.377%, 0.512%;          0.379%, 0.514%;
+                                                    0.469%, 0.588%           0.471%, 0.590%
+==================================================  =======================  =======================
+
+The rise of 0.18 mW sits in the units that take the new registers. No other unit moved by more than
+0.005 mW. The 21 new flops that no clock gate serves add 0.08 mW to armed idle, and no SRAM is
+enabled or clocked there.
+
 The 57.6 mW and 59.2 mW limits are release 2.1's own targets. Capture and armed idle keep the FFT's
 clock stopped, so their power hardly moved and their ratios rose with the lower full-search power.
 No SRAM is enabled or clocked in armed idle in either release (``make sram-idle``).

@@ -18,10 +18,10 @@ release  grade     what it is                                        state      
                    Liberty views of the test modes
 2.0      16 lanes  ``ACQ_LANES`` = 16 in the same outline, commit    signed off           ``runs/release_2_0.rst``
                    7177d21
-2.1      16 lanes  2.0 with banked FFT delay lines and a balanced    signed off, current  ``runs/release_2_1.rst``
+2.1      16 lanes  2.0 with banked FFT delay lines and a balanced    signed off           ``runs/release_2_1.rst``
                    ``scan_en`` tree
-2.2      16 lanes  2.1 with a flip point set by the host, as a       in progress          ``doc/plan.rst``
-                   functional ECO on 2.1's layout
+2.2      16 lanes  2.1 with a flip point set by the host, as a       signed off, current  ``runs/eco_flip.rst``,
+                   functional ECO on 2.1's layout                                         ``runs/flip_bench.rst``
 =======  ========  ================================================  ===================  ==========================
 
 Where the figures come from
@@ -48,13 +48,175 @@ that run's parasitics, and its ``--release`` run. ``make handoff`` alone writes 
 in ``build/lanes16_lp/`` from ``design_lanes16_lp.json``, and ``LANES=16`` alone to build release 2.0
 in ``build/lanes16/`` from ``design_lanes16.json``.
 
+Release 2.2
+-----------
+
+Release 2.2 adds ``SEARCH_FLIP`` at 0x07, the first sub-block that the flip 1 transform negates, and
+reads ``ID`` version 2 (``doc/interface.rst``). Its RTL change is ``eco/flip_rtl.patch`` and its
+testbench, model and case change ``eco/flip_bench.patch``, both applied to copies in
+``build/flip_src`` (``make flip-src``), so ``rtl/``, ``tb/``, ``model/`` and ``tests/cases`` stay as
+release 2.1 has them. The layout is release 2.1's strapped database with 388 cells added and 10
+removed by ``eco/flip_plan.py``, ``eco/flip.tcl`` and ``eco/flip_repair.tcl`` (``make LANES=16
+FFT_BANKED=1 flip-eco``). Its equivalence to the patched RTL is proved, and its sign-off
+(``signoff/badalona_acq_lanes16_flip.toml``) keeps release 2.1's ports, pins, outline, placement,
+clock tree and top metals under ``[frozen]``. The closing run with ``--record`` gave ``SIGNOFF PASS``
+with 30 checks passed, and ``--release`` passed once after it. The README gives its targets beside
+release 2.1's, and ``runs/eco_flip.rst`` the ECO, the three layouts and every figure before and after.
+
+The patched testbench changes the ``ID`` value and the three checks that read 0x07 as unmapped, and
+adds the new register's cases to the ring and peaks runs (``runs/flip_bench.rst``). Coverage is 98.1%
+of lines and 95.6% of branches, and the mutants 26 of 30 and 18 of 20, the survivors being release
+2.1's. CI runs it with its two failing cases (``make flip-bench flip-bench-fails``).
+
+Open and weak points of release 2.2:
+
+- ``make signoff`` with release 2.2 in it has not been run on a fresh clone.
+- The ECO copies the new registers' fan-in whole, so 307 of its cells repeat logic that the layout
+  already holds, and one more load on ``u_core.u_sequencer.state[2]`` costs the worst setup path
+  0.089 ns (+0.757 ns, from release 2.1's +0.846 ns).
+- The ``scan_en`` hold need rose from 1.238 to 1.483 ns, within the 2.5 ns rule, because three of the
+  five new leaves hang from level 3 of the tree.
+- The falling core_clk edge keeps its 0.143 ns margin of release 2.1.
+
 Release 2.1
 -----------
 
 Release 2.1 is release 2.0 with banked delay lines in the FFT's first three stages (define
 ``ACQ_FFT_BANKED``, ``rtl/acq_fft_line.sv``) and a balanced ``scan_en`` tree. Nothing changes at the
 ports or in the registers. Its whole sign-off and its ``--release`` run both give ``SIGNOFF PASS``,
-with no pending row. The README gives its targets against the measured figures.
+with no pending row.
+
+Targets
+~~~~~~~
+
+The targets against measured figures as the README gave them while release 2.1 was current, from
+``make signoff`` on a fresh clone of commit 0e85928 (``runs/release_2_1.rst``) unless the last column
+names another record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - measured
+     - check
+     - run
+   * - functional clock, slow corner, 5% OCV
+     - 102.4 MHz, setup slack >= 0
+     - +0.846 ns
+     - sign-off slack
+     - ``release_2_1.rst``, ``signoff.csv``
+   * - scan shift and capture clock
+     - 25 MHz
+     - +2.704 ns
+     - sign-off slack
+     - ``release_2_1.rst``
+   * - hold, slow and fast corners, every mode
+     - >= 0
+     - +0.294 ns slow, +0.106 ns fast
+     - sign-off slack
+     - ``release_2_1.rst``, ``signoff.csv``
+   * - core clock insertion from the pad, each edge, every mode
+     - <= 3.5 ns
+     - rise 2.858 ns, fall 3.357 ns (margins 0.642, 0.143 ns)
+     - ``make clock-tree-signoff``
+     - ``release_2_1.rst``
+   * - core clock skew by midpoint, each edge, every mode
+     - < 0.6 ns
+     - rise 0.298 ns, fall 0.293 ns
+     - ``make clock-tree-signoff``
+     - ``release_2_1.rst``
+   * - flops behind a clock gate, gating levels
+     - >= 90%, at most 2
+     - 92.9%, 2
+     - ``make gating-share``
+     - ``release_2_1.rst``
+   * - armed idle standard-cell power / full search
+     - <= 15%
+     - 5.9% (2.90 of 49.45 mW)
+     - ``make power-ratio``
+     - ``release_2_1.rst``
+   * - capture (0.4 ms) standard-cell power / full search
+     - <= 25%
+     - 9.2% (4.56 of 49.45 mW)
+     - ``make power-ratio``
+     - ``release_2_1.rst``
+   * - SRAM enabled or clocked in idle
+     - none
+     - none
+     - ``make sram-idle``
+     - ``release_2_1.rst``
+   * - static IR drop at 1.25x full-search power, six core pad pairs
+     - <= 2% per rail
+     - 0.377% VDD, 0.512% VSS
+     - ``make straps-ir``
+     - ``release_2_1.rst``
+   * - static IR drop at full-search power
+     - <= 1.6% (locked)
+     - 0.303% VDD, 0.415% VSS
+     - sign-off ir
+     - ``release_2_1.rst``
+   * - hold buffers
+     - < 8% of cell area
+     - 1.51% (291 inserted by the ECO stage)
+     - ``make hold-area``
+     - ``release_2_1.rst``, ``lanes16_lp_route.rst``
+   * - full-search standard-cell power, typical, passes 1 to 7
+     - <= 57.6 mW (the release's own)
+     - 49.45 mW, 51.60 mW with SRAMs and pads
+     - ``make power-target power-units``
+     - ``release_2_1.rst``
+   * - sign-off ``power_mw``, the testbench's window
+     - <= 59.2 mW
+     - 51.49 mW
+     - sign-off goals
+     - ``release_2_1.rst``, ``signoff.csv``
+   * - pass spacing
+     - 4,096 cycles
+     - 4,096
+     - bench ``FIGURE pass_cycles``
+     - ``signoff.csv``
+   * - 2,048-offset search in a sequence
+     - <= 524,288 cycles (locked)
+     - 524,288
+     - bench ``FIGURE search_cycles``
+     - ``release_2_1.rst``, ``signoff.csv``
+   * - synthesized cells
+     - about 30,000 (ceiling 60,000)
+     - 36,226 logic, 38,365 in all
+     - sign-off size
+     - ``release_2_1.rst``, ``signoff.csv``
+   * - utilization
+     - 52.9% at the floorplan (the release's own)
+     - 52.9% at the floorplan, 59.8% routed
+     - floorplan check, sign-off placement
+     - ``lanes16_lp_trial.rst``, ``release_2_1.rst``
+   * - die
+     - square, with seal ring and fill
+     - 2,570.40 um, 6.607 mm2
+     - sign-off placement
+     - ``signoff.csv``
+   * - DRC with the kit's extra rules, LVS
+     - clean
+     - no marker on 863 rules, LVS 25 of 25
+     - sign-off drc, lvs
+     - ``release_2_1.rst``
+   * - memory BIST in netlist simulation
+     - pass
+     - pass, with the stuck-bit cases
+     - sign-off gatesim
+     - ``release_2_1.rst``
+   * - scan shift through the 8 chains, four-state reset
+     - pass
+     - pass
+     - ``make scan-shift``, ``make reset-x``
+     - ``release_2_1.rst``
+   * - whole sign-off and ``--release`` run
+     - ``SIGNOFF PASS``
+     - ``SIGNOFF PASS``, 29 passed, no pending row
+     - ``signoff run``
+     - ``release_2_1.rst``
+
 
 Changes since release 2.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -234,9 +396,10 @@ Open and weak points
 
 - The falling edge of core_clk keeps 0.143 ns of its 3.5 ns insertion limit in every mode (release
   2.0 kept 0.148 ns). The limit holds, so the tree's structure was not changed.
-- The failing cases of the clock, ``scan_en``, views and power-ratio checks ran at 8 lanes, with the
-  8-lane scripts. At release 2.1 the power target, the pinout and the released-file comparison were
-  seen to fail on bad inputs.
+- The failing cases of the clock, ``scan_en`` and views checks ran at 8 lanes when release 2.1 was
+  released, and have since run on release 2.1's layout too (``runs/lanes16_lp_fails.rst``); the
+  power-ratio check's failing case still ran at 8 lanes only. At release 2.1 the power target, the
+  pinout and the released-file comparison were seen to fail on bad inputs.
 - The FFT block test ties ``scan_en`` low, so the bank gates' test path is covered only by scan shift
   through the eight chains in netlist simulation.
 

@@ -43,6 +43,11 @@ release 2.0, 16 lanes    GDS, whole sign-off    +0.924    -        +0.084    - /
                          drc, lvs, mutants
 release 2.1, 16 lanes    GDS, whole sign-off    +0.846    -        +0.106    - / -        0      2,035,871
 2.1 failing cases        GDS, failing cases     -         -        -         - / -        -      2,035,871
+2.2 ECO, first           ECO, sign-off timing   +0.734    -        +0.093    - / -        -      2,041,187
+                         and layout checks
+2.2 ECO, fanout buffers  GDS, whole sign-off    +0.733    -        +0.085    - / -        0      2,041,251
+2.2 closing run          GDS, whole sign-off    +0.757    -        +0.106    - / -        0      2,041,251
+release 2.2, --release   GDS, release run       +0.757    -        +0.106    - / -        0      2,041,251
 =======================  =====================  ========  =======  ========  ===========  =====  ================
 
 The sign-off row takes its timing from the sign-off parasitics at each corner, and its DRC
@@ -55,7 +60,10 @@ repair, and its area is that of the same database. The 16-lane closing run passe
 GDS with the changed fill and ended ``SIGNOFF FAIL`` only on its two pending rows, which matched
 nothing and were then removed (``lanes16_route.rst``). The 16-lane scan_en row needs 10.835 ns before
 the edge, over the 8-lane rule of 10 ns, and the grade has its own rule of 11 ns. The row of release
-2.1's failing cases shows its checks failing on broken inputs, so it has no figures of its own.
+2.1's failing cases shows its checks failing on broken inputs, so it has no figures of its own. The
+release 2.2 rows are ECO layouts on release 2.1's strapped database, timed by the sign-off; the first
+failed electrical on fanout, the second ran before the patched testbench existed and failed the bench
+checks only, and the closing run gave ``SIGNOFF PASS`` (``eco_flip.rst``).
 
 Records:
 
@@ -107,6 +115,10 @@ Records:
 - ``release_2_1.rst``: release 2.1, ``make signoff`` from a fresh clone, with its whole sign-off, its
   ``--release`` run, its own checks and views, and releases 1.2 and 2.0 compared with their released
   files.
+- ``flip_bench.rst``: release 2.2's patched testbench, model and cases, its failing cases, coverage
+  and mutants.
+- ``eco_flip.rst``: release 2.2, the flip point as a functional ECO on release 2.1's layout, its three
+  layouts, its sign-off and its figures beside release 2.1's.
 - ``lanes16_lp_fails.rst``: the failing cases of the clock tree, ``scan_en`` and read-back checks run on
   release 2.1, the figures and clock gate count that follow the grade, and their place in ``make
   signoff``.

@@ -6,66 +6,68 @@ matched filter and a 128-point FFT across sub-blocks, and keeps the eight strong
 Doppler cells for the host, which reads them through a daisy-chained register ring. The core runs at
 102.4 MHz in a die of 2,570.40 um square with ten SRAMs and 52 pads.
 
-<img src="doc/images/lanes16_lp_routed.png" alt="Routed layout of release 2.1" width="330">
+<img src="doc/images/lanes16_flip_cells.png" alt="Release 2.2, with the ECO's new cells in red" width="330">
 
-The current release is 2.1, the 16-lane grade with banked FFT delay lines (`design_lanes16_lp.json`,
-`signoff/badalona_acq_lanes16_lp.toml`, layout in `build/lanes16_lp/`). It searches 2,048 code offsets
-in 524,288 cycles and is **signed off**. The 8-lane grade, release 1.2, comes from the same RTL and is
-**not signed off**. Every release, with its changes, figures and status, is in
+The current release is 2.2, the 16-lane grade with banked FFT delay lines and a flip point that the
+host sets (`SEARCH_FLIP`, `doc/interface.rst`). It is release 2.1's routed and strapped layout with
+388 cells added by a functional ECO (`eco/`, `runs/eco_flip.rst`); the picture marks them in red.
+It searches 2,048 code offsets in 524,288 cycles and is **signed off** under
+`signoff/badalona_acq_lanes16_flip.toml`, layout in `build/eco_flip/`. Release 2.1 stays signed off
+and rebuilds byte for byte. The 8-lane grade, release 1.2, comes from the same RTL and is **not
+signed off**. Every release, with its changes, figures and status, is in
 [doc/releases.rst](doc/releases.rst).
 
-## Targets of release 2.1
+## Targets of release 2.2
 
-The figures come from `make signoff` on a fresh clone of commit 0e85928, recorded in
-[runs/release_2_1.rst](runs/release_2_1.rst). The sign-off's own figures are also the
-`badalona_acq_lanes16_lp` rows of [runs/signoff.csv](runs/signoff.csv). SRAM figures rest on the kit's
-Liberty views and are estimates.
+The sign-off figures come from the closing run with `--record` (then `--release`, once) on the
+layout that commit fb724b2 builds, the others from `make LANES=16 FFT_BANKED=1 flip-checks` on the same layout and
+the closing run's parasitics, all recorded in [runs/eco_flip.rst](runs/eco_flip.rst) with release
+2.1's figures beside them. SRAM figures rest on the kit's Liberty views and are estimates.
 
-| target | limit | measured | check | run |
+| target | limit | measured | release 2.1 | check |
 |---|---|---|---|---|
-| functional clock, slow corner, 5% OCV | 102.4 MHz, setup slack >= 0 | +0.846 ns | sign-off slack | `release_2_1.rst`, `signoff.csv` |
-| scan shift and capture clock | 25 MHz | +2.704 ns | sign-off slack | `release_2_1.rst` |
-| hold, slow and fast corners, every mode | >= 0 | +0.294 ns slow, +0.106 ns fast | sign-off slack | `release_2_1.rst`, `signoff.csv` |
-| core clock insertion from the pad, each edge, every mode | <= 3.5 ns | rise 2.858 ns, fall 3.357 ns (margins 0.642, 0.143 ns) | `make clock-tree-signoff` | `release_2_1.rst` |
-| core clock skew by midpoint, each edge, every mode | < 0.6 ns | rise 0.298 ns, fall 0.293 ns | `make clock-tree-signoff` | `release_2_1.rst` |
-| flops behind a clock gate, gating levels | >= 90%, at most 2 | 92.9%, 2 | `make gating-share` | `release_2_1.rst` |
-| armed idle standard-cell power / full search | <= 15% | 5.9% (2.90 of 49.45 mW) | `make power-ratio` | `release_2_1.rst` |
-| capture (0.4 ms) standard-cell power / full search | <= 25% | 9.2% (4.56 of 49.45 mW) | `make power-ratio` | `release_2_1.rst` |
-| SRAM enabled or clocked in idle | none | none | `make sram-idle` | `release_2_1.rst` |
-| static IR drop at 1.25x full-search power, six core pad pairs | <= 2% per rail | 0.377% VDD, 0.512% VSS | `make straps-ir` | `release_2_1.rst` |
-| static IR drop at full-search power | <= 1.6% (locked) | 0.303% VDD, 0.415% VSS | sign-off ir | `release_2_1.rst` |
-| hold buffers | < 8% of cell area | 1.51% (291 inserted by the ECO stage) | `make hold-area` | `release_2_1.rst`, `lanes16_lp_route.rst` |
-| full-search standard-cell power, typical, passes 1 to 7 | <= 57.6 mW (the release's own) | 49.45 mW, 51.60 mW with SRAMs and pads | `make power-target power-units` | `release_2_1.rst` |
-| sign-off `power_mw`, the testbench's window | <= 59.2 mW | 51.49 mW | sign-off goals | `release_2_1.rst`, `signoff.csv` |
-| pass spacing | 4,096 cycles | 4,096 | bench `FIGURE pass_cycles` | `signoff.csv` |
-| 2,048-offset search in a sequence | <= 524,288 cycles (locked) | 524,288 | bench `FIGURE search_cycles` | `release_2_1.rst`, `signoff.csv` |
-| synthesized cells | about 30,000 (ceiling 60,000) | 36,226 logic, 38,365 in all | sign-off size | `release_2_1.rst`, `signoff.csv` |
-| utilization | 52.9% at the floorplan (the release's own) | 52.9% at the floorplan, 59.8% routed | floorplan check, sign-off placement | `lanes16_lp_trial.rst`, `release_2_1.rst` |
-| die | square, with seal ring and fill | 2,570.40 um, 6.607 mm2 | sign-off placement | `signoff.csv` |
-| DRC with the kit's extra rules, LVS | clean | no marker on 863 rules, LVS 25 of 25 | sign-off drc, lvs | `release_2_1.rst` |
-| memory BIST in netlist simulation | pass | pass, with the stuck-bit cases | sign-off gatesim | `release_2_1.rst` |
-| scan shift through the 8 chains, four-state reset | pass | pass | `make scan-shift`, `make reset-x` | `release_2_1.rst` |
-| whole sign-off and `--release` run | `SIGNOFF PASS` | `SIGNOFF PASS`, 29 passed, no pending row | `signoff run` | `release_2_1.rst` |
-
-The run records are in `runs/`. Pulse widths, the pad's distortion, the views' read-back, the
-stricter antenna deck, the `scan_en` rule, the mutants and the coverage are in `doc/releases.rst`.
+| functional clock, slow corner, 5% OCV | 102.4 MHz, setup slack >= 0 | +0.757 ns | +0.846 ns | sign-off slack |
+| scan shift and capture clock | 25 MHz | +2.704 ns | +2.704 ns | sign-off slack |
+| hold, slow and fast corners, every mode | >= 0 | +0.291 ns slow, +0.106 ns fast | +0.294, +0.106 ns | sign-off slack |
+| core clock insertion, each edge, every mode | within 20 ps of 2.1, <= 3.5 ns | rise 2.858 ns, fall 3.357 ns | 2.858, 3.357 ns | `flip-checks` (clock) |
+| core clock skew by midpoint, each edge | < 0.6 ns | rise 0.298 ns, fall 0.293 ns | 0.298, 0.293 ns | `flip-checks` (clock) |
+| full-search standard-cell power, typical | within 1% of 49.45 mW | 49.635 mW (+0.37%) | 49.45 mW | `make power-near` |
+| capture and armed idle against full search | <= 25%, <= 15% | 9.4%, 6.0% | 9.2%, 5.9% | `make power-ratio` |
+| SRAM enabled or clocked in idle, flops gated | none, >= 90% | none, 92.7% | none, 92.9% | `make sram-idle gating-share` |
+| hold buffers | < 8% of cell area | 1.50% | 1.51% | `make hold-area` |
+| drop at 1.25x full search, six pad pairs | <= 2% per rail | 0.379% VDD, 0.514% VSS | 0.377%, 0.512% | `flip-ir` |
+| the same, worst with one pair unbonded | <= 2% per rail | 0.471% VDD, 0.590% VSS | 0.469%, 0.588% | `flip-unbonded` |
+| sign-off static drop, pad straps | <= 1.6% (locked), 12 of 12 | 0.305% VDD, 0.416% VSS; 12 of 12 | 0.303%, 0.415% | sign-off ir, `flip-ir` |
+| sign-off `power_mw` | <= 59.2 mW | 51.67 mW | 51.49 mW | sign-off goals |
+| 2,048-offset search in a sequence | <= 524,288 cycles (locked) | 524,288 | 524,288 | bench `FIGURE search_cycles` |
+| cells added by the ECO | <= 500, none moved | 388 added, 10 removed, 0 moved or resized | - | sign-off frozen |
+| utilization | the floorplan's 52.9% and about 0.15 points | +0.16 points; 60.0% routed | 59.8% routed | sign-off placement |
+| scan shift through 8 chains, `scan_en` rule, reset | pass, 10 ns and 2.5 ns | pass, 3.154 and 1.483 ns, pass | 3.125, 1.238 ns | `scan-shift`, `scan-enable-arrival`, `reset-x` |
+| memory BIST in netlist simulation | pass | pass, 24 of 24 | pass | sign-off gatesim |
+| views' read-back, stricter antenna deck | pass | 822 rows worst +0.000 ns, no marker | the same | `flip-handoff`, `antenna-strict` |
+| DRC with the kit's extra rules, LVS | clean | no marker on 863 rules, LVS 25 of 25 | clean | sign-off drc, lvs |
+| coverage, mutants | 90% and 90%, 85% and 70% | 98.1% and 95.6%, 26/30 and 18/20 | 97.8, 95.0%, 26/30, 18/20 | sign-off coverage, mutants |
+| whole sign-off and `--release` run | `SIGNOFF PASS` | `SIGNOFF PASS`, 30 passed; `--release` 31 passed | `SIGNOFF PASS` | `signoff run` |
 
 ## Status
 
-Release 2.1 is signed off and its hand-off views are written in `build/handoff_lanes16_lp/`. Release
-2.0 stays reproducible, and `make signoff` compares its rebuilt netlist and DEFs with its released
-files byte for byte. Release 2.2, a flip point that the host sets (`SEARCH_FLIP`), is in progress as a
-functional ECO on release 2.1's layout (`eco/flip_rtl.patch`, `doc/plan.rst`). It has no layout or
-result yet.
+Release 2.2 is signed off: the closing run gave `SIGNOFF PASS` with 30 checks passed and no pending
+row, and `--release` passed once after it. Its views are written in `build/handoff_lanes16_flip/`,
+with the pinout equal to release 2.1's. The patched testbench passes on the patched RTL and in the
+sign-off's netlist simulation, and fails on release 2.1's RTL and on a variant that takes the flip
+point at read time (`runs/flip_bench.rst`). Releases 1.2, 2.0 and 2.1 rebuild byte for byte, which
+`make signoff` checks against `runs/released_*.sha256`.
 
 Open and weak points:
 
+- `make signoff` has not been run on a fresh clone since release 2.2 joined it; the last such run is
+  release 2.1's (`runs/release_2_1.rst`).
 - Release 1.2 is not signed off. Its mutation score stays at 25 of 30 caught against 26 needed after
-  three attempts (`signoff/pending`, `runs/r02_mutants.rst`), and its `--release` run fails on that
-  row alone.
-- The falling edge of core_clk keeps 0.143 ns of its 3.5 ns insertion limit in every mode.
-- At release 2.1 only the power target, the pinout and the released-file comparison were seen to fail
-  on bad inputs. The failing cases of the clock, `scan_en`, views and power-ratio checks ran at 8 lanes.
+  three attempts (`signoff/pending`, `runs/r02_mutants.rst`).
+- The falling edge of core_clk keeps 0.143 ns of its 3.5 ns insertion limit in every mode, as in
+  release 2.1.
+- The ECO copies whole cones, so 307 of its 388 cells repeat logic that the layout holds, and its
+  loads on `state[2]` cost the worst setup path 0.089 ns.
 - The FFT block test ties `scan_en` low, so the bank gates' test path is covered only by scan shift
   in netlist simulation.
 - Under `--release` the sign-off runs the main DRC deck alone, so the kit's extra rules passed only in
@@ -73,19 +75,18 @@ Open and weak points:
 - Not run: LVS of the netlist with supplies, the drop with two pad pairs unbonded, the drop in the
   capture and idle runs, and the extra DRC rules under release 1.0's configuration.
 
-The figures above come from commit 0e85928. Later commits change documents, and commit 1e0b636 adds
-release 2.2's patch and sign-off configuration, which no target of releases 1.2 to 2.1 reads.
-
 ## Use
 
 The test command is `make test`, which CI runs through `.ci/run`. It runs the model test and, for
 each grade, the sign-off's lock, design and bench checks (coverage and mutants too at 8 lanes), the
 flow through placement with its checks, the equivalence of the placed netlist to the RTL and the early
 sign-off. The 8-lane side adds the floorplan check's failing case, the gating share and the testbench
-with assertions, and the 16-lane side runs release 2.1 and the FFT block test with its failing case.
-`make signoff` rebuilds both grades to GDS from a clean checkout, runs the project's own checks and
-the sign-off, and compares the released grades with their files. Stage and check targets take
-`LANES=16 FFT_BANKED=1` for release 2.1 and `LANES=16` for release 2.0.
+with assertions, and the 16-lane side runs release 2.1, the FFT block test with its failing case,
+and release 2.2's patched bench with its failing cases (`make flip-bench flip-bench-fails`).
+`make signoff` rebuilds both grades to GDS from a clean checkout, runs release 2.2's ECO, the
+project's own checks and the sign-offs, and compares the released grades with their files. Stage and
+check targets take `LANES=16 FFT_BANKED=1` for releases 2.1 and 2.2 (targets `flip-*`) and
+`LANES=16` for release 2.0.
 
 The project needs the installed `signoff` command, which is the sign-off, and the team's synthesis,
 layout, simulation and equivalence tools. [tools/README.rst](tools/README.rst) gives their versions and
