@@ -127,11 +127,10 @@ flip-unbonded: $(IR_POWER)
 	grep -H "^power: .* worst drop\|^IR-SCALED" $(foreach pair,$(SUPPLY_PAIRS),$(FLIP_IR)/unbonded/$(pair)/ir_scaled.log)
 
 # VIEWS
-# The views of release 2.2, their read-back, its pinout against the released table, and the
-# power and drop reports.
+# The views of release 2.2, their read-back, its pinout against the released table, the views
+# check's failing cases on copies of them, and the power and drop reports.
 flip-handoff:
-	$(MAKE) handoff
-	$(MAKE) handoff-budgets pinout-grades
+	$(MAKE) handoff handoff-budgets pinout-grades handoff-fails
 	rm -rf $(FLIP_HANDOFF)/reports && mkdir -p $(FLIP_HANDOFF)/reports/power $(FLIP_HANDOFF)/reports/ir
 	$(foreach run,search capture idle,cp $(FLIP_POWER)/$(run).rpt $(FLIP_POWER)/units_$(run).txt $(FLIP_HANDOFF)/reports/power/$(newline))
 	cp $(FLIP_POWER)/power_ratio.txt $(FLIP_POWER)/sram_idle.txt $(FLIP_HANDOFF)/reports/power/

@@ -160,6 +160,14 @@ of the tree, two stages nearer the pad than the tree's own leaves; the rule of 2
 Power rose by 0.18 mW, in the partial-sum store (+0.073 mW), the sequencer (+0.064 mW) and the clock
 network (+0.036 mW), which take the new registers, and the ungated ones raise armed idle by 0.08 mW.
 
+The views check's failing cases ran on copies of release 2.2's views (``make ... handoff-fails`` with
+the ECO's views, now part of ``flip-handoff``): a netlist without ``ring_latch``, an empty typical
+SPEF, a missing LEF, a missing and a swapped capture-mode Liberty view each failed for its own
+reason, for example::
+
+   HANDOFF FAIL: badalona_acq.v: lacks signal port ring_latch
+   HANDOFF FAIL: badalona_acq_capture_slow_1p08V_125C.lib: library badalona_acq_shift_slow_1p08V_125C, not badalona_acq_capture_slow_1p08V_125C of capture mode
+
 Picture
 -------
 
