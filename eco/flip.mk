@@ -85,7 +85,9 @@ FLIP_PARASITICS := build/signoff/lanes16_flip/full/parasitics
 FLIP_POWER := $(FLIP)/power
 FLIP_HANDOFF := build/handoff_lanes16_flip
 FLIP_POWER_NEAR := 49.45 1.0
-flip_make = $(MAKE) LANES=16 FFT_BANKED=1 STRAPS_DB=$(FLIP)/9_flip STRAPS_GDS=$(FLIP)/9_final.gds \
+# The strapped layout's variables are set only where a target reads them, since a prerequisite
+# that writes release 2.1's straps would otherwise write them over the ECO's layout.
+flip_make = $(MAKE) LANES=16 FFT_BANKED=1 \
   SIGNOFF_PARASITICS=$(FLIP_PARASITICS) CHECKS_BUILD=$(FLIP_CHECKS) CLOCK_TREE_OUT=$(FLIP_CHECKS) \
   ROUTED_DEF=$(FLIP)/9_flip.def ROUTED_NETLIST=$(FLIP)/9_flip.v POWER_BUILD=$(FLIP_POWER) POWER_VERSION=2 \
   HANDOFF_DIR=$(FLIP_HANDOFF) HANDOFF_PROBE=build/handoff_probe_lanes16_flip HANDOFF_LAYOUT=$(FLIP)/9_flip \
@@ -101,11 +103,12 @@ flip-checks-layout: flip-gds
 	$(flip_make) reset-x SYNTH_NETLIST=$(FLIP)/9_flip.v
 	$(flip_make) power-ratio power-near power-near-fails sram-idle hold-area power-units POWER_NEAR="$(FLIP_POWER_NEAR)"
 	$(flip_make) flip-ir flip-unbonded
-	$(flip_make) antenna-strict ANTENNA_DIR=$(FLIP_CHECKS)/antenna_strict
+	$(MAKE) LANES=16 FFT_BANKED=1 gds pad-straps-gds
+	$(flip_make) antenna-strict ANTENNA_GDS=$(FLIP)/9_final.gds ANTENNA_DIR=$(FLIP_CHECKS)/antenna_strict
 
 # Checks on the whole sign-off run's parasitics, and the views.
 flip-checks-timing:
-	$(flip_make) clock-tree-signoff scan-enable-arrival
+	$(flip_make) clock-tree-signoff scan-enable-arrival STRAPS_DB=$(FLIP)/9_flip
 	$(flip_make) flip-handoff
 
 flip-checks: flip-checks-layout flip-checks-timing
