@@ -70,7 +70,8 @@ of lines and 95.6% of branches, and the mutants 26 of 30 and 18 of 20, the survi
 
 Open and weak points of release 2.2:
 
-- ``make signoff`` with release 2.2 in it has not been run on a fresh clone.
+- ``make signoff`` with release 2.2 in it has not been run whole on a fresh clone. Release 2.2's chain
+  of it ran on a fresh clone of fb724b2 and passed (``runs/release_2_2.rst``).
 - The ECO copies the new registers' fan-in whole, so 307 of its cells repeat logic that the layout
   already holds, and one more load on ``u_core.u_sequencer.state[2]`` costs the worst setup path
   0.089 ns (+0.757 ns, from release 2.1's +0.846 ns).

@@ -117,6 +117,8 @@ Records:
   files.
 - ``flip_bench.rst``: release 2.2's patched testbench, model and cases, its failing cases, coverage
   and mutants.
+- ``release_2_2.rst``: release 2.2's chain of ``make signoff`` on a fresh clone, and the fault of the
+  scripts that it found.
 - ``eco_flip.rst``: release 2.2, the flip point as a functional ECO on release 2.1's layout, its three
   layouts, its sign-off and its figures beside release 2.1's.
 - ``lanes16_lp_fails.rst``: the failing cases of the clock tree, ``scan_en`` and read-back checks run on

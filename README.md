@@ -60,8 +60,9 @@ point at read time (`runs/flip_bench.rst`). Releases 1.2, 2.0 and 2.1 rebuild by
 
 Open and weak points:
 
-- `make signoff` has not been run on a fresh clone since release 2.2 joined it; the last such run is
-  release 2.1's (`runs/release_2_1.rst`).
+- The whole `make signoff` has not been run on a fresh clone since release 2.2 joined it (about five
+  hours); release 2.2's chain of it ran on a fresh clone of fb724b2 and passed in 138 minutes
+  (`runs/release_2_2.rst`), and the last whole run is release 2.1's (`runs/release_2_1.rst`).
 - Release 1.2 is not signed off. Its mutation score stays at 25 of 30 caught against 26 needed after
   three attempts (`signoff/pending`, `runs/r02_mutants.rst`).
 - The falling edge of core_clk keeps 0.143 ns of its 3.5 ns insertion limit in every mode, as in
