@@ -1,6 +1,6 @@
 --- a/rtl/acq_core.sv
 +++ b/rtl/acq_core.sv
-@@ -44,6 +44,7 @@
+@@ -45,6 +45,7 @@ module acq_core #(
    logic        cmd_valid;
    logic [3:0]  cmd_code;
    logic [5:0]  cfg_prn;
@@ -8,7 +8,7 @@
    logic [10:0] cfg_offset;
    logic [8:0]  cfg_passes;
    logic [31:0] cfg_nco;
-@@ -84,6 +85,7 @@
+@@ -85,6 +86,7 @@ module acq_core #(
    logic [11:0] pass_cycle;
    logic [10:0] pass_offset;
    logic        pass_last;
@@ -16,7 +16,7 @@
    logic [8:0]  pass_number;
    logic [3:0]  search_number;
    logic        pass_end;
-@@ -193,6 +195,7 @@
+@@ -195,6 +197,7 @@ module acq_core #(
      .cfg_offset        (cfg_offset),
      .cfg_passes        (cfg_passes),
      .cfg_nco           (cfg_nco),
@@ -24,7 +24,7 @@
      .core_reset_bit    (core_reset_bit),
      .sample_reset_bit  (sample_reset_bit),
      .sample_reset_core (sample_reset_core),
-@@ -227,6 +230,7 @@
+@@ -229,6 +232,7 @@ module acq_core #(
      .cfg_offset        (cfg_offset),
      .cfg_passes        (cfg_passes),
      .cfg_nco           (cfg_nco),
@@ -32,7 +32,7 @@
      .sample_reset_core (sample_reset_core),
      .word_arriving     (word_arriving),
      .capture_started   (capture_started),
-@@ -256,6 +260,7 @@
+@@ -258,6 +262,7 @@ module acq_core #(
      .pass_cycle        (pass_cycle),
      .pass_offset       (pass_offset),
      .pass_last         (pass_last),
@@ -40,7 +40,7 @@
      .pass_number       (pass_number),
      .search_number     (search_number),
      .seek_start        (seek_start),
-@@ -339,6 +344,7 @@
+@@ -342,6 +347,7 @@ module acq_core #(
      .peak_abort        (peak_abort),
      .pass_offset       (pass_offset),
      .pass_last         (pass_last),
@@ -50,7 +50,7 @@
      .pass_end          (pass_end),
 --- a/rtl/acq_psum_store.sv
 +++ b/rtl/acq_psum_store.sv
-@@ -13,6 +13,7 @@
+@@ -14,6 +14,7 @@ module acq_psum_store #(
    input  logic                peak_abort,
    input  logic [10:0]         pass_offset,
    input  logic                pass_last,
@@ -58,7 +58,7 @@
    input  logic [8:0]          pass_number,
    input  logic [3:0]          search_number,
    output logic                pass_end,
-@@ -121,6 +122,7 @@
+@@ -122,6 +123,7 @@ module acq_psum_store #(
    // PASS ATTRIBUTES
    logic [10:0] buffer_offset [2];
    logic        buffer_last [2];
@@ -66,7 +66,7 @@
    logic [12:0] buffer_tag [2];
  
    always_ff @(posedge clk or negedge rst_n) begin
-@@ -128,11 +130,13 @@
+@@ -129,11 +131,13 @@ module acq_psum_store #(
        for (int b = 0; b < 2; b++) begin
          buffer_offset[b] <= '0;
          buffer_last[b] <= 1'b0;
@@ -80,7 +80,7 @@
        buffer_tag[write_buffer] <= {search_number, pass_number};
      end
    end
-@@ -217,12 +221,14 @@
+@@ -218,12 +222,14 @@ module acq_psum_store #(
    logic [1:0]           stage_bank [3];
    logic [LANE_BITS-1:0] stage_lane [3];
    logic [6:0]           stage_sub_block [3];
@@ -95,7 +95,7 @@
        for (int i = 0; i < 3; i++) begin
          stage_bank[i] <= '0;
          stage_lane[i] <= '0;
-@@ -234,6 +240,7 @@
+@@ -235,6 +241,7 @@ module acq_psum_store #(
        stage_valid <= {stage_valid[1:0], read_active};
        stage_buffer <= {stage_buffer[1:0], read_buffer};
        stage_flip <= {stage_flip[1:0], read_flip};
@@ -103,7 +103,7 @@
        stage_bank[0] <= read_bank;
        stage_lane[0] <= read_lane;
        stage_sub_block[0] <= read_sub_block;
-@@ -282,7 +289,7 @@
+@@ -284,7 +291,7 @@ module acq_psum_store #(
      end else if (stage_valid[2] & search_active) begin
        fft_valid <= 1'b1;
        fft_first <= (stage_sub_block[2] == 7'd0);
@@ -114,7 +114,7 @@
        fft_tag <= {epoch, buffer_last[stage_buffer[2]], stage_flip[2], 4'(stage_lane[2]),
 --- a/rtl/acq_ring.sv
 +++ b/rtl/acq_ring.sv
-@@ -21,6 +21,7 @@
+@@ -21,6 +21,7 @@ module acq_ring #(
    output logic [10:0]   cfg_offset,
    output logic [8:0]    cfg_passes,
    output logic [31:0]   cfg_nco,
@@ -122,7 +122,7 @@
    output logic          core_reset_bit,
    output logic          sample_reset_bit,
    output logic          sample_reset_core,
-@@ -53,6 +54,7 @@
+@@ -53,6 +54,7 @@ module acq_ring #(
    localparam logic [6:0] ADDR_SEARCH_PASSES = 7'h04;
    localparam logic [6:0] ADDR_CODE_NCO = 7'h05;
    localparam logic [6:0] ADDR_COMMAND = 7'h06;
@@ -130,7 +130,7 @@
    localparam logic [6:0] ADDR_STATUS = 7'h08;
    localparam logic [6:0] ADDR_BIST = 7'h09;
    localparam logic [6:0] ADDR_SIGNATURE = 7'h0A;
-@@ -66,7 +68,7 @@
+@@ -66,7 +68,7 @@ module acq_ring #(
    localparam logic [3:0] CMD_RELEASE = 4'd5;
    localparam logic [3:0] CMD_CLEAR_FLAGS = 4'd6;
  
@@ -139,7 +139,7 @@
    localparam logic [8:0] PASSES_RESET = 9'(2048 / LANES);
  
    // RING DOMAIN REGISTERS
-@@ -76,6 +78,7 @@
+@@ -76,6 +78,7 @@ module acq_ring #(
    logic [10:0] search_offset;
    logic [8:0]  search_passes;
    logic [31:0] code_nco;
@@ -147,7 +147,7 @@
    logic [3:0]  command;
    logic        cmd_request;               // toggles once per command sent
    logic        cmd_ack;
-@@ -157,6 +160,7 @@
+@@ -157,6 +160,7 @@ module acq_ring #(
        ADDR_SEARCH_OFFSET: read_data = {21'd0, search_offset};
        ADDR_SEARCH_PASSES: read_data = {23'd0, search_passes};
        ADDR_CODE_NCO:      read_data = code_nco;
@@ -155,9 +155,9 @@
        ADDR_STATUS: begin
          read_data[2:0] = copy_state;
          read_data[3] = copy_snapshot_valid;
-@@ -209,7 +213,8 @@
-   assign command_refused = command_write & command_for_core & (control[0] | command_outstanding | ((frame_code == CMD_ARM) & control[1]));
-   assign command_send = command_write & ((command_for_core & ~command_refused) | ((frame_code == CMD_CLEAR_FLAGS) & ~control[0] & ~command_outstanding));
+@@ -211,7 +215,8 @@ module acq_ring #(
+                                             | ((command_for_core | (frame_code == CMD_CLEAR_FLAGS)) & command_outstanding));
+   assign command_send = command_write & ~command_refused & (command_for_core | ((frame_code == CMD_CLEAR_FLAGS) & ~control[0]));
  
 -  assign config_write = latch_write & ((frame_address == ADDR_SEARCH_PRN) | (frame_address == ADDR_SEARCH_OFFSET) | (frame_address == ADDR_SEARCH_PASSES) | (frame_address == ADDR_CODE_NCO));
 +  assign config_write = latch_write & ((frame_address == ADDR_SEARCH_PRN) | (frame_address == ADDR_SEARCH_OFFSET) | (frame_address == ADDR_SEARCH_PASSES) | (frame_address == ADDR_CODE_NCO)
@@ -165,7 +165,7 @@
    assign config_refused = config_write & command_outstanding;
  
    assign release_now = command_write & (frame_code == CMD_RELEASE);
-@@ -241,6 +246,7 @@
+@@ -243,6 +248,7 @@ module acq_ring #(
        search_offset <= '0;
        search_passes <= PASSES_RESET;
        code_nco <= 32'h3FF00000;
@@ -173,7 +173,7 @@
      end else if (config_write & ~command_outstanding) begin
        if (frame_address == ADDR_SEARCH_PRN) begin
          search_prn <= frame_data[5:0];
-@@ -254,6 +260,9 @@
+@@ -256,6 +262,9 @@ module acq_ring #(
        if (frame_address == ADDR_CODE_NCO) begin
          code_nco <= frame_data;
        end
@@ -183,7 +183,7 @@
      end
    end
  
-@@ -407,6 +416,7 @@
+@@ -409,6 +418,7 @@ module acq_ring #(
    assign cfg_offset = search_offset;
    assign cfg_passes = search_passes;
    assign cfg_nco = code_nco;
@@ -193,7 +193,7 @@
      .clk   (clk_core),
 --- a/rtl/acq_sequencer.sv
 +++ b/rtl/acq_sequencer.sv
-@@ -12,6 +12,7 @@
+@@ -12,6 +12,7 @@ module acq_sequencer #(
    input  logic [10:0] cfg_offset,
    input  logic [8:0]  cfg_passes,
    input  logic [31:0] cfg_nco,
@@ -201,7 +201,7 @@
    input  logic        sample_reset_core,
  
    // unit events
-@@ -51,6 +52,7 @@
+@@ -51,6 +52,7 @@ module acq_sequencer #(
    output logic [11:0] pass_cycle,
    output logic [10:0] pass_offset,
    output logic        pass_last,
@@ -209,7 +209,7 @@
    output logic [8:0]  pass_number,
    output logic [3:0]  search_number,
  
-@@ -100,11 +102,13 @@
+@@ -100,11 +102,13 @@ module acq_sequencer #(
    logic [5:0]  run_prn;
    logic [8:0]  run_passes;
    logic [31:0] run_nco;
@@ -223,7 +223,7 @@
  
    // timeline
    logic [11:0] cycle;
-@@ -161,7 +165,7 @@
+@@ -161,7 +165,7 @@ module acq_sequencer #(
    assign cmd_clear = cmd_valid & (cmd_code == CMD_CLEAR_FLAGS);
  
    assign search_valid = (cfg_prn >= 6'd1) & (cfg_prn <= 6'd32) & (cfg_passes >= 9'd1)
@@ -232,7 +232,7 @@
  
    logic pass_free;
    logic take_arm;
-@@ -275,17 +279,20 @@
+@@ -275,17 +279,20 @@ module acq_sequencer #(
        run_prn <= 6'd1;
        run_passes <= 9'd1;
        run_nco <= '0;
@@ -253,7 +253,7 @@
      end else begin
        if (take_queue) begin
          queued <= 1'b1;
-@@ -293,12 +300,14 @@
+@@ -293,12 +300,14 @@ module acq_sequencer #(
          queue_first <= cfg_offset;
          queue_passes <= cfg_passes;
          queue_nco <= cfg_nco;
@@ -268,7 +268,7 @@
        end
      end
    end
-@@ -463,6 +472,7 @@
+@@ -463,6 +472,7 @@ module acq_sequencer #(
    assign pass_cycle = cycle;
    assign pass_offset = offset[10:0];
    assign pass_last = ~more_passes;

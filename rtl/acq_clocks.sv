@@ -23,6 +23,7 @@ module acq_clocks (
   output logic clk_fft,
   output logic clk_peak,
   output logic clk_bist,
+  output logic fft_running,
   output logic rst_core_n,
   output logic rst_core_hs_n,
   output logic rst_sample_n,
@@ -140,6 +141,8 @@ module acq_clocks (
     .scan_en (scan_en),
     .gclk    (clk_psum)
   );
+
+  assign fft_running = root_fft;
 
   acq_clock_gate u_gate_fft (
     .clk     (clk_core),

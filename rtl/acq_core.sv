@@ -32,6 +32,7 @@ module acq_core #(
   logic clk_mf;
   logic clk_psum;
   logic clk_fft;
+  logic fft_running;
   logic clk_peak;
   logic clk_bist;
   logic rst_core_n;
@@ -164,6 +165,7 @@ module acq_core #(
     .clk_mf           (clk_mf),
     .clk_psum         (clk_psum),
     .clk_fft          (clk_fft),
+    .fft_running      (fft_running),
     .clk_peak         (clk_peak),
     .clk_bist         (clk_bist),
     .rst_core_n       (rst_core_n),
@@ -336,6 +338,7 @@ module acq_core #(
     .scan_en           (scan_en),
     .seq_state         (st_state),
     .search_active     (search_active),
+    .fft_running       (fft_running),
     .peak_abort        (peak_abort),
     .pass_offset       (pass_offset),
     .pass_last         (pass_last),

@@ -10,6 +10,7 @@ module acq_psum_store #(
   // sequencer
   input  logic [2:0]          seq_state,
   input  logic                search_active,
+  input  logic                fft_running,       // the FFT clock passes the next edge
   input  logic                peak_abort,
   input  logic [10:0]         pass_offset,
   input  logic                pass_last,
@@ -160,11 +161,11 @@ module acq_psum_store #(
       st_signature_tag <= '0;
       pass_end <= 1'b0;
     end else begin
-      pass_end <= write_valid & write_last;
+      pass_end <= search_active & write_valid & write_last;
       if (write_valid) begin
         signature <= signature_next;
       end
-      if (write_valid & write_last) begin
+      if (search_active & write_valid & write_last) begin
         st_signature <= signature_next;
         st_signature_tag <= buffer_tag[write_buffer];
       end
@@ -266,8 +267,9 @@ module acq_psum_store #(
   end
 
   // An abort stops the FFT clock inside a frame. The points that frame still lacks are sent as zeros,
-  // the first on the abort edge itself and the rest once the clock runs again, so the FFT sees whole
-  // frames and the peak drops them by their epoch.
+  // the first on the abort edge itself and the rest once the FFT clock runs again, so the FFT sees whole
+  // frames and the peak drops them by their epoch. The store clock also runs in BIST, when the FFT clock
+  // does not, so the register holds on edges that the FFT does not take.
   logic [6:0] frame_owed;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -288,14 +290,14 @@ module acq_psum_store #(
       fft_tag <= {epoch, buffer_last[stage_buffer[2]], stage_flip[2], 4'(stage_lane[2]),
                   buffer_offset[stage_buffer[2]]};
       frame_owed <= 7'd127 - stage_sub_block[2];
-    end else if (frame_owed != 7'd0) begin
+    end else if (fft_running & (frame_owed != 7'd0)) begin
       fft_valid <= 1'b1;
       fft_first <= 1'b0;
       fft_negate <= 1'b0;
       fft_re <= '0;
       fft_im <= '0;
       frame_owed <= frame_owed - 7'd1;
-    end else begin
+    end else if (fft_running) begin
       fft_valid <= 1'b0;
       fft_first <= 1'b0;
     end

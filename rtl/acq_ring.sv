@@ -204,16 +204,18 @@ module acq_ring #(
   assign command_for_core = (frame_code == CMD_ARM) | (frame_code == CMD_SEARCH) | (frame_code == CMD_ABORT) | (frame_code == CMD_BIST);
   assign command_outstanding = cmd_request ^ cmd_ack;
 
-  // CLEAR_FLAGS is never refused. Its copy to the core is dropped when the core cannot take it, because a
-  // core reset clears cmd_refused anyway.
-  assign command_refused = command_write & command_for_core & (control[0] | command_outstanding | ((frame_code == CMD_ARM) & control[1]));
-  assign command_send = command_write & ((command_for_core & ~command_refused) | ((frame_code == CMD_CLEAR_FLAGS) & ~control[0] & ~command_outstanding));
+  // CLEAR_FLAGS is refused like a command for the core while the previous command is on its way, so that
+  // no flag is cleared in the ring alone. Under core reset it acts in the ring only, since the reset
+  // clears cmd_refused.
+  assign command_refused = command_write & ((command_for_core & (control[0] | ((frame_code == CMD_ARM) & control[1])))
+                                            | ((command_for_core | (frame_code == CMD_CLEAR_FLAGS)) & command_outstanding));
+  assign command_send = command_write & ~command_refused & (command_for_core | ((frame_code == CMD_CLEAR_FLAGS) & ~control[0]));
 
   assign config_write = latch_write & ((frame_address == ADDR_SEARCH_PRN) | (frame_address == ADDR_SEARCH_OFFSET) | (frame_address == ADDR_SEARCH_PASSES) | (frame_address == ADDR_CODE_NCO));
   assign config_refused = config_write & command_outstanding;
 
   assign release_now = command_write & (frame_code == CMD_RELEASE);
-  assign clear_now = command_write & (frame_code == CMD_CLEAR_FLAGS);
+  assign clear_now = command_write & (frame_code == CMD_CLEAR_FLAGS) & ~command_outstanding;
 
   // SHIFT FRAME
   always_ff @(posedge clk_ring or negedge rst_ring_n) begin
