@@ -133,15 +133,16 @@ Board
   the ring registers only through it.
 - ``sample_i`` and ``sample_q`` must be valid at most 110 ns after the rising ``sample_clk`` edge that
   launches them. ``ring_in`` and ``ring_latch`` must be valid at most 45 ns after the rising ``ring_clk``
-  edge, and ``ring_out``, ``done`` and ``frontend_enable`` change at most 40 ns after it, into up to
-  10 pF.
+  edge. ``ring_out``, ``done`` and ``frontend_enable`` are valid at most 60 ns after it (an output
+  delay of 40 ns), into up to 10 pF.
 - ``capture_trigger`` and ``rst_n`` are asynchronous. ``rst_n`` must stay low for at least 1 us with all
   three clocks running.
 - ``test_mode`` and ``scan_en`` must be tied low on a production board. ``scan_out`` then stays low.
 - ``core_clk`` must reach its pad with a transition of at most 3.5 ns (10 to 90% of IOVDD), as
   derived under "Core clock".
 - The ring can be daisy-chained with the front-end's: ``ring_out`` of one part drives ``ring_in`` of
-  the next, and ``ring_latch`` and ``ring_clk`` are shared.
+  the next, and ``ring_latch`` and ``ring_clk`` are shared. A part that follows on the ring must take
+  ``ring_in`` up to 60 ns after the rising ``ring_clk`` edge.
 
 Test access
 -----------

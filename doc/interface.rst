@@ -27,7 +27,8 @@ Ports
    * - ``sample_clk``
      - in
      -
-     - 4.096 MHz sample clock from the front-end
+     - 4.096 MHz sample clock from the front-end. It may stop while no capture runs, and a trigger
+       is taken only while it runs.
    * - ``sample_i[1:0]``, ``sample_q[1:0]``
      - in
      - ``sample_clk``
@@ -71,7 +72,8 @@ Ports
 
 All inputs and outputs are timed at the pins. ``sample_i`` and ``sample_q`` are valid 110 ns after the
 sample clock edge that launches them, ``ring_in`` and ``ring_latch`` 45 ns after the ring clock edge, and
-``ring_out``, ``done`` and ``frontend_enable`` change at most 40 ns after the rising ring clock edge.
+``ring_out``, ``done`` and ``frontend_enable`` are valid at most 60 ns after the rising ring clock edge (an
+output delay of 40 ns).
 
 Samples
 -------
@@ -99,13 +101,15 @@ The ``ARM`` command puts an idle part into the armed state. The capture starts o
 of ``capture_trigger`` that comes while the part is armed. If t is the first rising ``sample_clk`` edge at
 which ``capture_trigger`` is sampled high, sample 0 of the snapshot is the sample taken at edge t + 2, and
 the capture takes the 32,768 samples from there on. The trigger must stay high for at least two sample
-clock periods. A rising edge that comes before the ``ARM`` frame is latched, or less than 1 us after, may
-or may not be taken. A trigger that is already high when the part is armed starts nothing until it falls
-and rises again. Trigger edges during a capture are ignored.
+clock periods. A rising edge more than one sample clock period before the ``ARM`` frame is latched is
+ignored, and one after that but less than 1 us after the latch edge may or may not be taken. A trigger
+that is already high when the part is armed starts nothing until it falls and rises again. Trigger edges
+during a capture are ignored.
 
-When the last word is stored the part returns to idle with ``STATUS.snapshot_valid`` set. A capture takes
-8 ms plus at most 2 us. The capture works with any sample clock of at most a quarter of the core clock
-frequency, which the testbench uses to shorten runs.
+When the last word is stored the part returns to idle with ``STATUS.snapshot_valid`` set. A capture ends
+within one sample clock period and 1 us after the edge that takes its last sample (t + 32,769), which at
+4.096 MHz is 8 ms plus at most 2 us after the trigger. The capture works with any sample clock of at
+most a quarter of the core clock frequency, which the testbench uses to shorten runs.
 
 Search
 ------
@@ -196,7 +200,12 @@ when that pass has already ended.
 
 A search's result set is ready one pass plus at most 200 core cycles after the end of its last
 matched-filter pass, and ``done`` follows within four ring clock cycles. ``PASS_CYCLES`` holds the number
-of core cycles between the ends of the last two passes.
+of core cycles between the ends of the last two passes. A search with none queued behind it stays in the
+search state until 4,353 core cycles after the last cycle of its last pass, after its result set.
+
+A pass counts once its last sums are stored, 3 core cycles after its cycle 4,095 at 8 lanes and 4 at 16
+lanes. A pass that ``ABORT`` or a reset ends before then is left out of ``pass_count``, ``SIGNATURE``,
+``SIGNATURE_TAG`` and ``PASS_CYCLES`` alike, and its end is not a pass end.
 
 A command reaches the core at most four core cycles after its latch edge. A search of P passes taken
 from idle therefore has its result set ready at most
@@ -248,8 +257,8 @@ For test, each pass leaves a 32-bit signature of all its partial sums. The sums 
 written in groups of eight lanes (g = 0 for lanes 0 to 7, and with 16 lanes g = 1 for lanes 8 to 15). Each group forms a
 192-bit word D from four 48-bit bank words, bank 0 in the lowest bits, where bank m holds
 {I[8g+m+4], Q[8g+m+4], I[8g+m], Q[8g+m]} with each sum in 12 bits and the first named in the highest bits.
-With F the XOR of the six 32-bit slices of D, the signature starts at 0 for each pass and takes every
-group in order (s = 0 to 127, then g) as
+With F the XOR of the six 32-bit slices of D, the signature starts at 0 for each pass and takes the
+groups in the order they are written, for each s from 0 to 127 group 0 and then group 1, as
 
     sig = ((sig << 1) mod 2^32) XOR (0x04C11DB7 if bit 31 of sig was 1, else 0) XOR F
 
@@ -349,12 +358,13 @@ Registers
      - ``SIGNATURE_TAG``
      - RO
      - 0
-     - [8:0] pass number, [15:12] search number
+     - [8:0] pass number p within its search (0 for the first pass), [15:12] search number
    * - 0x0C
      - ``PASS_CYCLES``
      - RO
      - 0
-     - [15:0] cycles between the last two pass ends, 0 until two passes have ended
+     - [15:0] cycles between the last two pass ends, 0 until two passes have ended, held at 65,535
+       when they are further apart
    * - 0x10 + 2i
      - ``RESULT_MAG`` i
      - RO
@@ -387,12 +397,13 @@ bits      name                 meaning
 9         ``core_in_reset``    ``CONTROL.core_reset`` is set
 10        ``sample_in_reset``  ``CONTROL.sample_reset`` is set
 15:12     ``result_seq``       result sets received since reset, mod 16
-24:16     ``pass_count``       passes completed in the running or last search
+24:16     ``pass_count``       passes counted in the running or last search (see Pass timing)
 ========  ===================  ===================================================================
 
 Fields 0 to 4, 7 and 24:16 come from the core clock domain, and the ring receives them in one transfer
-with the result set, the signature and ``PASS_CYCLES``. The ring's copy follows the core within 80 core
-clock cycles of a change. The other fields belong to the ring.
+with the result set, the signature and ``PASS_CYCLES``. The ring's copy follows the core within 84 core
+clock cycles of the latch edge of the command that caused the change, and within 120 of the last cycle of
+the pass that caused it. The other fields belong to the ring.
 
 ``BIST`` bits are numbered by macro: 0 ``u_cap0``, 1 ``u_cap1``, 2 to 5 ``u_ps0_b0`` to ``u_ps0_b3``, 6 to 9
 ``u_ps1_b0`` to ``u_ps1_b3``.
@@ -441,22 +452,24 @@ exactly. Each strong cell would fill two entries of the peak list.
 aborted capture leaves ``snapshot_valid`` clear. An aborted BIST leaves the done bits of the macros it had
 not finished clear.
 
-The ring itself refuses, and flags in ``ring_refused``, a command while ``CONTROL.core_reset`` is set, an
-``ARM`` while ``CONTROL.sample_reset`` is set, and a command or a write to ``SEARCH_PRN``,
-``SEARCH_OFFSET``, ``SEARCH_PASSES``, ``CODE_NCO`` or ``SEARCH_FLIP`` while the previous command is still
-on its way to the core. The last can happen only if the core clock is stopped, because a command
-reaches the core within one frame. A refused write leaves the register as it was. ``RELEASE`` and
-``CLEAR_FLAGS`` act in the ring at once. ``CLEAR_FLAGS`` is also sent to the
-core for ``cmd_refused``.
+The ring itself refuses, and flags in ``ring_refused``, a command other than ``RELEASE`` and
+``CLEAR_FLAGS`` while ``CONTROL.core_reset`` is set, an ``ARM`` while ``CONTROL.sample_reset`` is set, and
+any command except ``RELEASE``, or a write to ``SEARCH_PRN``, ``SEARCH_OFFSET``, ``SEARCH_PASSES``,
+``CODE_NCO`` or ``SEARCH_FLIP``, while the previous command is still on its way to the core. The last can
+happen only if the core clock is stopped, because a command reaches the core within one frame. A refused
+write leaves the register as it was, and a refused ``CLEAR_FLAGS`` clears no flag. ``RELEASE`` and
+``CLEAR_FLAGS`` act in the ring at once, and ``CLEAR_FLAGS`` is also sent to the core for ``cmd_refused``
+unless ``core_reset`` is set.
 
 Memory BIST
 -----------
 
 ``BIST`` runs March C- on all ten SRAMs at once: ascending write 0, ascending read 0 and write 1,
 ascending read 1 and write 0, descending read 0 and write 1, descending read 1 and write 0, and a final
-read 0, on whole words. The 1,024-word macros take about 10,300 core cycles and the 256-word macros
-about 2,600. Each macro sets its done bit when it finishes and its pass bit if no read differed. The
-part returns to idle when all ten are done. BIST destroys the snapshot.
+read 0, on whole words. The 1,024-word and 256-word macros set their done bits 10,240 and 2,560 core
+cycles, plus at most 20, after the ``BIST`` command reaches the core. Each macro sets its pass bit if no
+read differed. A ``BIST`` clears every done and pass bit when it starts, and they hold until the next
+``BIST`` or a core reset. The part returns to idle when all ten are done. BIST destroys the snapshot.
 
 Resets
 ------
@@ -474,9 +487,14 @@ reset                      effect
                            ``snapshot_valid`` and the core's status clear. The ring keeps its
                            registers, its last copy of the core's status and its result set.
                            Commands are refused by the ring. After the release the part is idle.
+                           After the release the ring's copy of the core's status, ``BIST``,
+                           ``SIGNATURE``, ``SIGNATURE_TAG`` and ``PASS_CYCLES`` included, reads as
+                           after ``rst_n``, and the next search is numbered 0.
 ``sample_reset`` set       the sample domain's capture state clears. The core ends any capture
-                           or search and returns to idle, and ``snapshot_valid`` clears if a
-                           capture was running. ``ARM`` is refused by the ring.
+                           or search as ``ABORT`` does, at most four core cycles after the latch
+                           edge, and returns to idle, and ``snapshot_valid`` clears if a
+                           capture was running. ``ARM`` is refused by the ring. A ``SEARCH``
+                           while it stays set runs.
 =========================  ====================================================================
 
 A domain that is held in reset alone takes no transfer. A word or command on its way to it completes
@@ -495,7 +513,8 @@ Requests that meet
 
 - A write to a search register during a search affects only the next ``SEARCH`` command.
 - A command while busy is taken, queued or refused as the command table says.
-- A trigger before arming, or during a capture, is ignored (see Capture).
+- A trigger well before arming, or during a capture, is ignored, and one close to the ``ARM`` frame may
+  or may not be taken (see Capture).
 - ``BIST`` during a search is refused.
 - A result read while a new result set arrives: each register read is a copy at the latch edge, and the
   whole result set changes in one ring cycle. A host that reads several registers reads
