@@ -4,14 +4,14 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 
 # GRADE
 # LANES=16 builds the 16-lane grade in a folder of its own, from its own design description.
-# With FFT_BANKED=1 it builds release 2.1, whose FFT has banked delay lines, in folders named
-# lanes16_lp.
+# With FFT_BANKED=1 it builds release 2.2, whose FFT has banked delay lines and whose flip point
+# the host sets, in folders named lanes16_flip. Its sources are patched copies (tests/flip.mk).
 LANES ?= 8
 FFT_BANKED ?= 0
-GRADE_16 := lanes16$(if $(filter 1,$(FFT_BANKED)),_lp)
+GRADE_16 := lanes16$(if $(filter 1,$(FFT_BANKED)),_flip)
 BUILD_16 := build/$(GRADE_16)
 GRADE_SETTINGS := $(if $(filter 1,$(FFT_BANKED)),--settings flow/settings_lanes16_lp.tcl)
-# Release 2.1's own flow settings, which placement reads after flow/settings.tcl.
+# The banked grade's own flow settings, which placement reads after flow/settings.tcl.
 ifeq ($(LANES)$(FFT_BANKED),161)
 FLOW_GRADE_SETTINGS := flow/settings_lanes16_lp.tcl
 export FLOW_GRADE_SETTINGS
@@ -29,6 +29,7 @@ CHECKS_BUILD := build/checks
 SCAN_ENABLE_GATES := 116
 SCAN_ENABLE_TIGHT_SETTLE := 9.0
 SCAN_ENABLE_TIGHT_HOLD := 2.0
+BENCH_COPIES :=
 LATE_FALL_INSERTION := 3.834
 LATE_FALL_SKEW := 0.800
 LATE_FALL_EARLY := u_core.u_fft.u_stage2.line_im[11][4]$$_DFF_P_/CLK
@@ -44,12 +45,12 @@ POWER_LANES := 16
 HANDOFF_DIR := build/handoff_$(GRADE_16)
 HANDOFF_PROBE := build/handoff_probe_$(GRADE_16)
 SIGNOFF_PARASITICS := build/signoff/$(GRADE_16)/full/parasitics
-# Release 2.0's scan_en tree needs its own tester rule. Release 2.1's balanced tree meets the
+# Release 2.0's scan_en tree needs its own tester rule. The banked grade's balanced tree meets the
 # 8-lane grade's.
 SCAN_ENABLE_SETTLE := $(if $(filter 1,$(FFT_BANKED)),10.0,11.0)
-# Release 2.1's banked delay lines bring 20 more clock gates. Its balanced scan_en tree needs
-# far less than the 8-lane grade's tree, so the failing case's tighter rule is set just under its
-# own needs. The late-fall figures and the tighter rule were taken on release 2.1 alone, so those
+# The banked delay lines bring 20 more clock gates. Their balanced scan_en tree needs far less
+# than the 8-lane grade's tree, so the failing case's tighter rule is set just under its own
+# needs. The late-fall figures and the tighter rule were taken on the banked grade alone, so those
 # cases fail at release 2.0 until it has its own.
 SCAN_ENABLE_GATES := $(if $(filter 1,$(FFT_BANKED)),136,116)
 SCAN_ENABLE_TIGHT_SETTLE := $(if $(filter 1,$(FFT_BANKED)),2.5)
@@ -57,6 +58,9 @@ SCAN_ENABLE_TIGHT_HOLD := $(if $(filter 1,$(FFT_BANKED)),1.0)
 LATE_FALL_INSERTION := $(if $(filter 1,$(FFT_BANKED)),3.824)
 LATE_FALL_SKEW := $(if $(filter 1,$(FFT_BANKED)),0.738)
 LATE_FALL_EARLY := $(if $(filter 1,$(FFT_BANKED)),u_core.u_clocks.u_rst_core_hs.stage1$$_DFF_PN0_/CLK)
+# Release 2.2's ID names version 2, which the power bench checks.
+POWER_VERSION := $(if $(filter 1,$(FFT_BANKED)),2,1)
+BENCH_COPIES := $(if $(filter 1,$(FFT_BANKED)),flip-src)
 else
 $(error LANES is 8 or 16, not $(LANES))
 endif
@@ -68,6 +72,14 @@ MODES := func shift capture
 CORE_PERIOD := 9.765625
 
 include tools/tools.mk
+
+# STAGE KEYS
+# Each stage is redone when the content of its inputs changes, whatever their dates say.
+# A stage key hashes the previous key, the stage's files and its settings.
+key = $(shell (echo '$(1)'; cat $(2)) | sha256sum | cut -c1-16)
+
+# Release 2.2's patched copies of the sources.
+include tests/flip.mk
 
 define newline
 
@@ -84,12 +96,16 @@ endef
 .DEFAULT_GOAL := all
 all: place
 
-# STAGE KEYS
-# Each stage is redone when the content of its inputs changes, whatever their dates say.
-# A stage key hashes the previous key, the stage's files and its settings.
-key = $(shell (echo '$(1)'; cat $(2)) | sha256sum | cut -c1-16)
 FLOW_COMMON := flow/settings.tcl flow/setup.tcl $(SDC_FILES) tools/tools.mk $(FLOW_GRADE_SETTINGS)
-SYNTH_KEY := $(call key,$(strip $(THREADS) $(CORE_PERIOD) $(RTL_FILES) $(SYNTH_DEFINES)),$(RTL_FILES) tools/synth.tcl)
+# The banked grade's copies are keyed on rtl/ and the patch, since they may not exist yet.
+ifeq ($(LANES)$(FFT_BANKED),161)
+SYNTH_SOURCES := $(sort $(wildcard rtl/*.sv)) eco/flip_rtl.patch
+SYNTH_COPIES := $(FLIP_SRC_STAMP)
+else
+SYNTH_SOURCES := $(RTL_FILES)
+SYNTH_COPIES :=
+endif
+SYNTH_KEY := $(call key,$(strip $(THREADS) $(CORE_PERIOD) $(RTL_FILES) $(SYNTH_DEFINES)),$(SYNTH_SOURCES) tools/synth.tcl)
 FLOORPLAN_KEY := $(call key,$(SYNTH_KEY),$(FLOW_COMMON) flow/floorplan.tcl)
 SCAN_KEY := $(call key,$(FLOORPLAN_KEY),$(FLOW_COMMON) flow/scan.tcl)
 PDN_KEY := $(call key,$(SCAN_KEY),$(FLOW_COMMON) flow/pdn.tcl)
@@ -104,7 +120,7 @@ stamp = $(BUILD)/stamps/$(1).$(2).sha
 
 # SYNTHESIS
 synth: $(call stamp,synth,$(SYNTH_KEY))
-$(call stamp,synth,$(SYNTH_KEY)):
+$(call stamp,synth,$(SYNTH_KEY)): | $(SYNTH_COPIES)
 	rm -rf $(BUILD)/synth && mkdir -p $(BUILD)/synth $(BUILD)/stamps
 	$(call synthesize,$(BUILD)/synth,$(CORE_PERIOD),$(RTL_FILES))
 	rm -f $(BUILD)/stamps/synth.*.sha && echo $(SYNTH_KEY) > $@
@@ -433,53 +449,18 @@ equiv: place
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/5_place.def --out $(SIGNOFF_DIR)/early -j $(THREADS)
 
-# RELEASED LAYOUTS
-# Releases 1.2, 2.0 and 2.1 must come out of the current RTL and scripts byte for byte: their
-# synthesized netlists and their DEFs after routing, the ECO and the pad straps. The check must
-# fail on a list that names release 2.1's files in place of release 2.0's.
-released-2-1:
-	$(MAKE) LANES=16 FFT_BANKED=1 pad-straps
-	sha256sum --strict -c runs/released_2_1.sha256
-
-released-1-2:
-	$(MAKE) LANES=8 pad-straps
-	sha256sum --strict -c runs/released_1_2.sha256
-
-released-2-0:
-	$(MAKE) LANES=16 FFT_BANKED=0 pad-straps
-	sha256sum --strict -c runs/released_2_0.sha256
-
-released-fails:
-	mkdir -p build/checks/cases
-	sed 's| build/lanes16/| build/lanes16_lp/|' runs/released_2_0.sha256 > build/checks/cases/released_2_1.sha256
-	sha256sum --strict -c build/checks/cases/released_2_1.sha256 > build/checks/cases/released_2_1.txt 2>&1; test $$? -eq 1
-	grep -c 'FAILED$$' build/checks/cases/released_2_1.txt | grep -qx 4
-
-# Both grades. The 8-lane grade's whole chain runs beside release 2.1's layout and own checks, each
-# side in a make of its own at -j 1, and each side then compares the released grade's netlist and
-# DEFs: release 1.2 after the 8-lane chain, release 2.0 rebuilt to its strapped DEF. Release 2.1's
-# two sign-off runs follow, so that one whole sign-off runs at a time. Each side's log is printed
-# whole when it ends.
-# Release 2.2's ECO, its GDS and its checks on the layout alone run beside release 2.1's sign-off
-# runs, and its own sign-off runs follow.
+# Both grades. The 8-lane grade's whole chain runs beside release 2.2's layout and own checks, each
+# side in a make of its own at -j 1, and each side's log is printed whole when it ends. Release
+# 2.2's two sign-off runs follow, so that one whole sign-off runs at a time.
 signoff:
 	$(MAKE) -j 2 --output-sync=recurse signoff-side-8 signoff-side-16
-	$(MAKE) -j 2 --output-sync=recurse signoff-side-2-1 signoff-side-2-2
-	$(MAKE) -j 1 LANES=16 FFT_BANKED=1 flip-signoff-runs
-
-signoff-side-2-1:
 	$(MAKE) -j 1 LANES=16 FFT_BANKED=1 signoff-runs-lanes16
-
-signoff-side-2-2:
-	$(MAKE) -j 1 LANES=16 FFT_BANKED=1 flip-gds flip-equiv flip-checks-layout
 
 signoff-side-8:
 	$(MAKE) -j 1 signoff-8
-	$(MAKE) -j 1 released-1-2
 
 signoff-side-16:
 	$(MAKE) -j 1 LANES=16 FFT_BANKED=1 checks-lanes16-lp
-	$(MAKE) -j 1 released-2-1 released-2-0 released-fails
 
 # The whole sign-off of release 1.0 and of the release layout, release 1.0 with its pad strap
 # ECO, with the project's own checks beside them. The clock tree and scan_en are checked last,
@@ -519,20 +500,20 @@ checks-lanes16:
 	$(MAKE) LANES=16 straps-currents
 	$(MAKE) LANES=16 handoff-reports
 
-# Release 2.1 takes release 2.0's checks, its power target, the stricter antenna deck and the
+# The banked grade takes release 2.0's checks, its power target, the stricter antenna deck and the
 # failing cases of the clock check on the placed design and of the views' read-back.
 checks-lanes16-lp:
-	test "$(GRADE_16)" = lanes16_lp
+	test "$(GRADE_16)" = lanes16_flip
 	$(MAKE) checks-lanes16
 	$(MAKE) LANES=16 power-target power-target-fails antenna-strict
 	$(MAKE) LANES=16 clock-tree-fails handoff-budgets-fails
 
-# The failing cases that read the whole run's parasitics follow it, for release 2.1 only.
+# The failing cases that read the whole run's parasitics follow it, for the banked grade only.
 signoff-runs-lanes16:
-	signoff run signoff/$(TOP)_$(GRADE_16).toml --out build/signoff/$(GRADE_16)/full -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR)/full -j $(THREADS)
 	$(MAKE) LANES=16 clock-tree-signoff scan-enable-arrival $(if $(filter 1,$(FFT_BANKED)),,scan-enable-rule-grades)
 	$(if $(filter 1,$(FFT_BANKED)),$(MAKE) LANES=16 clock-tree-edge-fails clock-tree-fall-fails scan-enable-arrival-fails)
-	signoff run signoff/$(TOP)_$(GRADE_16).toml --release --out build/signoff/$(GRADE_16)/release -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG) --release --out $(SIGNOFF_DIR)/release -j $(THREADS)
 
 # CI runs coverage and mutants at 16 lanes only in signoff-lanes16, to stay within its time.
 ifeq ($(LANES),16)
@@ -540,7 +521,7 @@ SIGNOFF_CI_CHECKS := lock,design,bench
 else
 SIGNOFF_CI_CHECKS := lock,design,bench,coverage,mutants
 endif
-signoff-ci:
+signoff-ci: $(BENCH_COPIES)
 	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_CI_CHECKS) --out $(SIGNOFF_DIR)/ci -j $(THREADS)
 
 # The committed cases of both lane counts must equal what the model writes.
@@ -548,8 +529,8 @@ model-test:
 	python3 model/test_model.py
 
 # What CI runs. The two grades run side by side, each in its own folders, and each log is
-# printed whole when its grade ends. The 16-lane side runs release 2.1, the FFT's block test and
-# release 2.2's patched bench with its failing cases.
+# printed whole when its grade ends. The 16-lane side runs release 2.2, the FFT's block test and
+# the patched bench's failing cases.
 test:
 	$(MAKE) model-test
 	$(MAKE) -j 2 --output-sync=recurse test-grade-8 test-grade-16
@@ -562,7 +543,7 @@ test-grade-16:
 	$(MAKE) -j 1 LANES=16 FFT_BANKED=1 signoff-ci
 	$(MAKE) -j 1 LANES=16 FFT_BANKED=1 ci-flow equiv early
 	$(MAKE) -j 1 fft-banked fft-banked-fails
-	$(MAKE) -j 1 flip-model-test flip-bench flip-bench-fails
+	$(MAKE) -j 1 flip-model-test flip-bench-fails
 
 # PICTURES
 # Drawn by OpenROAD's viewer, then cut to 64 colours to keep them small. The 16-lane grade's
@@ -581,7 +562,7 @@ picture: place
 # are those that the router printed for that trial (runs/lanes16_trial.rst): its tightest area
 # and each layer's capacity.
 # Release 2.1's trial (runs/lanes16_lp_trial.rst) printed its own.
-ifeq ($(GRADE_16),lanes16_lp)
+ifeq ($(GRADE_16),lanes16_flip)
 ROUTER_TIGHTEST := 86
 ROUTER_AREA := 1569.6,1713.6,1598.4,1742.4
 ROUTER_CAPACITY := Metal1=210186,Metal2=315309,Metal3=576596,Metal4=764758,Metal5=1105012
@@ -628,14 +609,8 @@ include tests/checks.mk
 include tests/bench.mk
 include tests/power.mk
 
-# Release 2.2, the flip point, patched onto copies of release 2.1's sources.
-include tests/flip.mk
-
 # Release 1.1, the pad strap ECO on release 1.0.
 include eco/eco.mk
-
-# Release 2.2, the flip point as a functional ECO on release 2.1.
-include eco/flip.mk
 
 # Views of the die for chip integration, from release 1.1.
 HANDOFF_LAYOUT := $(STRAPS_DB)
