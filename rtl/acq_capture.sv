@@ -293,6 +293,24 @@ module acq_capture (
   end
 
   // CHECKS
+  // A four-state simulation releases the reset synchronizers before rst_n first falls, with every
+  // register still unknown, so the checks start once the reset has acted.
+  logic core_reset_seen;
+
+  initial begin
+    core_reset_seen = 1'b0;
+    wait (rst_core_n === 1'b0);
+    core_reset_seen = 1'b1;
+  end
+
+  logic sample_reset_seen;
+
+  initial begin
+    sample_reset_seen = 1'b0;
+    wait (rst_sample_hs_n === 1'b0);
+    sample_reset_seen = 1'b1;
+  end
+
   // Leaving idle for a search at edge 0: root enable at edge 1, read address at edge 2, SRAM read at
   // edge 3 and its data register at edge 4.
   logic [2:0] stream_history;
@@ -305,14 +323,15 @@ module acq_capture (
     end
   end
 
-  idle_exit : assert property (@(posedge clk_core) disable iff (rst_core_n !== 1'b1)
+  idle_exit : assert property (@(posedge clk_core) disable iff (rst_core_n !== 1'b1 || !core_reset_seen)
                                (stream_history[1] & ~stream_history[2]) |-> ((|men) & ren & ~wen));
 
-  sram_idle : assert property (@(posedge clk_core) disable iff (rst_core_n !== 1'b1)
+  sram_idle : assert property (@(posedge clk_core) disable iff (rst_core_n !== 1'b1 || !core_reset_seen)
                                ((seq_state == IDLE) & $past(seq_state == IDLE))
                                |-> ((men == 2'b00) & ~(bist_en & bist_men)));
 
-  word_acknowledged : assert property (@(posedge clk_sample) disable iff (rst_sample_hs_n !== 1'b1)
+  word_acknowledged : assert property (@(posedge clk_sample)
+                                       disable iff (rst_sample_hs_n !== 1'b1 || !sample_reset_seen)
                                        word_complete |-> (ack_sync == word_req));
 
 endmodule

@@ -244,10 +244,20 @@ module acq_code #(
   end
 
   // CHECKS
+  // A four-state simulation releases the reset synchronizers before rst_n first falls, with every
+  // register still unknown, so the checks start once the reset has acted.
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+    wait (rst_n === 1'b0);
+    reset_seen = 1'b1;
+  end
+
   // The disable of an assertion reads the asynchronous reset as a synchronous one.
   /* verilator lint_off SYNCASYNCNET */
   for (genvar b = 0; b < 2; b++) begin : g_check
-    seek_done : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    seek_done : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
                      (fill_start & armed[b]) |-> ~(stepping[b] | busy));
   end
   /* verilator lint_on SYNCASYNCNET */

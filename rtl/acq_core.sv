@@ -444,13 +444,23 @@ module acq_core #(
   assign scan_out = '0;
 
   // CHECKS
+  // A four-state simulation releases the reset synchronizers before rst_n first falls, with every
+  // register still unknown, so the checks start once the reset has acted.
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+    wait (rst_core_n === 1'b0);
+    reset_seen = 1'b1;
+  end
+
   // The checks run on the FFT clock, which runs in every cycle of a search.
   // The FFT takes the first point of a pass READ_DELAY cycles after the last cycle of its matched-filter
   // pass, one cycle later with the second group of lanes, and gives the first output FFT_LATENCY later.
   localparam int READ_DELAY = 8 + LANES / 8;
   localparam int FFT_LATENCY = 143;
 
-  readout_start : assert property (@(posedge clk_fft) disable iff (rst_core_n !== 1'b1)
+  readout_start : assert property (@(posedge clk_fft) disable iff (rst_core_n !== 1'b1 || !reset_seen)
                     psum_fft_first && (psum_fft_tag[15:11] == 5'd0)
                     |-> $past(mf_pass && (pass_cycle == 12'd4095), READ_DELAY));
 
@@ -461,7 +471,7 @@ module acq_core #(
   localparam int RESULT_LEAD = RESULT_LIMIT - (READ_DELAY + FFT_LATENCY + 2 * LANES * 128 - 1);
 
   if (LANES > 8) begin : g_result_check
-    result_latency : assert property (@(posedge clk_fft) disable iff (rst_core_n !== 1'b1)
+    result_latency : assert property (@(posedge clk_fft) disable iff (rst_core_n !== 1'b1 || !reset_seen)
                        $rose(result_new)
                        |-> $past(fft_valid && fft_tag[16] && fft_tag[15] && (fft_tag[14:11] == 4'(LANES - 1)),
                                  RESULT_LEAD));

@@ -216,13 +216,25 @@ module acq_fft #(
   end
 
   // INPUT CHECKS
-  frame_start : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(in_first && input_active))
+  // A four-state simulation releases the reset synchronizers before rst_n first falls, with every
+  // register still unknown, so the checks start once the reset has acted.
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+    wait (rst_n === 1'b0);
+    reset_seen = 1'b1;
+  end
+
+  frame_start : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+      !(in_first && input_active))
     else $error("acq_fft: in_first came before the previous frame had 128 points");
 
-  frame_points : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) in_valid == (in_first || input_active))
+  frame_points : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+      in_valid == (in_first || input_active))
     else $error("acq_fft: in_valid must be high on exactly the 128 points that start at in_first");
 
-  point_range : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  point_range : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
       !in_valid || (in_re >= -LIMIT && in_re <= LIMIT && in_im >= -LIMIT && in_im <= LIMIT))
     else $error("acq_fft: input point outside +/-768");
 

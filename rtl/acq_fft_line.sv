@@ -71,16 +71,28 @@ module acq_fft_line #(
   assign out_word = bank_last[phase];
 
   // CHECKS
+  // A four-state simulation releases the reset synchronizers before rst_n first falls, with every
+  // register still unknown, so the checks start once the reset has acted.
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+    wait (rst_n === 1'b0);
+    reset_seen = 1'b1;
+  end
+
   initial begin
     if (BANKS < 2 || DEPTH % BANKS != 0) begin
       $error("acq_fft_line: BANKS must be at least 2 and divide DEPTH");
     end
   end
 
-  one_bank : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot(bank_enable))
+  one_bank : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+      $onehot(bank_enable))
     else $error("acq_fft_line: exactly one bank must be enabled in each cycle");
 
-  phase_enable : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) bank_enable[phase])
+  phase_enable : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+      bank_enable[phase])
     else $error("acq_fft_line: the enabled bank must be the bank of the phase");
 
 endmodule

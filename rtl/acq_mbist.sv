@@ -189,7 +189,17 @@ module acq_mbist (
   assign bist_all_done = &group_done;
 
   // CHECKS
-  abort_releases_macros : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // A four-state simulation releases the reset synchronizers before rst_n first falls, with every
+  // register still unknown, so the checks start once the reset has acted.
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+    wait (rst_n === 1'b0);
+    reset_seen = 1'b1;
+  end
+
+  abort_releases_macros : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     bist_abort |=> ~cap_bist_en & ~psum_bist_en);
 
 endmodule

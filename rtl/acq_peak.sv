@@ -203,6 +203,16 @@ module acq_peak #(
   end
 
   // CHECKS
+  // A four-state simulation releases the reset synchronizers before rst_n first falls, with every
+  // register still unknown, so the checks start once the reset has acted.
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+    wait (rst_n === 1'b0);
+    reset_seen = 1'b1;
+  end
+
   logic [3:0] insert_position;
 
   always_comb begin
@@ -212,20 +222,20 @@ module acq_peak #(
     end
   end
 
-  magnitude_range : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  magnitude_range : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     abs_valid |-> magnitude < (1 << 18));
 
-  frame_start : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  frame_start : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     fft_first |-> fft_valid);
 
   // At 16 lanes the first candidate of a queued search comes in the cycle after the last one of the
   // search before, and starts a list of its own.
-  list_handover : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  list_handover : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     $past(search_end) && candidate_take |-> (entry_valid == 8'h00) && (next_valid == 8'h01));
 
   // Checked on the next-state values, which the list and the result set load at the same edge. A check one
   // edge later would see a core reset that stops this gated clock in between.
-  candidate_inserted : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  candidate_inserted : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     candidate_take && !keeps[7]
     |-> next_valid[insert_position[2:0]]
         && next_mag[insert_position[2:0]] == candidate_mag

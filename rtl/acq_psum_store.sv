@@ -505,14 +505,24 @@ module acq_psum_store #(
   );
 
   // CHECKS
-  sram_idle : assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1)
+  // A four-state simulation releases the reset synchronizers before rst_n first falls, with every
+  // register still unknown, so the checks start once the reset has acted.
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+    wait (rst_n === 1'b0);
+    reset_seen = 1'b1;
+  end
+
+  sram_idle : assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1 || !reset_seen)
                    ((seq_state == IDLE) & $past(seq_state == IDLE))
                    |-> ((men[0] == 4'h0) & (men[1] == 4'h0) & ~(bist_en & bist_men)));
 
-  bank_conflict : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  bank_conflict : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
                    ~(write_issue & read_issue & (write_buffer == read_buffer)));
 
-  readout_done : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  readout_done : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
                    pass_end |-> (~read_active | (read_count == '1)));
 
   // At 16 lanes the read-out of a pass takes the whole pass, so a pass that starts in the cycle after the
@@ -521,14 +531,14 @@ module acq_psum_store #(
   // of a pass how late it started.
   localparam int FIRST_WRITE_COUNT = 31 - GROUPS;  // read count at the first write of a pass in time
 
-  fft_gapless : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  fft_gapless : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
                    write_valid && write_first && read_active
                    |-> (read_count == READ_BITS'(FIRST_WRITE_COUNT)) || (read_count >= READ_BITS'(FIRST_WRITE_COUNT + 157)));
 
   // At 16 lanes group 1 writes each sub-block in the cycle after group 0, at the upper address. The check
   // runs on the core clock, so that a reset between the two writes, which stops this gated clock, ends it.
   for (genvar b = 0; b < 2; b++) begin : g_check
-    group_pair : assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1)
+    group_pair : assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1 || !reset_seen)
                      (GROUPS > 1) && wen[b] && (men[b] == 4'hF) && !addr[b][7]
                      |=> !search_active || (wen[b] && (men[b] == 4'hF) && (addr[b] == {1'b1, $past(addr[b][6:0])})));
   end
