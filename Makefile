@@ -549,7 +549,7 @@ model-test:
 
 # What CI runs. The two grades run side by side, each in its own folders, and each log is
 # printed whole when its grade ends. The 16-lane side runs release 2.1, the FFT's block test and
-# release 2.2's patched bench with its failing cases.
+# release 2.2's patched bench with its failing cases, also with the RTL's assertions.
 test:
 	$(MAKE) model-test
 	$(MAKE) -j 2 --output-sync=recurse test-grade-8 test-grade-16
@@ -562,7 +562,7 @@ test-grade-16:
 	$(MAKE) -j 1 LANES=16 FFT_BANKED=1 signoff-ci
 	$(MAKE) -j 1 LANES=16 FFT_BANKED=1 ci-flow equiv early
 	$(MAKE) -j 1 fft-banked fft-banked-fails
-	$(MAKE) -j 1 flip-model-test flip-bench flip-bench-fails
+	$(MAKE) -j 1 flip-model-test flip-bench flip-bench-fails flip-bench-assert flip-bench-assert-fails
 
 # PICTURES
 # Drawn by OpenROAD's viewer, then cut to 64 colours to keep them small. The 16-lane grade's

@@ -1,5 +1,5 @@
-# The sign-off bench check builds without assertions, so the RTL's assertions run here, once for
-# each grade's design description.
+# The sign-off bench check builds without assertions, so the RTL's assertions run here, on the 8-lane
+# grade and on release 2.0. Release 2.2 runs them from tests/flip.mk.
 BENCH_BUILD ?= build/bench
 BENCH_BUILD_16 ?= build/bench_lanes16
 KIT_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref

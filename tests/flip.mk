@@ -9,7 +9,7 @@ FLIP_SRC_INPUTS := $(sort $(wildcard rtl/*.sv tb/* model/*.py)) $(sort $(shell f
 FLIP_SRC_KEY := $(call key,flip_src,$(FLIP_SRC_INPUTS))
 FLIP_SRC_STAMP := $(FLIP_SRC)/stamp.$(FLIP_SRC_KEY).sha
 
-.PHONY: flip-src flip-model-test flip-bench flip-bench-fails
+.PHONY: flip-src flip-model-test flip-bench flip-bench-fails flip-bench-assert flip-bench-assert-fails
 
 flip-src: $(FLIP_SRC_STAMP)
 $(FLIP_SRC_STAMP):
@@ -73,5 +73,42 @@ flip-fails-read-time: flip-src
 	grep "RESULT_MAG 0 of search 4 of case flip_points is" $(FLIP_FAILS)/read_time/peaks.log
 	! grep "of search [01235] of case flip_points" $(FLIP_FAILS)/read_time/peaks.log
 	grep "BENCH FAIL" $(FLIP_FAILS)/read_time/peaks.log
+
+# RELEASE 2.2 BENCH WITH ASSERTIONS
+# The sign-off's bench leaves the RTL's assertions out, so release 2.2 runs them here: every run of its
+# bench in Verilator, and the runs below in the simulator's four states. The reset_core and
+# reset_sample runs are left to Verilator, because they fail in the simulator with or without
+# assertions, on release 2.1's RTL as well.
+FLIP_ASSERT := build/bench_lanes16_flip
+FLIP_SIM_TESTS := workload capture idle bist ring errors peaks queue
+
+$(FLIP_ASSERT)/bench: $(FLIP_SRC_STAMP) $(BENCH_MODELS)
+	rm -rf $(FLIP_ASSERT) && mkdir -p $(FLIP_ASSERT)
+	$(BENCH_VERILATOR) $(FLIP_DEFINES) --Mdir $(FLIP_ASSERT)/obj -o ../bench $(BENCH_MODELS) $(FLIP_RTL) $(FLIP_BENCH) \
+	  > $(FLIP_ASSERT)/build.log 2>&1 || { tail -20 $(FLIP_ASSERT)/build.log; false; }
+
+flip-bench-assert: $(FLIP_ASSERT)/bench
+	python3 tests/sim/run_bench.py $(FLIP_ASSERT)/bench $(FLIP_DESIGN)
+	rm -rf $(FLIP_ASSERT)/sim && mkdir -p $(FLIP_ASSERT)/sim
+	printf '%s\n' $(BENCH_MODELS) $(FLIP_RTL) $(FLIP_BENCH) > $(FLIP_ASSERT)/sim/files.f
+	$(foreach test,$(FLIP_SIM_TESTS),$(call flip_run,$(FLIP_ASSERT)/sim/files.f,$(test),$(FLIP_ASSERT)/sim/$(test).log)$(newline)grep -x "BENCH PASS" $(FLIP_ASSERT)/sim/$(test).log$(newline))
+
+# A peak list that drops the candidate instead of inserting it must trip the insertion assertion on
+# release 2.2's RTL, in both simulators.
+FLIP_ASSERT_FAULT := build/flip_fails/assert_peak
+FLIP_FAULT_RTL = $(patsubst $(FLIP_SRC)/%,$(FLIP_ASSERT_FAULT)/%,$(FLIP_RTL))
+FLIP_FAULT_ARGS = $(FLIP_DEFINES) +test=peaks +period_ns=$(CORE_PERIOD)
+flip-bench-assert-fails: flip-src
+	rm -rf $(FLIP_ASSERT_FAULT) && mkdir -p $(FLIP_ASSERT_FAULT)
+	cp -r $(FLIP_SRC)/rtl $(FLIP_ASSERT_FAULT)/
+	sed -i 's/next_valid\[i\] = 1.b1;/next_valid[i] = 1'"'"'b0;/' $(FLIP_ASSERT_FAULT)/rtl/acq_peak.sv
+	! cmp -s $(FLIP_SRC)/rtl/acq_peak.sv $(FLIP_ASSERT_FAULT)/rtl/acq_peak.sv
+	$(BENCH_VERILATOR) $(FLIP_DEFINES) --Mdir $(FLIP_ASSERT_FAULT)/obj -o ../bench $(BENCH_MODELS) $(FLIP_FAULT_RTL) \
+	  $(FLIP_BENCH) > $(FLIP_ASSERT_FAULT)/build.log 2>&1 || { tail -20 $(FLIP_ASSERT_FAULT)/build.log; false; }
+	$(FLIP_ASSERT_FAULT)/bench +test=peaks +period_ns=$(CORE_PERIOD) > $(FLIP_ASSERT_FAULT)/run.log 2>&1; \
+	  grep -m 1 "candidate_inserted" $(FLIP_ASSERT_FAULT)/run.log
+	printf '%s\n' $(BENCH_MODELS) $(FLIP_FAULT_RTL) $(FLIP_BENCH) > $(FLIP_ASSERT_FAULT)/files.f
+	$(call flip_bench_simulation,$(FLIP_ASSERT_FAULT)/files.f,$(FLIP_FAULT_ARGS),$(FLIP_ASSERT_FAULT)/sim.log); \
+	  grep -m 1 "candidate_inserted" $(FLIP_ASSERT_FAULT)/sim.log
 
 include tools/flip.mk

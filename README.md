@@ -83,7 +83,8 @@ each grade, the sign-off's lock, design and bench checks (coverage and mutants t
 flow through placement with its checks, the equivalence of the placed netlist to the RTL and the early
 sign-off. The 8-lane side adds the floorplan check's failing case, the gating share and the testbench
 with assertions, and the 16-lane side runs release 2.1, the FFT block test with its failing case,
-and release 2.2's patched bench with its failing cases (`make flip-bench flip-bench-fails`).
+and release 2.2's patched bench with its failing cases (`make flip-bench flip-bench-fails`), also with
+the RTL's assertions (`make flip-bench-assert flip-bench-assert-fails`).
 `make signoff` rebuilds both grades to GDS from a clean checkout, runs release 2.2's ECO, the
 project's own checks and the sign-offs, and compares the released grades with their files. Stage and
 check targets take `LANES=16 FFT_BANKED=1` for releases 2.1 and 2.2 (targets `flip-*`) and
