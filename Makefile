@@ -529,8 +529,8 @@ model-test:
 	python3 model/test_model.py
 
 # What CI runs. The two grades run side by side, each in its own folders, and each log is
-# printed whole when its grade ends. The 16-lane side runs release 2.2, the FFT's block test and
-# the patched bench's failing cases.
+# printed whole when its grade ends. The 16-lane side runs release 2.2, the FFT's block test, and
+# the patched bench's failing cases and its runs with the RTL's assertions.
 test:
 	$(MAKE) model-test
 	$(MAKE) -j 2 --output-sync=recurse test-grade-8 test-grade-16
@@ -543,7 +543,7 @@ test-grade-16:
 	$(MAKE) -j 1 LANES=16 FFT_BANKED=1 signoff-ci
 	$(MAKE) -j 1 LANES=16 FFT_BANKED=1 ci-flow equiv early
 	$(MAKE) -j 1 fft-banked fft-banked-fails
-	$(MAKE) -j 1 flip-model-test flip-bench-fails
+	$(MAKE) -j 1 flip-model-test flip-bench-fails flip-bench-assert flip-bench-assert-fails
 
 # PICTURES
 # Drawn by OpenROAD's viewer, then cut to 64 colours to keep them small. The 16-lane grade's
