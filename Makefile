@@ -637,6 +637,9 @@ include eco/eco.mk
 # Release 2.2, the flip point as a functional ECO on release 2.1.
 include eco/flip.mk
 
+# The final layout's parasitics with the GDS stage's metal fill.
+include flow/fill.mk
+
 # Views of the die for chip integration, from release 1.1.
 HANDOFF_LAYOUT := $(STRAPS_DB)
 HANDOFF_GDS := $(STRAPS_GDS)
