@@ -48,6 +48,8 @@ release 2.1, 16 lanes    GDS, whole sign-off    +0.846    -        +0.106    - /
 2.2 ECO, fanout buffers  GDS, whole sign-off    +0.733    -        +0.085    - / -        0      2,041,251
 2.2 closing run          GDS, whole sign-off    +0.757    -        +0.106    - / -        0      2,041,251
 release 2.2, --release   GDS, release run       +0.757    -        +0.106    - / -        0      2,041,251
+2.1 with metal fill      GDS, timing with the   +0.661    -        +0.104    - / -        -      2,035,871
+                         GDS's fill
 =======================  =====================  ========  =======  ========  ===========  =====  ================
 
 The sign-off row takes its timing from the sign-off parasitics at each corner, and its DRC
@@ -121,6 +123,8 @@ Records:
   scripts that it found.
 - ``eco_flip.rst``: release 2.2, the flip point as a functional ECO on release 2.1's layout, its three
   layouts, its sign-off and its figures beside release 2.1's.
+- ``fill_parasitics.rst``: the GDS's metal fill in the extraction, the forms it reads, timing and the
+  clock check with fill on release 2.1's and the 8-lane layout, and a clock keep-out tried on it.
 - ``lanes16_lp_fails.rst``: the failing cases of the clock tree, ``scan_en`` and read-back checks run on
   release 2.1, the figures and clock gate count that follow the grade, and their place in ``make
   signoff``.

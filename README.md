@@ -66,7 +66,9 @@ Open and weak points:
 - Release 1.2 is not signed off. Its mutation score stays at 25 of 30 caught against 26 needed after
   three attempts (`signoff/pending`, `runs/r02_mutants.rst`).
 - The falling edge of core_clk keeps 0.143 ns of its 3.5 ns insertion limit in every mode, as in
-  release 2.1.
+  release 2.1. The sign-off extracts no metal fill. With the GDS's fill in the extraction as ground,
+  which overstates it, release 2.1's layout keeps 0.005 ns, func setup falls to +0.661 ns and
+  fast-corner hold to +0.104 ns (`make timing-fill clock-tree-fill`, `runs/fill_parasitics.rst`).
 - The ECO copies whole cones, so 307 of its 388 cells repeat logic that the layout holds, and its
   loads on `state[2]` cost the worst setup path 0.089 ns.
 - The FFT block test ties `scan_en` low, so the bank gates' test path is covered only by scan shift
