@@ -161,6 +161,22 @@ capacitance comes from the squares above and below the trunks. The second trial 
 the layout without fill, but it takes 22% of the squares, and the density windows were not checked
 on it.
 
+Hand-off SPEF
+-------------
+
+``flow/handoff.tcl`` extracts from ``HANDOFF_LAYOUT``'s database, with the via resistances of the
+technology LEF, and scales the result for each corner. A database read from the fill DEF
+(``read_def`` and ``write_db``) and extracted by the same commands gives a SPEF equal line for line,
+after the header, to ``fill-extract``'s ``fill.spef``, so the views can carry the fill. Two changes
+are needed, and neither was made:
+
+- ``make fill-def fill-extract`` must run on the layout of the views, with
+  ``FILL_LAYOUT=$(STRAPS_DB)`` and ``FILL_GDS=$(STRAPS_GDS)``.
+- ``flow/handoff.tcl`` should read that typical SPEF in place of its own extraction and scale it as
+  now. Pointing ``HANDOFF_LAYOUT`` at a database with the fill net instead would also work, but the
+  netlist with supplies then gains ``wire metal_fill;`` and the abstract and the timing sessions
+  carry a million more shapes.
+
 Not done
 --------
 
@@ -170,3 +186,9 @@ Not done
   TopMetal1 and TopMetal2, and ``FILL_LAYOUT`` and ``FILL_GDS`` take another layout.
 - TopMetal1 and TopMetal2 fill are left out of the fill DEF.
 - Density with a clock keep-out, and DRC of the GDS after it.
+- The ECO's hold repair cannot read the fill, which is drawn after it. Fast-corner hold moved by 2 ps
+  with fill, so it was left as it is.
+- Run by KLayout, ``sys.exit`` with a message ends with status 0 and prints nothing (tried on a
+  three-line script). ``flow/gds.py``, ``flow/fill.py`` and ``flow/metal_fill.py`` stop so on their
+  faults, so a fault there would pass unseen. ``flow/fill_def.py`` prints its fault and exits 1.
+  The GDS stage was left as it is.
