@@ -612,6 +612,9 @@ include tests/power.mk
 # Release 1.1, the pad strap ECO on release 1.0.
 include eco/eco.mk
 
+# The final layout's parasitics with the GDS stage's metal fill.
+include flow/fill.mk
+
 # Views of the die for chip integration, from release 1.1.
 HANDOFF_LAYOUT := $(STRAPS_DB)
 HANDOFF_GDS := $(STRAPS_GDS)
