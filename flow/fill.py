@@ -50,7 +50,9 @@ for inst in top.each_inst():
 cells.merge()
 cells.size(microns(keep_out))
 if pad_ring.empty():
-    sys.exit("fill: no pad ring in the DEF")
+    # KLayout ends with status 0 on sys.exit with a message, so print it and exit 1.
+    print("fill: no pad ring in the DEF", file=sys.stderr)
+    sys.exit(1)
 
 seal = pya.Layout()
 seal.read(seal_file)
@@ -58,7 +60,8 @@ ring = pya.Region(seal.top_cell().begin_shapes_rec(seal.layer(39, 0)))
 ring.transform(pya.ICplxTrans(seal.dbu / dbu))
 frame = ring.holes()
 if frame.is_empty():
-    sys.exit("fill: the seal ring has no inner edge")
+    print("fill: the seal ring has no inner edge", file=sys.stderr)
+    sys.exit(1)
 frame.size(-microns(frame_margin))
 
 inside = pya.Region(pad_ring)

@@ -44,7 +44,9 @@ layout = pya.Layout()
 layout.read(def_file, options)
 top_cell = layout.cell(top_name)
 if top_cell is None:
-    sys.exit(f"gds: {def_file} has no cell {top_name}")
+    # KLayout ends with status 0 on sys.exit with a message, so print it and exit 1.
+    print(f"gds: {def_file} has no cell {top_name}", file=sys.stderr)
+    sys.exit(1)
 
 # CELL VIEWS
 # The abstracts from LEF are emptied and the kit's layouts take their place by name.
@@ -81,6 +83,7 @@ for path in extra_list:
             merged_top.shapes(target).insert(source.shapes(layer), pya.ICplxTrans(extra.dbu / merged.dbu))
 
 if errors:
-    sys.exit(f"gds: {errors} faults, nothing written")
+    print(f"gds: {errors} faults, nothing written", file=sys.stderr)
+    sys.exit(1)
 merged.write(out_file)
 print(f"gds: wrote {out_file} with {merged.cells()} cells")

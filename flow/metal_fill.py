@@ -39,7 +39,9 @@ for inst in top.each_inst():
     elif inst.cell.name.startswith(core_cells):
         core += inst.bbox()
 if core.empty():
-    sys.exit("metal fill: no standard cells in the top cell")
+    # KLayout ends with status 0 on sys.exit with a message, so print it and exit 1.
+    print("metal fill: no standard cells in the top cell", file=sys.stderr)
+    sys.exit(1)
 blocked.merge()
 blocked.size(microns(block_margin))
 room = pya.Region(core) - blocked
