@@ -480,6 +480,7 @@ signoff-8: gds
 	signoff run $(STRAPS_CONFIG) --out build/signoff/straps -j $(THREADS)
 	$(MAKE) clock-tree-signoff clock-skew-steps clock-tree-edge-fails clock-tree-fall-fails
 	$(MAKE) scan-enable-arrival scan-enable-arrival-fails
+	$(MAKE) timing-fill clock-tree-fill fill-fails
 
 # The 16-lane grade, built and checked as release 1.1 is, on its own strapped layout. Its
 # sign-off runs the kit's extra rules. The release run follows the whole one.
@@ -500,13 +501,15 @@ checks-lanes16:
 	$(MAKE) LANES=16 straps-currents
 	$(MAKE) LANES=16 handoff-reports
 
-# The banked grade takes release 2.0's checks, its power target, the stricter antenna deck and the
-# failing cases of the clock check on the placed design and of the views' read-back.
+# The banked grade takes release 2.0's checks, its power target, the stricter antenna deck, the
+# failing cases of the clock check on the placed design and of the views' read-back, and timing
+# with the GDS's metal fill.
 checks-lanes16-lp:
 	test "$(GRADE_16)" = lanes16_flip
 	$(MAKE) checks-lanes16
 	$(MAKE) LANES=16 power-target power-target-fails antenna-strict
 	$(MAKE) LANES=16 clock-tree-fails handoff-budgets-fails
+	$(MAKE) LANES=16 timing-fill clock-tree-fill fill-fails
 
 # The failing cases that read the whole run's parasitics follow it, for the banked grade only.
 signoff-runs-lanes16:
