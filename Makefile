@@ -195,16 +195,18 @@ die_side = $(shell awk '/^DIEAREA/ {print $$7 / 1000; exit}' $(1))
 GDS_WORK = $(abspath $(BUILD))/gds
 
 # $(call gds_stream,DEF,WORK_DIR,GDS)
+# The kit's cell library writes its code to a fixed file name under TMPDIR when it loads, so each
+# stream gives the kit's scripts its own folder, and streams can run side by side.
 define gds_stream
 rm -rf $(2) $(3) && mkdir -p $(2)
-$(KLAYOUT_ENV) klayout -n sg13g2 -zz -r $(KIT_SCRIPTS)/sealring.py -rd width=$(call die_side,$(1)) \
+$(KLAYOUT_ENV) TMPDIR=$(2) klayout -n sg13g2 -zz -r $(KIT_SCRIPTS)/sealring.py -rd width=$(call die_side,$(1)) \
   -rd height=$(call die_side,$(1)) -rd output=$(2)/seal_ring.gds > $(2)/seal_ring.log 2>&1
 klayout -zz -r flow/fill.py -rd def_file=$(1) -rd seal_file=$(2)/seal_ring.gds \
   -rd out_file=$(2)/feol_fill.gds -rd lef_files="$(GDS_LEFS)" > $(2)/feol_fill.log 2>&1
 klayout -zz -r flow/gds.py -rd def_file=$(1) -rd out_file=$(2)/merged.gds -rd top=$(TOP) \
   -rd lef_files="$(GDS_LEFS)" -rd gds_files="$(GDS_CELLS)" -rd map_file=$(PLATFORM_DIR)/sg13g2.map \
   -rd extra_files="$(2)/seal_ring.gds $(2)/feol_fill.gds" > $(2)/merge.log 2>&1
-$(KLAYOUT_ENV) klayout -n sg13g2 -zz -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(2)/metal_fill.gds \
+$(KLAYOUT_ENV) TMPDIR=$(2) klayout -n sg13g2 -zz -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(2)/metal_fill.gds \
   -rd no_activ $(2)/merged.gds > $(2)/metal_fill.log 2>&1
 klayout -zz -r flow/gds.py -rd in_file=$(2)/metal_fill.gds -rd out_file=$(2)/flat.gds \
   -rd flatten='.*_FILL_CELL' > $(2)/flatten.log 2>&1
