@@ -3,6 +3,8 @@
 # straps). The patched RTL is synthesized on its own; the ECO copies the fan-in of the new
 # registers from that netlist into a copy of the layout and patches the read multiplexer, the ID
 # constant and the PRN check by gates of its own. Targets here need LANES=16 FFT_BANKED=1.
+# The Makefile no longer includes this file, since the banked grade is now laid out afresh from
+# the patched sources. It runs as released at commit 8e2f1a6.
 FLIP := build/eco_flip
 FLIP_RTL_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('$(FLIP_DESIGN)'))['files']))")
 FLIP_LIBS := $(foreach lib,sg13g2_stdcell_slow_1p08V_125C sg13g2_io_slow_1p08V_3p0V_125C \

@@ -4,8 +4,8 @@ design = "design_lanes16_flip.json"
 patience = 2
 
 # LAYOUT
-# Release 2.2: the 16-lane grade with banked FFT delay lines and the flip point, built from the
-# patched copies of the sources by the same flow and pad straps in a folder of its own.
+# The 16-lane grade with banked FFT delay lines and the flip point, built from the patched copies
+# of the sources by the same flow and pad straps in a folder of its own.
 [vars]
 layout = "build/lanes16_flip"
 
