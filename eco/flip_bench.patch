@@ -283,7 +283,7 @@
      if (refused_code != 0)
        command(refused_code, refusal_time);
  
-@@ -1341,6 +1366,10 @@
+@@ -1359,6 +1384,10 @@
  
    // PEAK ORDER AND TIES
    task automatic test_peaks();
@@ -294,7 +294,7 @@
      power_up(FAST_SAMPLE_PERIOD);
      load_case("ties");
      capture_case("ties capture");
-@@ -1348,6 +1377,33 @@
+@@ -1366,6 +1395,33 @@
      load_case("flip");
      capture_case("flip capture");
      run_searches(0, 1, 0);
@@ -328,7 +328,7 @@
    endtask
  
    // RING AND REGISTERS
-@@ -1355,6 +1411,7 @@
+@@ -1373,6 +1429,7 @@
      logic [31:0] s;
      logic [31:0] previous_prn;
      logic [31:0] value;
@@ -336,7 +336,7 @@
      logic [31:0] mask;
      logic [31:0] data;
      logic [6:0]  addresses [];
-@@ -1367,9 +1424,10 @@
+@@ -1385,9 +1442,10 @@
  
      // reset values
      addresses = '{REG_ID, REG_CONTROL, REG_SEARCH_PRN, REG_SEARCH_OFFSET, REG_SEARCH_PASSES, REG_CODE_NCO,
@@ -350,7 +350,7 @@
      read_list(addresses, values);
      foreach (addresses[n])
        check($sformatf("register %02h after reset", addresses[n]), values[n], expected[n]);
-@@ -1408,6 +1466,20 @@
+@@ -1426,6 +1484,20 @@
        end
      end
  
@@ -371,7 +371,7 @@
      write(REG_CONTROL, 32'h4);
      host.wait_latch();
      #(1.0);
-@@ -1442,7 +1514,8 @@
+@@ -1460,7 +1532,8 @@
      check("CONTROL after writes elsewhere", values[1], 32'h0);
      check_status("after writes to read-only addresses", values[2], S_FLAGS | S_SEQ | S_PASSES, state_word(STATE_IDLE));
      for (int n = 3; n < addresses.size(); n++)
@@ -381,7 +381,7 @@
  
      // command codes that are not commands
      for (int code = 0; code < 16; code++)
-@@ -1521,7 +1594,8 @@
+@@ -1539,7 +1612,8 @@
      expect_status("ABORT of BIST", S_FLAGS, state_word(STATE_IDLE) | S_CMD_REFUSED);
      send(CMD_CLEAR_FLAGS);
  
@@ -391,7 +391,7 @@
      write(REG_CONTROL, 32'h1);
      send(CMD_ARM);
      write(REG_SEARCH_PRN, 32'd7);
-@@ -1531,6 +1605,8 @@
+@@ -1549,6 +1623,8 @@
                    S_RING_REFUSED | S_CORE_RESET);
      write(REG_CONTROL, 32'h0);
      expect_status("after the core reset", S_FLAGS, state_word(STATE_IDLE) | S_RING_REFUSED);
@@ -400,7 +400,7 @@
      send(CMD_CLEAR_FLAGS);
      write(REG_CONTROL, 32'h2);
      send(CMD_ARM);
-@@ -1556,10 +1632,32 @@
+@@ -1595,10 +1671,32 @@
      send(CMD_ABORT);
      send(CMD_CLEAR_FLAGS);
      expect_status("end of the ring run", S_FLAGS, state_word(STATE_IDLE));

@@ -2,7 +2,8 @@
 # The flip point is a patch on copies of release 2.1's RTL, testbench, model and cases, so that
 # rtl/, tb/, model/ and tests/cases keep building releases 1.2 to 2.1.
 FLIP_SRC := build/flip_src
-FLIP_PATCHES := eco/flip_rtl.patch $(wildcard eco/flip_bench.patch)
+# The bench patch applies on top of the mended RTL's bench checks, which the 8-lane grade takes too.
+FLIP_PATCHES := eco/flip_rtl.patch tests/mend/bench.patch $(wildcard eco/flip_bench.patch)
 # The bench patch's generator writes the new case into the copy.
 FLIP_CASES := $(if $(wildcard eco/flip_bench.patch),flip_points)
 FLIP_SRC_INPUTS := $(sort $(wildcard rtl/*.sv tb/* model/*.py)) $(sort $(shell find tests/cases -type f)) $(FLIP_PATCHES)
