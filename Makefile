@@ -29,7 +29,7 @@ CHECKS_BUILD := build/checks
 SCAN_ENABLE_GATES := 116
 SCAN_ENABLE_TIGHT_SETTLE := 9.0
 SCAN_ENABLE_TIGHT_HOLD := 2.0
-BENCH_COPIES :=
+BENCH_COPIES := mend-src
 LATE_FALL_INSERTION := 3.834
 LATE_FALL_SKEW := 0.800
 LATE_FALL_EARLY := u_core.u_fft.u_stage2.line_im[11][4]$$_DFF_P_/CLK
@@ -448,7 +448,7 @@ hold-correlation:
 equiv: place
 	$(call equivalence,$(BUILD)/5_place.v)
 
-early: place
+early: place $(BENCH_COPIES)
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/5_place.def --out $(SIGNOFF_DIR)/early -j $(THREADS)
 
 # Both grades. The 8-lane grade's whole chain runs beside release 2.2's layout and own checks, each
@@ -467,7 +467,7 @@ signoff-side-16:
 # The whole sign-off of release 1.0 and of the release layout, release 1.0 with its pad strap
 # ECO, with the project's own checks beside them. The clock tree and scan_en are checked last,
 # on the parasitics of the sign-off.
-signoff-8: gds
+signoff-8: gds $(BENCH_COPIES)
 	$(MAKE) pad-straps-gds
 	$(MAKE) handoff pinout
 	$(MAKE) handoff-budgets handoff-compare
@@ -535,20 +535,21 @@ model-test:
 
 # What CI runs. The two grades run side by side, each in its own folders, and each log is
 # printed whole when its grade ends. The 16-lane side runs release 2.2, the FFT's block test, and
-# the patched bench's failing cases and its runs with the RTL's assertions.
+# the patched bench's failing cases and its runs with the RTL's assertions. Each side runs the failing
+# cases of the three RTL mends on its own grade.
 test:
 	$(MAKE) model-test
 	$(MAKE) -j 2 --output-sync=recurse test-grade-8 test-grade-16
 
 test-grade-8:
 	$(MAKE) -j 1 signoff-ci
-	$(MAKE) -j 1 ci-flow equiv early check-floorplan-fails gating-share bench-assert
+	$(MAKE) -j 1 ci-flow equiv early check-floorplan-fails gating-share bench-assert mend-bench-fails-8
 
 test-grade-16:
 	$(MAKE) -j 1 LANES=16 FFT_BANKED=1 signoff-ci
 	$(MAKE) -j 1 LANES=16 FFT_BANKED=1 ci-flow equiv early
 	$(MAKE) -j 1 fft-banked fft-banked-fails
-	$(MAKE) -j 1 flip-model-test flip-bench-fails flip-bench-assert flip-bench-assert-fails
+	$(MAKE) -j 1 flip-model-test flip-bench-fails flip-bench-assert flip-bench-assert-fails mend-bench-fails-16
 
 # PICTURES
 # Drawn by OpenROAD's viewer, then cut to 64 colours to keep them small. The 16-lane grade's
@@ -612,6 +613,7 @@ clean:
 # Checks of the gating share, reset and scan shift.
 include tests/checks.mk
 include tests/bench.mk
+include tests/mend.mk
 include tests/power.mk
 
 # Release 1.1, the pad strap ECO on release 1.0.

@@ -54,9 +54,9 @@
   "bench": {
     "top": "badalona_acq_tb",
     "files": [
-      "tb/acq_ring_host.sv",
-      "tb/acq_frontend.sv",
-      "tb/badalona_acq_tb.sv"
+      "build/mend_src/tb/acq_ring_host.sv",
+      "build/mend_src/tb/acq_frontend.sv",
+      "build/mend_src/tb/badalona_acq_tb.sv"
     ],
     "inc": [],
     "data": [

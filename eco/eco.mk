@@ -120,7 +120,7 @@ straps-currents: straps-unbonded straps-ir
 	cat $(STRAPS)/strap_currents.rst
 
 # SIGN-OFF OF RELEASE 1.1
-straps-signoff: pad-straps-gds
+straps-signoff: pad-straps-gds $(BENCH_COPIES)
 	signoff run $(STRAPS_CONFIG) --out $(if $(filter 16,$(LANES)),$(SIGNOFF_DIR)/full,build/signoff/straps) -j $(THREADS)
 
 # PICTURE

@@ -77,11 +77,8 @@ flip-fails-read-time: flip-src
 
 # RELEASE 2.2 BENCH WITH ASSERTIONS
 # The sign-off's bench leaves the RTL's assertions out, so release 2.2 runs them here: every run of its
-# bench in Verilator, and the runs below in the simulator's four states. The reset_core and
-# reset_sample runs are left to Verilator, because they fail in the simulator with or without
-# assertions, on release 2.1's RTL as well.
+# bench in Verilator, and again in the simulator's four states.
 FLIP_ASSERT := build/bench_lanes16_flip
-FLIP_SIM_TESTS := workload capture idle bist ring errors peaks queue
 
 $(FLIP_ASSERT)/bench: $(FLIP_SRC_STAMP) $(BENCH_MODELS)
 	rm -rf $(FLIP_ASSERT) && mkdir -p $(FLIP_ASSERT)
@@ -92,7 +89,7 @@ flip-bench-assert: $(FLIP_ASSERT)/bench
 	python3 tests/sim/run_bench.py $(FLIP_ASSERT)/bench $(FLIP_DESIGN)
 	rm -rf $(FLIP_ASSERT)/sim && mkdir -p $(FLIP_ASSERT)/sim
 	printf '%s\n' $(BENCH_MODELS) $(FLIP_RTL) $(FLIP_BENCH) > $(FLIP_ASSERT)/sim/files.f
-	$(foreach test,$(FLIP_SIM_TESTS),$(call flip_run,$(FLIP_ASSERT)/sim/files.f,$(test),$(FLIP_ASSERT)/sim/$(test).log)$(newline)grep -x "BENCH PASS" $(FLIP_ASSERT)/sim/$(test).log$(newline))
+	$(call bench_all_runs,$(FLIP_DESIGN),$(FLIP_ASSERT)/sim/files.f,$(FLIP_ASSERT)/sim)
 
 # A peak list that drops the candidate instead of inserting it must trip the insertion assertion on
 # release 2.2's RTL, in both simulators.
