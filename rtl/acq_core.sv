@@ -105,6 +105,7 @@ module acq_core #(
   logic signed [11:0]         psum_fft_re;
   logic signed [11:0]         psum_fft_im;
   logic [TAG_BITS-1:0]        psum_fft_tag;
+  logic                       search_epoch;
 
   logic                       fft_valid;
   logic                       fft_first;
@@ -355,6 +356,7 @@ module acq_core #(
     .fft_re            (psum_fft_re),
     .fft_im            (psum_fft_im),
     .fft_tag           (psum_fft_tag),
+    .search_epoch      (search_epoch),
     .bist_en           (psum_bist_en),
     .bist_men          (psum_bist_men),
     .bist_wen          (psum_bist_wen),
@@ -405,6 +407,7 @@ module acq_core #(
     .fft_im        (fft_im),
     .fft_tag       (fft_tag),
     .peak_abort    (peak_abort),
+    .search_epoch  (search_epoch),
     .result_new    (result_new),
     .result_mag    (result_mag),
     .result_offset (result_offset),

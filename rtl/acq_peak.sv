@@ -14,6 +14,7 @@ module acq_peak #(
   input  logic signed [OUT_BITS-1:0] fft_im,
   input  logic [TAG_BITS-1:0]        fft_tag,
   input  logic                       peak_abort,
+  input  logic                       search_epoch,
   output logic                       result_new,
   output logic [8*18-1:0]            result_mag,
   output logic [8*11-1:0]            result_offset,
@@ -106,7 +107,6 @@ module acq_peak #(
   logic [6:0]  entry_bin [8];
   logic [7:0]  entry_flip;
   logic [7:0]  entry_valid;
-  logic        epoch;
   logic        candidate_take;
   logic        search_end;
   logic [7:0]  keeps;                    // entry i stays above the candidate
@@ -118,7 +118,7 @@ module acq_peak #(
   logic [7:0]  next_valid;
 
   // Frames still in the FFT at an abort carry the old epoch and are dropped here.
-  assign candidate_take = candidate_valid & (candidate_epoch == epoch) & ~peak_abort;
+  assign candidate_take = candidate_valid & (candidate_epoch == search_epoch) & ~peak_abort;
   assign search_end = candidate_take & candidate_last;
 
   // Equal magnitudes keep the earlier cell above, so a candidate goes below every entry with M >= its own.
@@ -153,10 +153,8 @@ module acq_peak #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       entry_valid <= '0;
-      epoch <= 1'b0;
     end else if (peak_abort) begin
       entry_valid <= '0;
-      epoch <= ~epoch;
     end else if (search_end) begin
       entry_valid <= '0;
     end else if (candidate_take) begin

@@ -31,6 +31,7 @@ module acq_psum_store #(
   output logic signed [11:0]  fft_re,
   output logic signed [11:0]  fft_im,
   output logic [17:0]         fft_tag,
+  output logic                search_epoch,      // epoch of the frames that the peak takes
 
   // memory BIST
   input  logic                bist_en,
@@ -256,13 +257,20 @@ module acq_psum_store #(
   assign read_upper = stage_lane[2][2];
   assign read_half = read_upper ? read_word[47:24] : read_word[23:0];
 
-  logic epoch;
+  // The epoch changes only at an abort after a point of the current epoch went to the FFT. A search
+  // aborted before its first point leaves it as it was, so frames that an earlier abort left in the
+  // FFT never match again, however short the searches in between.
+  logic epoch_used;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      epoch <= 1'b0;
+      search_epoch <= 1'b0;
+      epoch_used <= 1'b0;
     end else if (peak_abort) begin
-      epoch <= ~epoch;
+      search_epoch <= search_epoch ^ epoch_used;
+      epoch_used <= 1'b0;
+    end else if (stage_valid[2] & search_active) begin
+      epoch_used <= 1'b1;
     end
   end
 
@@ -287,7 +295,7 @@ module acq_psum_store #(
       fft_negate <= stage_flip[2] & stage_sub_block[2][6];
       fft_re <= read_half[23:12];
       fft_im <= read_half[11:0];
-      fft_tag <= {epoch, buffer_last[stage_buffer[2]], stage_flip[2], 4'(stage_lane[2]),
+      fft_tag <= {search_epoch, buffer_last[stage_buffer[2]], stage_flip[2], 4'(stage_lane[2]),
                   buffer_offset[stage_buffer[2]]};
       frame_owed <= 7'd127 - stage_sub_block[2];
     end else if (fft_running & (frame_owed != 7'd0)) begin
