@@ -48,7 +48,7 @@ mend-bench: $(MEND_SRC_STAMP)
 # Each of tests/mend/*.patch puts one defect back into a copy of the mended RTL, at 8 lanes and in
 # release 2.2's copy. A named run must fail on its own check, and a cheap run must still pass.
 MEND_FAILS := build/mend_fails
-MEND_DEFECTS := held_pass_end clear_behind owed_in_bist
+MEND_DEFECTS := held_pass_end clear_behind owed_in_bist stale_frames
 
 # $(call mend_copy,FOLDER,RTL_FOLDER,RTL_FILES,BENCH_FILES,DEFECT)
 define mend_copy
@@ -97,6 +97,14 @@ define mend_fails_owed_in_bist
 $(call assertion_run,$(1)/files.f,$(2) +test=bist +period_ns=$(CORE_PERIOD),$(1)/bist.log,$(MEND_FRAME))
 grep -x "BENCH PASS" $(1)/bist.log
 $(call mend_passes,$(1),$(2),ring)
+endef
+
+# With the epoch flipped at every ABORT, a second ABORT within the FFT's drain brings the epoch of the
+# first search's leftover frames back, and the next search takes them into its result set.
+MEND_STALE := result word 1 of the search after two ABORTs within the FFT's drain is 01140000$(comma) expected 001407fe
+define mend_fails_stale_frames
+$(call mend_fails,$(1),$(2),errors,,$(MEND_STALE))
+$(call mend_passes,$(1),$(2),idle)
 endef
 
 # The grades apart, because CI builds release 2.2's copy on the 16-lane side only.
