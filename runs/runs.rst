@@ -128,5 +128,5 @@ Records:
 - ``lanes16_lp_fails.rst``: the failing cases of the clock tree, ``scan_en`` and read-back checks run on
   release 2.1, the figures and clock gate count that follow the grade, and their place in ``make
   signoff``.
-- ``mend_bench.rst``: the testbench checks of the three RTL mends in a patched copy, the ring host's
+- ``mend_bench.rst``: the testbench checks of the four RTL mends in a patched copy, the ring host's
   latch wait, and the failing cases that put each defect back at both grades.

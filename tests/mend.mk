@@ -1,5 +1,5 @@
 # MENDED RTL BENCH SOURCES
-# The checks of the three RTL mends and the ring host's wait for its own latch time are a patch on a
+# The checks of the four RTL mends and the ring host's wait for its own latch time are a patch on a
 # copy of tb/, which stays as locked. The 8-lane grade's sign-off reads its bench from this copy
 # (design.json), and release 2.2's copy takes the same patch ahead of its own (FLIP_PATCHES).
 MEND_SRC := build/mend_src
