@@ -2,7 +2,8 @@
 # The flip point is a patch on copies of release 2.1's RTL, testbench, model and cases, so that
 # rtl/, tb/, model/ and tests/cases keep building releases 1.2 to 2.1.
 FLIP_SRC := build/flip_src
-FLIP_PATCHES := eco/flip_rtl.patch $(wildcard eco/flip_bench.patch)
+# The bench patch applies on top of the mended RTL's bench checks, which the 8-lane grade takes too.
+FLIP_PATCHES := eco/flip_rtl.patch tests/mend/bench.patch $(wildcard eco/flip_bench.patch)
 # The bench patch's generator writes the new case into the copy.
 FLIP_CASES := $(if $(wildcard eco/flip_bench.patch),flip_points)
 FLIP_SRC_INPUTS := $(sort $(wildcard rtl/*.sv tb/* model/*.py)) $(sort $(shell find tests/cases -type f)) $(FLIP_PATCHES)
@@ -76,11 +77,8 @@ flip-fails-read-time: flip-src
 
 # RELEASE 2.2 BENCH WITH ASSERTIONS
 # The sign-off's bench leaves the RTL's assertions out, so release 2.2 runs them here: every run of its
-# bench in Verilator, and the runs below in the simulator's four states. The reset_core and
-# reset_sample runs are left to Verilator, because they fail in the simulator with or without
-# assertions, on release 2.1's RTL as well.
+# bench in Verilator, and again in the simulator's four states.
 FLIP_ASSERT := build/bench_lanes16_flip
-FLIP_SIM_TESTS := workload capture idle bist ring errors peaks queue
 
 $(FLIP_ASSERT)/bench: $(FLIP_SRC_STAMP) $(BENCH_MODELS)
 	rm -rf $(FLIP_ASSERT) && mkdir -p $(FLIP_ASSERT)
@@ -91,7 +89,7 @@ flip-bench-assert: $(FLIP_ASSERT)/bench
 	python3 tests/sim/run_bench.py $(FLIP_ASSERT)/bench $(FLIP_DESIGN)
 	rm -rf $(FLIP_ASSERT)/sim && mkdir -p $(FLIP_ASSERT)/sim
 	printf '%s\n' $(BENCH_MODELS) $(FLIP_RTL) $(FLIP_BENCH) > $(FLIP_ASSERT)/sim/files.f
-	$(foreach test,$(FLIP_SIM_TESTS),$(call flip_run,$(FLIP_ASSERT)/sim/files.f,$(test),$(FLIP_ASSERT)/sim/$(test).log)$(newline)grep -x "BENCH PASS" $(FLIP_ASSERT)/sim/$(test).log$(newline))
+	$(call bench_all_runs,$(FLIP_DESIGN),$(FLIP_ASSERT)/sim/files.f,$(FLIP_ASSERT)/sim)
 
 # A peak list that drops the candidate instead of inserting it must trip the insertion assertion on
 # release 2.2's RTL, in both simulators.
