@@ -128,3 +128,6 @@ Records:
 - ``lanes16_lp_fails.rst``: the failing cases of the clock tree, ``scan_en`` and read-back checks run on
   release 2.1, the figures and clock gate count that follow the grade, and their place in ``make
   signoff``.
+- ``gated_events.rst``: the event registers behind the root clock gates, whether each can stay set
+  when its gate closes and how its reader takes it, with stale FFT frames taken after two close
+  search ends in test mode.
