@@ -128,5 +128,8 @@ Records:
 - ``lanes16_lp_fails.rst``: the failing cases of the clock tree, ``scan_en`` and read-back checks run on
   release 2.1, the figures and clock gate count that follow the grade, and their place in ``make
   signoff``.
+- ``gated_events.rst``: the event registers behind the root clock gates, whether each can stay set
+  when its gate closes and how its reader takes it, and the stale FFT frames that two close
+  aborts let through, mended since.
 - ``mend_bench.rst``: the testbench checks of the four RTL mends in a patched copy, the ring host's
   latch wait, and the failing cases that put each defect back at both grades.
