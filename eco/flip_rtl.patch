@@ -16,7 +16,7 @@
    logic [8:0]  pass_number;
    logic [3:0]  search_number;
    logic        pass_end;
-@@ -195,6 +197,7 @@ module acq_core #(
+@@ -196,6 +198,7 @@ module acq_core #(
      .cfg_offset        (cfg_offset),
      .cfg_passes        (cfg_passes),
      .cfg_nco           (cfg_nco),
@@ -24,7 +24,7 @@
      .core_reset_bit    (core_reset_bit),
      .sample_reset_bit  (sample_reset_bit),
      .sample_reset_core (sample_reset_core),
-@@ -229,6 +232,7 @@ module acq_core #(
+@@ -230,6 +233,7 @@ module acq_core #(
      .cfg_offset        (cfg_offset),
      .cfg_passes        (cfg_passes),
      .cfg_nco           (cfg_nco),
@@ -32,7 +32,7 @@
      .sample_reset_core (sample_reset_core),
      .word_arriving     (word_arriving),
      .capture_started   (capture_started),
-@@ -258,6 +262,7 @@ module acq_core #(
+@@ -259,6 +263,7 @@ module acq_core #(
      .pass_cycle        (pass_cycle),
      .pass_offset       (pass_offset),
      .pass_last         (pass_last),
@@ -40,7 +40,7 @@
      .pass_number       (pass_number),
      .search_number     (search_number),
      .seek_start        (seek_start),
-@@ -342,6 +347,7 @@ module acq_core #(
+@@ -343,6 +348,7 @@ module acq_core #(
      .peak_abort        (peak_abort),
      .pass_offset       (pass_offset),
      .pass_last         (pass_last),
@@ -58,7 +58,7 @@
    input  logic [8:0]          pass_number,
    input  logic [3:0]          search_number,
    output logic                pass_end,
-@@ -122,6 +123,7 @@ module acq_psum_store #(
+@@ -123,6 +124,7 @@ module acq_psum_store #(
    // PASS ATTRIBUTES
    logic [10:0] buffer_offset [2];
    logic        buffer_last [2];
@@ -66,7 +66,7 @@
    logic [12:0] buffer_tag [2];
  
    always_ff @(posedge clk or negedge rst_n) begin
-@@ -129,11 +131,13 @@ module acq_psum_store #(
+@@ -130,11 +132,13 @@ module acq_psum_store #(
        for (int b = 0; b < 2; b++) begin
          buffer_offset[b] <= '0;
          buffer_last[b] <= 1'b0;
@@ -80,7 +80,7 @@
        buffer_tag[write_buffer] <= {search_number, pass_number};
      end
    end
-@@ -218,12 +222,14 @@ module acq_psum_store #(
+@@ -219,12 +223,14 @@ module acq_psum_store #(
    logic [1:0]           stage_bank [3];
    logic [LANE_BITS-1:0] stage_lane [3];
    logic [6:0]           stage_sub_block [3];
@@ -95,7 +95,7 @@
        for (int i = 0; i < 3; i++) begin
          stage_bank[i] <= '0;
          stage_lane[i] <= '0;
-@@ -235,6 +241,7 @@ module acq_psum_store #(
+@@ -236,6 +242,7 @@ module acq_psum_store #(
        stage_valid <= {stage_valid[1:0], read_active};
        stage_buffer <= {stage_buffer[1:0], read_buffer};
        stage_flip <= {stage_flip[1:0], read_flip};
@@ -103,7 +103,7 @@
        stage_bank[0] <= read_bank;
        stage_lane[0] <= read_lane;
        stage_sub_block[0] <= read_sub_block;
-@@ -284,7 +291,7 @@ module acq_psum_store #(
+@@ -292,7 +299,7 @@ module acq_psum_store #(
      end else if (stage_valid[2] & search_active) begin
        fft_valid <= 1'b1;
        fft_first <= (stage_sub_block[2] == 7'd0);
@@ -111,7 +111,7 @@
 +      fft_negate <= stage_negate;
        fft_re <= read_half[23:12];
        fft_im <= read_half[11:0];
-       fft_tag <= {epoch, buffer_last[stage_buffer[2]], stage_flip[2], 4'(stage_lane[2]),
+       fft_tag <= {search_epoch, buffer_last[stage_buffer[2]], stage_flip[2], 4'(stage_lane[2]),
 --- a/rtl/acq_ring.sv
 +++ b/rtl/acq_ring.sv
 @@ -21,6 +21,7 @@ module acq_ring #(
