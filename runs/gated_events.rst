@@ -77,13 +77,14 @@ marks a register that we only read in the RTL.
      - Safe. Issued only with ``search_active``, and the ``sram_idle`` assertion checks that they are
        0 in idle.
    * - ``acq_psum_store``
-     - ``epoch`` (toggle)
+     - ``search_epoch`` (toggle), ``epoch_used``
      - ``clk_psum``
      - FFT tag, peak
      - toggles on the last edge
      - not watched
-     - Safe. ``peak_abort`` is high on exactly the last store edge after a search end, which the
-       gate always passes, so the store and the peak toggle together.
+     - Safe as mended. The store keeps the one epoch, which the peak reads, and toggles it on the
+       last edge of an abort only after a point of the current epoch went to the FFT (next
+       section). Before the mend the store and the peak each kept a copy, toggled at every abort.
    * - ``acq_sram_256x48``, ``acq_sram_1024x64``
      - ``read_done``
      - ``clk_psum``, ``clk_capture``
@@ -135,17 +136,17 @@ marks a register that we only read in the RTL.
      - yes, by design
      - 3
      - Held by design. The FFT freezes inside a frame at an abort and resumes at the next search, on
-       the same edges as the store and the peak, and the peak drops the leftover frames by epoch. Safe
-       in functional mode. Harmful in test mode, where two search ends can come close enough for the
-       epoch to match again (next section).
+       the same edges as the store and the peak, and the peak drops the leftover frames by epoch.
+       Harmful before the epoch mend, where two aborts could come close enough for the epoch to
+       match again (next section). Safe as mended.
    * - ``acq_peak``
      - ``abs_valid``, ``candidate_valid``
      - ``clk_peak``
      - own list
      - yes, by design
      - 3
-     - As for the FFT. Leftover candidates fail ``candidate_epoch == epoch`` and are dropped in
-       functional mode, but are taken in the test-mode case of the next section.
+     - As for the FFT. Leftover candidates fail ``candidate_epoch == search_epoch`` and are dropped.
+       Before the epoch mend they were taken in the case of the next section.
    * - ``acq_peak``
      - ``result_new``
      - ``clk_peak``
@@ -191,10 +192,10 @@ Release 2.2 adds ``buffer_flip`` and ``stage_negate`` to the store. Both are dat
 is loaded under ``write_first`` and ``stage_negate`` is read under ``stage_valid``, so they add no
 event register.
 
-Stale frames after two close search ends
-----------------------------------------
+Stale frames after two close aborts
+-----------------------------------
 
-The FFT and peak rows rely on the one-bit epoch. Every search end toggles it (``peak_abort``), and
+The FFT and peak rows rely on the one-bit epoch. Before the mend every abort toggled it (``peak_abort``), and
 the frames left in the FFT need up to 127 owed points, the FFT's 143 cycles and two peak stages,
 about 272 peak edges after the next search starts, to leave. If that next search ends sooner, the
 epoch returns to the leftover frames' value, and the search after it takes them as its own
@@ -223,12 +224,19 @@ Second search length   Candidates taken in first 2,000     Result words 0 and 1
 442 peak edges         0                                   ``80001ad6``, ``005803e8``
 =====================  ==================================  ===================================
 
-In functional mode a search cannot end this soon. Its end needs another ring frame (``ABORT``, or a
-``CONTROL`` write for the sample reset) of at least 41 ring cycles at 10 MHz, 420 core cycles at
-102.4 MHz, against the 272 edges needed. In the bench the latest leftover candidate came 264 peak
-edges after a restart, and no leftover candidate was taken. The margin is in ring frames, so a core
-clock below about 66 MHz in functional mode would also reach the fault, which we did not run. We
-have not mended it.
+With the core clock running, a search in functional mode cannot end this soon. Its end needs
+another ring frame (``ABORT``, or a ``CONTROL`` write for the sample reset) of at least 41 ring
+cycles at 10 MHz, 420 core cycles at 102.4 MHz, against the 272 edges needed. In the bench the
+latest leftover candidate came 264 peak edges after a restart. The margin is in core edges between
+ring frames, though, and the core clock may stop. The testbench's check of the mend
+(``mend_bench.rst``) reaches the same fault in functional mode by stopping the core clock between
+the second ``SEARCH`` and its ``ABORT``, so that the second search runs about 20 core cycles.
+
+The mend keeps one epoch in the store, read by the peak, and toggles it at an abort only when a
+point of the current epoch has gone to the FFT. A search aborted before its first point leaves the
+epoch as it was, so the leftover frames keep failing the compare. A search that has sent a point
+has run its lead-in and a whole pass with the FFT clock running, long after any earlier frames
+drained.
 
 Method
 ------
@@ -255,4 +263,5 @@ What was not checked:
 - The leaf gates of the SRAM wrappers and of ``acq_fft_line``, scan shift (``scan_en`` opens every
   gate), the ungated ring, sequencer and sample domain, and release 2.0's unbanked 16-lane build
   were not covered.
-- The test-mode sequence ran at the bench's 9.77 ns core period only, and not on release 2.2's copy.
+- The test-mode sequence ran at the bench's 9.77 ns core period only, not on release 2.2's copy,
+  and not on the mended RTL. The functional-mode check runs on both grades in the bench.
