@@ -4,7 +4,7 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 
 # GRADE
 # LANES=16 builds the 16-lane grade in a folder of its own, from its own design description.
-# With FFT_BANKED=1 it builds release 2.2, whose FFT has banked delay lines and whose flip point
+# With FFT_BANKED=1 it builds release 2.3, whose FFT has banked delay lines and whose flip point
 # the host sets, in folders named lanes16_flip. Its sources are patched copies (tests/flip.mk).
 LANES ?= 8
 FFT_BANKED ?= 0
@@ -58,7 +58,7 @@ SCAN_ENABLE_TIGHT_HOLD := $(if $(filter 1,$(FFT_BANKED)),1.0)
 LATE_FALL_INSERTION := $(if $(filter 1,$(FFT_BANKED)),3.824)
 LATE_FALL_SKEW := $(if $(filter 1,$(FFT_BANKED)),0.738)
 LATE_FALL_EARLY := $(if $(filter 1,$(FFT_BANKED)),u_core.u_clocks.u_rst_core_hs.stage1$$_DFF_PN0_/CLK)
-# Release 2.2's ID names version 2, which the power bench checks.
+# The banked grade's ID names version 2, which the power bench checks.
 POWER_VERSION := $(if $(filter 1,$(FFT_BANKED)),2,1)
 BENCH_COPIES := $(if $(filter 1,$(FFT_BANKED)),flip-src)
 else
@@ -78,7 +78,7 @@ include tools/tools.mk
 # A stage key hashes the previous key, the stage's files and its settings.
 key = $(shell (echo '$(1)'; cat $(2)) | sha256sum | cut -c1-16)
 
-# Release 2.2's patched copies of the sources.
+# The banked grade's patched copies of the sources.
 include tests/flip.mk
 
 define newline
@@ -451,9 +451,9 @@ equiv: place
 early: place $(BENCH_COPIES)
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/5_place.def --out $(SIGNOFF_DIR)/early -j $(THREADS)
 
-# Both grades. The 8-lane grade's whole chain runs beside release 2.2's layout and own checks, each
-# side in a make of its own at -j 1, and each side's log is printed whole when it ends. Release
-# 2.2's two sign-off runs follow, so that one whole sign-off runs at a time.
+# Both grades. The 8-lane grade's whole chain runs beside the banked grade's layout and own checks, each
+# side in a make of its own at -j 1, and each side's log is printed whole when it ends. The
+# banked grade's two sign-off runs follow, so that one whole sign-off runs at a time.
 signoff:
 	$(MAKE) -j 2 --output-sync=recurse signoff-side-8 signoff-side-16
 	$(MAKE) -j 1 LANES=16 FFT_BANKED=1 signoff-runs-lanes16
@@ -534,7 +534,7 @@ model-test:
 	python3 model/test_model.py
 
 # What CI runs. The two grades run side by side, each in its own folders, and each log is
-# printed whole when its grade ends. The 16-lane side runs release 2.2, the FFT's block test, and
+# printed whole when its grade ends. The 16-lane side runs the banked grade, the FFT's block test, and
 # the patched bench's failing cases and its runs with the RTL's assertions. Each side runs the failing
 # cases of the three RTL mends on its own grade.
 test:

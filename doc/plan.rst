@@ -138,7 +138,8 @@ Fixed latencies
   edge 0, the root enable register is set at edge 1, the read address register is loaded on the first
   gated edge (2), the capture SRAM reads at edge 3 and its data register is loaded at edge 4.
 
-Both are checked by assertions in the RTL.
+Both are checked by assertions in the RTL, which run in CI on both grades (``make bench-assert``
+and ``make flip-bench-assert``).
 
 Memories
 --------
@@ -877,6 +878,31 @@ cells, not about 200, because it copies each new register's fan-in whole from th
 including the logic that it shares with release 2.1's own (``runs/eco_flip.rst``). Synthesis gated
 ``search_flip`` by clock gates of its own, which the ECO replaces by hold multiplexers, so 21 of the
 new flops are ungated as planned and the gated share fell from 92.9% to 92.7%.
+
+Release 2.3: four RTL mends, laid out afresh
+--------------------------------------------
+
+Release 2.3 is release 2.2's function with four RTL defects mended (``doc/design_review.rst``, D1 to
+D4). The mends are in ``rtl/``, which both grades share, and release 2.2's patch applies to them
+unchanged, so the 8-lane grade takes them too as release 1.3. Nothing changes at the ports or in the
+registers. The store gains one flop and the peak loses one:
+
+- The partial-sum store's ``pass_end`` and signature copy need ``search_active``.
+- The ring refuses ``CLEAR_FLAGS`` while a command is on its way to the core.
+- The store sends the FFT's owed points only on edges that the FFT clock takes (``fft_running``,
+  exported by ``acq_clocks``).
+- One FFT epoch, in the store, which the peak reads, and which flips only at an abort after a point
+  of it went to the FFT. The peak's own copy goes.
+
+An ECO on release 2.2's layout would touch the store's read pipeline, the ring's command decode and
+the peak's candidate compare, spread over the core, on top of the 388 cells of the flip point's ECO.
+We lay the banked grade out afresh instead, from the patched copies of the sources
+(``build/flip_src``) with the same scripts, die, pads, macro placement, grid and pad straps, as the
+8-lane grade is. The ECO's scripts stay in ``eco/`` and run at commit 8e2f1a6.
+
+The targets are every locked limit and release 2.2's own (the clock edges within 3.5 ns and 0.6 ns,
+power, the drop, gating, hold buffers, scan and the views). The clock edges now also hold with the
+GDS's metal fill in the extraction (``runs/fill_parasitics.rst``).
 
 Checks
 ------

@@ -1,6 +1,6 @@
-# RELEASE 2.2 SOURCES
-# The flip point is a patch on copies of release 2.1's RTL, testbench, model and cases, so that
-# rtl/, tb/, model/ and tests/cases keep building releases 1.2 to 2.1.
+# BANKED GRADE SOURCES
+# The flip point is a patch on copies of the RTL, testbench, model and cases, so that rtl/, tb/,
+# model/ and tests/cases keep building the grades without it.
 FLIP_SRC := build/flip_src
 # The bench patch applies on top of the mended RTL's bench checks, which the 8-lane grade takes too.
 FLIP_PATCHES := eco/flip_rtl.patch tests/mend/bench.patch $(wildcard eco/flip_bench.patch)
@@ -26,7 +26,7 @@ $(FLIP_SRC_STAMP):
 flip-model-test: flip-src
 	python3 $(FLIP_SRC)/model/test_model.py
 
-# RELEASE 2.2 BENCH
+# BANKED GRADE BENCH
 FLIP_DESIGN := design_lanes16_flip.json
 FLIP_CONFIG := signoff/badalona_acq_lanes16_flip.toml
 
@@ -50,7 +50,7 @@ flip_run = $(call flip_bench_simulation,$(1),$(FLIP_DEFINES) +test=$(2) +period_
 
 flip-bench-fails: flip-fails-release-2-1 flip-fails-read-time
 
-# Release 2.1's RTL reads 0x07 as unmapped and negates from sub-block 64 whatever SEARCH_FLIP says.
+# The RTL without the flip point reads 0x07 as unmapped and negates from sub-block 64 whatever SEARCH_FLIP says.
 flip-fails-release-2-1: flip-src
 	rm -rf $(FLIP_FAILS)/release_2_1 && mkdir -p $(FLIP_FAILS)/release_2_1
 	printf '%s\n' $(BENCH_MODELS) $(patsubst $(FLIP_SRC)/rtl/%,$(FLIP_OLD_RTL)/%,$(FLIP_RTL)) $(FLIP_BENCH) \
@@ -75,8 +75,8 @@ flip-fails-read-time: flip-src
 	! grep "of search [01235] of case flip_points" $(FLIP_FAILS)/read_time/peaks.log
 	grep "BENCH FAIL" $(FLIP_FAILS)/read_time/peaks.log
 
-# RELEASE 2.2 BENCH WITH ASSERTIONS
-# The sign-off's bench leaves the RTL's assertions out, so release 2.2 runs them here: every run of its
+# BANKED GRADE BENCH WITH ASSERTIONS
+# The sign-off's bench leaves the RTL's assertions out, so the banked grade runs them here: every run of its
 # bench in Verilator, and again in the simulator's four states.
 FLIP_ASSERT := build/bench_lanes16_flip
 
@@ -92,7 +92,7 @@ flip-bench-assert: $(FLIP_ASSERT)/bench
 	$(call bench_all_runs,$(FLIP_DESIGN),$(FLIP_ASSERT)/sim/files.f,$(FLIP_ASSERT)/sim)
 
 # A peak list that drops the candidate instead of inserting it must trip the insertion assertion on
-# release 2.2's RTL, in both simulators.
+# the banked grade's RTL, in both simulators.
 FLIP_ASSERT_FAULT := build/flip_fails/assert_peak
 FLIP_FAULT_RTL = $(patsubst $(FLIP_SRC)/%,$(FLIP_ASSERT_FAULT)/%,$(FLIP_RTL))
 FLIP_FAULT_ARGS = $(FLIP_DEFINES) +test=peaks +period_ns=$(CORE_PERIOD)

@@ -1,7 +1,7 @@
 # MENDED RTL BENCH SOURCES
 # The checks of the four RTL mends and the ring host's wait for its own latch time are a patch on a
 # copy of tb/, which stays as locked. The 8-lane grade's sign-off reads its bench from this copy
-# (design.json), and release 2.2's copy takes the same patch ahead of its own (FLIP_PATCHES).
+# (design.json), and the banked grade's copy takes the same patch ahead of its own (FLIP_PATCHES).
 MEND_SRC := build/mend_src
 MEND_PATCH := tests/mend/bench.patch
 MEND_SRC_KEY := $(call key,mend_src,$(sort $(wildcard tb/*)) $(MEND_PATCH))
@@ -35,7 +35,7 @@ while read -r args <&3; do \
 done 3< $(3)/runs.txt
 endef
 
-# The 8-lane grade on rtl/, every run in the simulator. Release 2.2's copy runs the same way from
+# The 8-lane grade on rtl/, every run in the simulator. The banked grade's copy runs the same way from
 # make flip-bench-assert.
 MEND_RUNS := build/mend/sim
 
@@ -46,7 +46,7 @@ mend-bench: $(MEND_SRC_STAMP)
 
 # FAILING CASES
 # Each of tests/mend/*.patch puts one defect back into a copy of the mended RTL, at 8 lanes and in
-# release 2.2's copy. A named run must fail on its own check, and a cheap run must still pass.
+# the banked grade's copy. A named run must fail on its own check, and a cheap run must still pass.
 MEND_FAILS := build/mend_fails
 MEND_DEFECTS := held_pass_end clear_behind owed_in_bist stale_frames
 
@@ -107,7 +107,7 @@ $(call mend_fails,$(1),$(2),errors,,$(MEND_STALE))
 $(call mend_passes,$(1),$(2),idle)
 endef
 
-# The grades apart, because CI builds release 2.2's copy on the 16-lane side only.
+# The grades apart, because CI builds the banked grade's copy on the 16-lane side only.
 MEND_FAILS_8 := $(addprefix mend-fails-,$(MEND_DEFECTS))
 MEND_FAILS_16 := $(addsuffix -flip,$(MEND_FAILS_8))
 
