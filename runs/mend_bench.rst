@@ -151,7 +151,7 @@ flip-bench-fails``
 
 The mended epoch changed the RTL, so the sign-off drew its mutants afresh. The five survivors are
 the same changes as before, but ``queue_first`` never reset is now number 30 in ``mutants.csv``,
-while the pending row still gives 31. The mutant that was 30 before inverted the old epoch toggle,
+and the pending row gives 30 too. The mutant that was 30 before inverted the old epoch toggle,
 which is gone.
 
 At 16 lanes the sign-off's bench noted that its runs took 53 s in all, over the 40 s beyond which it
@@ -171,7 +171,7 @@ patch both runs pass. The unpatched bench was not run again on the mended epoch.
 Not run
 -------
 
-- The whole sign-off and any layout target, so the RTL of the epoch mend was not laid out.
+- The whole sign-off and the layout, which ``release_2_3.rst`` records.
 - The new checks on gate-level netlists.
 - Release 2.0's sign-off bench. ``design_lanes16.json`` still names ``tb/``, so it runs without the new
   checks, while ``make bench-assert`` builds that grade from the patched copy.
