@@ -76,8 +76,8 @@ clock-tree-fill: $(call stamp,fill_extract,$(FILL_KEY))
 
 # FAILING CASES
 # A GDS without metal fill, a missing SPEF, spoiled and missing reports, and tighter limits:
-# a setup slack of 1 ns and an insertion of 3.2 ns, which the falling edge alone misses, with
-# fill and without.
+# a setup slack of 1 ns, and an insertion limit 0.02 ns under the falling edge's without fill,
+# which the falling edge alone must miss, with fill and without.
 fill-fails:
 	test -s $(FILL_TIMING)/fill_slow.rpt
 	test -s $(FILL_CLOCK)/fill_slow.rpt
@@ -104,9 +104,11 @@ fill-fails:
 	$(call corner_figures,timing,$(FILL_TIMING)) --slack-limit 1.0 > $(FILL_CASES)/slack.txt; test $$? -eq 1
 	grep -x 'CORNER-FIGURES FAIL: fill: setup slack +0.[0-9]* ns under +1.000 ns, func mode, slow corner, at .*' \
 	  $(FILL_CASES)/slack.txt
-	$(call corner_figures,clock-tree,$(FILL_CLOCK)) --insertion-limit 3.2 > $(FILL_CASES)/insertion.txt; test $$? -eq 1
-	grep -x 'CORNER-FIGURES FAIL: fill: core clock insertion 3.[0-9]* ns over 3.20 ns, falling edge, at .*' \
-	  $(FILL_CASES)/insertion.txt
-	grep -x 'CORNER-FIGURES FAIL: no_fill: core clock insertion 3.[0-9]* ns over 3.20 ns, falling edge, at .*' \
+	limit=$$(awk '/^fall, slow, latest sink/ {printf "%.2f", $$5 - 0.02}' $(FILL_CLOCK)/figures.txt) && test -n "$$limit" \
+	  && { $(call corner_figures,clock-tree,$(FILL_CLOCK)) --insertion-limit $$limit > $(FILL_CASES)/insertion.txt; \
+	  test $$? -eq 1; } \
+	  && grep -x "CORNER-FIGURES FAIL: fill: core clock insertion 3.[0-9]* ns over $$limit ns, falling edge, at .*" \
+	  $(FILL_CASES)/insertion.txt \
+	  && grep -x "CORNER-FIGURES FAIL: no_fill: core clock insertion 3.[0-9]* ns over $$limit ns, falling edge, at .*" \
 	  $(FILL_CASES)/insertion.txt
 	! grep 'rising edge' $(FILL_CASES)/insertion.txt
