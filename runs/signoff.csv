@@ -42,20 +42,20 @@ badalona_acq_lanes16_flip,bench_pass_cycles,4096
 badalona_acq_lanes16_flip,bench_power_from_ns,8.10635e+06
 badalona_acq_lanes16_flip,bench_power_to_ns,8.38026e+06
 badalona_acq_lanes16_flip,bench_search_cycles,524288
-badalona_acq_lanes16_flip,cell_area_um2,946560
+badalona_acq_lanes16_flip,cell_area_um2,944294
 badalona_acq_lanes16_flip,core_area_um2,3.4027e+06
 badalona_acq_lanes16_flip,die_area_um2,6.60696e+06
 badalona_acq_lanes16_flip,die_side_difference_um,0
-badalona_acq_lanes16_flip,excepted_endpoints,17470
+badalona_acq_lanes16_flip,excepted_endpoints,17482
 badalona_acq_lanes16_flip,exceptions,20
-badalona_acq_lanes16_flip,hold_slack_ns,0.106079
+badalona_acq_lanes16_flip,hold_slack_ns,0.107846
 badalona_acq_lanes16_flip,max_delays_ns,9.7
 badalona_acq_lanes16_flip,period_ns,9.76562
-badalona_acq_lanes16_flip,power_mw,51.6682
-badalona_acq_lanes16_flip,setup_slack_ns,0.757423
-badalona_acq_lanes16_flip,synth_cells,38728
-badalona_acq_lanes16_flip,timed_endpoints,67731
-badalona_acq_lanes16_flip,wire_length_um,2.84088e+06
+badalona_acq_lanes16_flip,power_mw,51.5984
+badalona_acq_lanes16_flip,setup_slack_ns,0.919139
+badalona_acq_lanes16_flip,synth_cells,38486
+badalona_acq_lanes16_flip,timed_endpoints,67746
+badalona_acq_lanes16_flip,wire_length_um,2.85221e+06
 badalona_acq_lanes16_lp,bench_cycles,37212
 badalona_acq_lanes16_lp,bench_pass_cycles,4096
 badalona_acq_lanes16_lp,bench_power_from_ns,8.10635e+06
