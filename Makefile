@@ -33,6 +33,9 @@ BENCH_COPIES := mend-src
 LATE_FALL_INSERTION := 3.834
 LATE_FALL_SKEW := 0.800
 LATE_FALL_EARLY := u_core.u_fft.u_stage2.line_im[11][4]$$_DFF_P_/CLK
+LATE_FALL_MODES := shift capture
+EDGE_LIMIT_INSERTION := 3.1
+SCAN_ENABLE_CUT_BARE :=
 else ifeq ($(LANES),16)
 BUILD := $(BUILD_16)
 SIGNOFF_DIR := build/signoff/$(GRADE_16)
@@ -52,12 +55,16 @@ SCAN_ENABLE_SETTLE := $(if $(filter 1,$(FFT_BANKED)),10.0,11.0)
 # than the 8-lane grade's tree, so the failing case's tighter rule is set just under its own
 # needs. The late-fall figures and the tighter rule were taken on the banked grade alone, so those
 # cases fail at release 2.0 until it has its own.
-SCAN_ENABLE_GATES := $(if $(filter 1,$(FFT_BANKED)),136,116)
+SCAN_ENABLE_GATES := $(if $(filter 1,$(FFT_BANKED)),138,116)
 SCAN_ENABLE_TIGHT_SETTLE := $(if $(filter 1,$(FFT_BANKED)),2.5)
 SCAN_ENABLE_TIGHT_HOLD := $(if $(filter 1,$(FFT_BANKED)),1.0)
-LATE_FALL_INSERTION := $(if $(filter 1,$(FFT_BANKED)),3.824)
-LATE_FALL_SKEW := $(if $(filter 1,$(FFT_BANKED)),0.738)
-LATE_FALL_EARLY := $(if $(filter 1,$(FFT_BANKED)),u_core.u_clocks.u_rst_core_hs.stage1$$_DFF_PN0_/CLK)
+LATE_FALL_INSERTION := $(if $(filter 1,$(FFT_BANKED)),3.718)
+LATE_FALL_SKEW := $(if $(filter 1,$(FFT_BANKED)),0.677)
+LATE_FALL_EARLY := $(if $(filter 1,$(FFT_BANKED)),u_core.u_capture.din[56]$$_DFFE_PN0P_/CLK)
+LATE_FALL_MODES := $(if $(filter 1,$(FFT_BANKED)),func) shift capture
+EDGE_LIMIT_INSERTION := 3.3
+# The cut disconnects an SCE pin that the SPEF lists on its net, so that net goes unannotated.
+SCAN_ENABLE_CUT_BARE := $(if $(filter 1,$(FFT_BANKED)),scan_enable_tree_0_0/X)
 # The banked grade's ID names version 2, which the power bench checks.
 POWER_VERSION := $(if $(filter 1,$(FFT_BANKED)),2,1)
 BENCH_COPIES := $(if $(filter 1,$(FFT_BANKED)),flip-src)
@@ -295,13 +302,13 @@ clock-tree-fails: place
 # The check must fail on the falling edge alone when one lockup latch's clock falls late. A copy
 # of the strapped layout puts two slow NOR and inverter stages in front of the latch, and a copy
 # of the sign-off's slow SPEF ends the latch's clock wire on the first of them. The latch is a
-# core_clk sink in shift and capture only. Its figures are the grade's.
+# core_clk sink in the modes of LATE_FALL_MODES. Its figures are the grade's.
 LATE_FALL_PIN = scan_lockup_2_4/GATE_N
 LATE_FALL = $(CLOCK_TREE_OUT)/late_fall
 LATE_FALL_EDGE = skew $(LATE_FALL_SKEW) ns over 0.6 ns, falling edge, $(LATE_FALL_EARLY) to $(LATE_FALL_PIN)
 LATE_FALL_LATE = insertion $(LATE_FALL_INSERTION) ns over 3.50 ns, falling edge, at $(LATE_FALL_PIN)
-LATE_FALL_FAILS = 'CLOCK-TREE FAIL: shift: $(LATE_FALL_LATE)' 'CLOCK-TREE FAIL: shift: $(LATE_FALL_EDGE)' \
-  'CLOCK-TREE FAIL: capture: $(LATE_FALL_LATE)' 'CLOCK-TREE FAIL: capture: $(LATE_FALL_EDGE)'
+LATE_FALL_FAILS = $(foreach mode,$(LATE_FALL_MODES),'CLOCK-TREE FAIL: $(mode): $(LATE_FALL_LATE)' \
+  'CLOCK-TREE FAIL: $(mode): $(LATE_FALL_EDGE)')
 clock-tree-edge-fails: pad-straps
 	test -s $(SIGNOFF_SPEF)
 	mkdir -p $(LATE_FALL)
@@ -314,14 +321,14 @@ clock-tree-edge-fails: pad-straps
 	grep '^CLOCK-TREE FAIL' $(LATE_FALL)/clock_tree.rpt > $(LATE_FALL)/fails.txt
 	printf '%s\n' $(LATE_FALL_FAILS) | diff - $(LATE_FALL)/fails.txt
 
-# Under a limit of 3.3 ns, between the two edges' insertions on release 1.1 and on release 2.1,
-# the check must fail on the falling edge alone.
+# Under a limit between the grade's two edges' insertions, the check must fail on the falling
+# edge alone.
 EDGE_LIMIT = $(CLOCK_TREE_OUT)/edge_limit
 clock-tree-fall-fails: pad-straps
 	test -s $(SIGNOFF_SPEF)
-	export CLOCK_TREE_INSERTION_LIMIT=3.3; $(call clock_tree_check,$(STRAPS_DB).odb,$(SIGNOFF_SPEF),$(EDGE_LIMIT)/clock_tree.rpt,\
+	export CLOCK_TREE_INSERTION_LIMIT=$(EDGE_LIMIT_INSERTION); $(call clock_tree_check,$(STRAPS_DB).odb,$(SIGNOFF_SPEF),$(EDGE_LIMIT)/clock_tree.rpt,\
 	  $(EDGE_LIMIT)/clock_tree.log); test $$? -eq 1
-	grep '^CLOCK-TREE FAIL: .*: insertion [0-9.]* ns over 3.30 ns, falling edge' $(EDGE_LIMIT)/clock_tree.rpt
+	grep '^CLOCK-TREE FAIL: .*: insertion [0-9.]* ns over $(EDGE_LIMIT_INSERTION)0 ns, falling edge' $(EDGE_LIMIT)/clock_tree.rpt
 	! grep '^CLOCK-TREE FAIL: .*rising edge' $(EDGE_LIMIT)/clock_tree.rpt
 
 # SCAN ENABLE
@@ -352,8 +359,10 @@ scan-enable-arrival:
 SCAN_ENABLE_CUT = $(SCAN_ENABLE_DIR)_cut
 SCAN_ENABLE_CUT_PIN = u_core.u_clocks.u_gate_fft.u_cell/SCE
 SCAN_ENABLE_CUT_REACHED = $(shell expr $(SCAN_ENABLE_GATES) - 1)
-SCAN_ENABLE_CUT_FAILS = 'SCAN-ENABLE FAIL: clock gates: 1 of $(SCAN_ENABLE_GATES) SCE pins unreached, first $(SCAN_ENABLE_CUT_PIN) (slow)' \
+SCAN_ENABLE_CUT_FAILS = $(if $(SCAN_ENABLE_CUT_BARE),'SCAN-ENABLE FAIL: $(SCAN_ENABLE_CUT_BARE) drives the scan_en tree without parasitics (slow)') \
+  'SCAN-ENABLE FAIL: clock gates: 1 of $(SCAN_ENABLE_GATES) SCE pins unreached, first $(SCAN_ENABLE_CUT_PIN) (slow)' \
   'SCAN-ENABLE FAIL: clock gates at the slow corner: $(SCAN_ENABLE_CUT_REACHED) of $(SCAN_ENABLE_GATES) SCE pins reached on $(SCAN_ENABLE_GATES) cells' \
+  $(if $(SCAN_ENABLE_CUT_BARE),'SCAN-ENABLE FAIL: $(SCAN_ENABLE_CUT_BARE) drives the scan_en tree without parasitics (fast)') \
   'SCAN-ENABLE FAIL: clock gates: 1 of $(SCAN_ENABLE_GATES) SCE pins unreached, first $(SCAN_ENABLE_CUT_PIN) (fast)' \
   'SCAN-ENABLE FAIL: clock gates at the fast corner: $(SCAN_ENABLE_CUT_REACHED) of $(SCAN_ENABLE_GATES) SCE pins reached on $(SCAN_ENABLE_GATES) cells'
 scan-enable-arrival-fails:
