@@ -20,33 +20,71 @@ release  grade     what it is                                        state      
                    7177d21
 2.1      16 lanes  2.0 with banked FFT delay lines and a balanced    signed off           ``runs/release_2_1.rst``
                    ``scan_en`` tree
-2.2      16 lanes  2.1 with a flip point set by the host, as a       signed off, current  ``runs/eco_flip.rst``,
+2.2      16 lanes  2.1 with a flip point set by the host, as a       replaced by 2.3      ``runs/eco_flip.rst``,
                    functional ECO on 2.1's layout                                         ``runs/flip_bench.rst``
+1.3      8 lanes   four RTL mends, laid out afresh                   not signed off,      ``runs/release_2_3.rst``
+                                                                     current
+2.3      16 lanes  2.2's function with four RTL mends, laid out      signed off, current  ``runs/release_2_3.rst``,
+                   afresh from the patched sources                                        ``runs/mend_bench.rst``
 =======  ========  ================================================  ===================  ==========================
 
 Where the figures come from
 ---------------------------
 
-Every figure in this note comes from ``make signoff`` on a fresh clone of commit 0e85928, with an
-empty ``build/`` and home folder (``runs/release_2_1.rst``), unless a row names another run. In that
-run the 8-lane synthesized netlist and routed DEFs, and release 2.0's synthesized netlist and DEFs
-after routing, the ECO and the pad straps, came out byte for byte as released. Every 8-lane figure
-equals that of release 2.0's fresh-clone run (``runs/release_2_0.rst``). SRAM figures rest on the
-kit's Liberty views and are estimates.
+The figures of releases 2.3 and 1.3 come from their runs in the working tree, recorded in
+``runs/release_2_3.rst``. Those of releases 1.2 to 2.2 come from ``make signoff`` on fresh clones of
+their commits (``runs/release_2_1.rst``, ``runs/release_2_2.rst``) unless a row names another run.
+Releases 1.2 to 2.2 are built by the commit 8e2f1a6, at which ``runs/released_*.sha256`` and
+release 2.2's ECO (``eco/flip*``) run. From this checkout ``make`` builds releases 1.3 and 2.3, and
+``make LANES=16`` the 16-lane grade without banked lines or flip point, which was release 2.0's
+configuration, with the mends. SRAM figures rest on the kit's Liberty views and are estimates.
 
-``make signoff`` builds both grades. The 8-lane chain builds every stage of release 1.0 to GDS,
-applies the pad strap ECO, writes the hand-off views and the pinout and reads the views back, runs
-the project's own checks and then the whole sign-off under each configuration, and last the clock
-tree check on both edges on the sign-off's parasitics, with its failing case, and the ``scan_en``
-check. It then compares release 1.2's netlist and DEFs with the released files. Beside it, release
-2.1 is built to GDS with its straps, its views (``build/handoff_lanes16_lp/``, with the power and
-drop reports in ``reports/``) are written and read back, its own checks, the power target and the
-stricter antenna deck run, and release 2.0 is rebuilt to its strapped DEF and compared with its
-released files. Release 2.1's whole sign-off follows, then the clock tree and ``scan_en`` checks on
-that run's parasitics, and its ``--release`` run. ``make handoff`` alone writes the 8-lane views into
-``build/handoff/``. The stage and check targets take ``LANES=16 FFT_BANKED=1`` to build release 2.1
-in ``build/lanes16_lp/`` from ``design_lanes16_lp.json``, and ``LANES=16`` alone to build release 2.0
-in ``build/lanes16/`` from ``design_lanes16.json``.
+``make signoff`` builds both grades. The 8-lane chain builds every stage to GDS, applies the pad
+strap ECO, writes the hand-off views and the pinout and reads the views back, runs the project's own
+checks and then the whole sign-off under each configuration, the clock tree check on both edges on
+the sign-off's parasitics with its failing cases, the ``scan_en`` check, and timing and the clock
+check with the GDS's metal fill. Beside it, release 2.3 is built to GDS with its straps, its views
+(``build/handoff_lanes16_flip/``, with the power and drop reports in ``reports/``) are written and
+read back, and its own checks, the power target, the stricter antenna deck and the fill checks run.
+Release 2.3's whole sign-off follows, then the clock tree and ``scan_en`` checks on that run's
+parasitics with their failing cases, and its ``--release`` run. ``make handoff`` alone writes the
+8-lane views into ``build/handoff/``.
+
+Release 2.3
+-----------
+
+Release 2.3 mends four RTL defects of release 2.2 (``doc/design_review.rst``, D1 to D4): a pass end
+held by an abort that meets it, ``CLEAR_FLAGS`` behind a command on its way to the core, owed FFT
+points counted down in BIST, and the FFT's one-bit epoch flipped back by two close aborts. Nothing
+changes at the ports or in the registers. The mends are in ``rtl/``, and ``eco/flip_rtl.patch``
+adds the flip point to copies of them in ``build/flip_src``, which the flow now lays out itself with
+the same scripts, die, pads, macros, grid and pad straps. The closing run with ``--record`` gave
+``SIGNOFF PASS`` with 29 checks passed, and ``--release`` @RELSTATUS@ once after it. The README gives
+its targets, and ``runs/release_2_3.rst`` its runs beside release 2.2's figures.
+
+The testbench's checks of the mends are ``tests/mend/bench.patch``, applied to the copies of both
+grades ahead of release 2.2's own patch, folded into the existing runs (``runs/mend_bench.rst``). The
+same patch makes the ring host's ``wait_latch()`` wait for the host's own latch record, so that the
+simulator runs the ``reset_core`` and ``reset_sample`` runs as Verilator does
+(``runs/bench_latch_race.rst``). Each defect put back into a copy of the RTL fails its named run at
+both grades (``make mend-bench-fails``). The RTL's assertions now start after the first reset and run
+in CI on both grades. Timing and the clock check also run with the GDS's metal fill in the
+extraction (``runs/fill_parasitics.rst``).
+
+Open and weak points of release 2.3:
+
+- ``make signoff`` was not run whole on a fresh clone.
+- The sign-off extracts no metal fill. With grounded fill our own check leaves the falling core_clk
+  edge 0.050 ns of its 3.5 ns limit, and the hand-off SPEF holds no fill.
+- The owed points of D3 are seen only by the FFT's assertion, not at the ports.
+- The scan chains are 1,072 to 1,077 flops long, so a tester program must shift 1,077 cycles.
+
+Release 1.3
+-----------
+
+Release 1.3 is the 8-lane grade of the mended RTL, laid out afresh with release 1.1's scripts and pad
+strap ECO. It is not signed off: the mutation score stays at 25 of 30 caught against 26 needed
+(``signoff/pending``). @R13SUMMARY@
 
 Release 2.2
 -----------

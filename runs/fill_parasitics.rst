@@ -81,8 +81,8 @@ Targets
 ``flow/fill.mk`` adds the stages and checks, keyed like the layout stages and taking the layout of
 ``LANES`` (and ``FFT_BANKED``):
 
-- ``make fill-def``: ``$(BUILD)/fill/fill.def``, the final DEF with the final GDS's fill as the
-  special net ``metal_fill``.
+- ``make fill-def``: ``fill/fill.def`` beside the strapped layout that the sign-off reads, its DEF
+  with its GDS's fill as the special net ``metal_fill``.
 - ``make fill-extract``: the typical extraction of that DEF and of the DEF without fill, each with a
   slow and a fast copy whose ``C_UNIT`` is scaled by 1.12 and 0.88 (``rc_corner_scale``), and the
   capacitance table above (``caps.txt``).
@@ -91,8 +91,9 @@ Targets
 - ``make clock-tree-fill``: ``scripts/clock_tree.tcl`` on the same four SPEF files, with insertion
   judged at 3.5 ns at the slow corner and the clock check's own verdict.
 - ``make fill-fails``: a GDS without metal fill, a missing SPEF, a spoiled and a missing report, a
-  spoiled insertion line, and tighter limits (setup slack 1 ns, insertion 3.3 ns). Each must fail
-  with its own line, and the 3.3 ns limit must fail on the falling edge alone.
+  spoiled insertion line, and tighter limits (setup slack 1 ns, and an insertion limit 0.02 ns under
+  the falling edge without fill). Each must fail with its own line, and the insertion limit must
+  fail on the falling edge alone, with fill and without.
 
 Figures
 -------
@@ -141,6 +142,16 @@ the pad cell (``sg13g2_IOPadIn``, driving ``_00630_``) is 41 ps slower and that 
 114 of the 138 ps. Both are long trunks over the core, ``_00630_`` on Metal4 for 385 um
 and ``clknet_0__00636_`` on Metal5 for 790 um, with our 0.45 um fill beside and below them.
 
+Releases 2.3 and 1.3
+--------------------
+
+``make signoff`` now runs the three targets and ``fill-fails`` on both grades' strapped layouts. On
+the layouts of releases 2.3 and 1.3 every target passes with grounded fill (``release_2_3.rst``). The
+falling edge keeps 0.050 ns of its limit at 16 lanes (3.450 ns, 3.316 ns without fill) and 0.187 ns
+at 8 lanes (3.313 ns, 3.174 ns), func setup is +0.926 and +0.976 ns, and fast-corner hold +0.105 and
++0.108 ns. The fixed insertion limit of the failing case, first 3.3 ns and then 3.2 ns, passed the
+8-lane grade's falling edge without fill, so it is now taken from the grade's own figure.
+
 Keep-out from clock wires
 -------------------------
 
@@ -182,8 +193,7 @@ Not done
 
 - The sign-off does not read this fill. The figures come from our own timing script and the clock
   check, whose no-fill figures equal the sign-off's, not from the sign-off.
-- Release 2.2 (``build/eco_flip``) and the strapped layouts were not run. The straps change only
-  TopMetal1 and TopMetal2, and ``FILL_LAYOUT`` and ``FILL_GDS`` take another layout.
+- Release 2.2 (``build/eco_flip``) was not run. The targets now read the strapped layouts.
 - TopMetal1 and TopMetal2 fill are left out of the fill DEF.
 - Density with a clock keep-out, and DRC of the GDS after it.
 - The ECO's hold repair cannot read the fill, which is drawn after it. Fast-corner hold moved by 2 ps
@@ -191,4 +201,4 @@ Not done
 - Run by KLayout, ``sys.exit`` with a message ends with status 0 and prints nothing (tried on a
   three-line script). ``flow/gds.py``, ``flow/fill.py`` and ``flow/metal_fill.py`` stop so on their
   faults, so a fault there would pass unseen. ``flow/fill_def.py`` prints its fault and exits 1.
-  The GDS stage was left as it is.
+  The GDS scripts have since been changed to print their faults and exit 1.
