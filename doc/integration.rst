@@ -2,91 +2,69 @@ Integration notes
 =================
 
 Badalona-ACQ is delivered as a complete pad-ring die, ``badalona_acq``, 2,570.4 um square with its seal
-ring and fill, in release 1.2 (8 lanes) and release 2.2 (16 lanes, see "Grades"). The 8-lane layout
-is that of release 1.1, release 1.0 (the layout of the flow at commit b743a7f) with straps from
-every core supply pad to its core ring drawn as a metal-only ECO (``runs/pad_straps.rst``). Release 1.2 adds the kit's extra DRC rules to the sign-off, the clock check
-on both edges and the Liberty views of the test modes. These notes cover what the board and the chip
-integration need beyond ``doc/interface.rst``. Figures come from ``make signoff`` on a fresh clone
-(``runs/release_1_2.rst``) unless a line says otherwise.
+ring and fill, in two grades from one RTL, set by the define ``ACQ_LANES``: release 1.3 (8 lanes) and
+release 2.3 (16 lanes, with banked FFT delay lines and the flip point). Both are laid out by the same
+scripts in the same outline, with straps from every core supply pad to its core ring drawn as a
+metal-only ECO (``runs/pad_straps.rst``). These notes cover what the board and the chip integration
+need beyond ``doc/interface.rst``. The Grades table gives each release's figures from
+``runs/release_2_3.rst``. The sections after it explain the rules and views with the 8-lane figures
+of release 1.2 (``runs/release_1_2.rst``), whose layout came from the same scripts and RTL before the
+mends, unless a line says otherwise.
 
 Grades
 ------
 
-The die comes in two grades from one RTL, set by the define ``ACQ_LANES``. The 8-lane grade is release
-1.2, and every figure outside this section is its own. The 16-lane grade's current release is 2.2,
-release 2.1's layout with the programmable flip point added as a functional ECO, built by ``make
-LANES=16 FFT_BANKED=1 flip-eco flip-gds`` into ``build/eco_flip/``. Release 2.1 is built by ``make ...
-LANES=16 FFT_BANKED=1`` into ``build/lanes16_lp/``. It is release 2.0 with banked
-delay lines in the FFT (define ``ACQ_FFT_BANKED``), which lower its full-search power by 27% and
-change nothing at the ports or in the registers (``doc/interface.rst``). Release 2.0 is still built
-by ``make ... LANES=16`` into ``build/lanes16/``.
+``make`` builds release 1.3 into ``build/flow/`` and ``build/eco_straps/``, and ``make LANES=16
+FFT_BANKED=1`` builds release 2.3 into ``build/lanes16_flip/``. Both are the same die for the board
+and the chip: the same outline, seal ring, pads and pinout, macros and their places, power grid and
+pad straps, supplies, clocks, modes, SDC and board rules. A grade's pinout is written from its own
+database and must equal ``doc/pinout.rst`` (``make LANES=16 FFT_BANKED=1 pinout-grades``;
+``pinout-grades-fails`` swaps two pads and requires the failure). ``make handoff`` and ``make LANES=16
+FFT_BANKED=1 handoff handoff-reports`` write the views into ``build/handoff/`` and
+``build/handoff_lanes16_flip/`` under the same file names, the latter with the power reports of its
+three bench runs and its drop reports in ``reports/``. What differs:
 
-Every release is the same die for the board and the chip: the same outline, seal ring, pads and
-pinout, macros and their places, power grid and pad straps, supplies, clocks, modes, SDC and board
-rules. A grade's pinout is written from its own database and must equal ``doc/pinout.rst`` (``make
-LANES=16 FFT_BANKED=1 pinout-grades``; ``pinout-grades-fails`` swaps two pads and requires the
-failure). ``make LANES=16 FFT_BANKED=1 handoff handoff-reports`` writes release 2.1's views into
-``build/handoff_lanes16_lp/`` under the same file names as the 8-lane views in ``build/handoff/``,
-with the power reports of its three bench runs and its drop reports in ``reports/``. What differs:
+===========================================  ==========================  ==========================
+item                                         8 lanes, release 1.3        16 lanes, release 2.3
+===========================================  ==========================  ==========================
+``ID`` register                              0xBA0C0108                  0xBA0C0210
+code offsets in a pass (``LANES``)           8                           16
+``SEARCH_PASSES``, range and reset value     1 to 256, 256               1 to 128, 128
+``SEARCH_FLIP``                              none (0x07 unmapped)        1 to 127, reset 64
+2,048 offsets, searches in a sequence        1,048,576 cycles            524,288 cycles
+2,048 offsets, command to result, at most    1,053,030 cycles            528,742 cycles
+full-search power, typical (all, cells)      54.76 mW, 53.25 mW          51.75 mW, 49.61 mW
+capture and armed idle against full search   8.8%, 5.6%                  9.5%, 6.1%
+drop at 1.25 times full-search power         0.426% VDD, 0.583% VSS      0.369% VDD, 0.482% VSS
+the same, worst with one pair unbonded       0.545% VDD, 0.651% VSS      0.491% VDD, 0.556% VSS
+sign-off's static drop at full search        @IR8@      0.297% VDD, 0.391% VSS
+scan flops, chain lengths                    8,152, 1,017 to 1,024       8,592, 1,072 to 1,077
+``scan_en`` settle and hold (tester rule)    10 ns, 2.5 ns               10 ns, 2.5 ns
+``scan_en`` needs, slow corner               @SE8@          2.889 ns, 1.112 ns
+setup slack, func, slow                      @SU8@                   +0.919 ns
+hold slack, fast                             @HO8@                   +0.108 ns
+core_clk insertion, slow, rise and fall      @CI8@          2.745 ns, 3.316 ns
+the same with the GDS's fill, grounded       2.760 ns, 3.313 ns          2.906 ns, 3.450 ns
+core_clk skew by midpoint, rise and fall     @SK8@          0.298 ns, 0.294 ns
+logic cells (sign-off size)                  @LC8@                      36,400
+===========================================  ==========================  ==========================
 
-===========================================  ==========================  ==========================  ==========================  ==========================
-item                                         8 lanes, release 1.2        16 lanes, release 2.0       16 lanes, release 2.1       16 lanes, release 2.2
-===========================================  ==========================  ==========================  ==========================  ==========================
-``ID`` register                              0xBA0C0108                  0xBA0C0110                  0xBA0C0110                  0xBA0C0210
-code offsets in a pass (``LANES``)           8                           16                          16                          16
-``SEARCH_PASSES``, range and reset value     1 to 256, 256               1 to 128, 128               1 to 128, 128               1 to 128, 128
-2,048 offsets, searches in a sequence        1,048,576 cycles            524,288 cycles              524,288 cycles              524,288 cycles
-2,048 offsets, command to result, at most    1,053,030 cycles            528,742 cycles              528,742 cycles              528,742 cycles
-full-search power, typical (all, cells)      54.83 mW, 53.32 mW          69.96 mW, 67.82 mW          51.60 mW, 49.45 mW          51.78 mW, 49.64 mW
-capture and armed idle against full search   8.5%, 5.5%                  6.9%, 4.4%                  9.2%, 5.9%                  9.4%, 6.0%
-drop at 1.25 times full-search power         0.435% VDD, 0.532% VSS      0.519% VDD, 0.661% VSS      0.377% VDD, 0.512% VSS      0.379% VDD, 0.514% VSS
-the same, worst with one pair unbonded       0.571% VDD, 0.595% VSS      0.659% VDD, 0.757% VSS      0.469% VDD, 0.588% VSS      0.471% VDD, 0.590% VSS
-sign-off's static drop at full search        0.43%                       0.417% VDD, 0.536% VSS      0.303% VDD, 0.415% VSS      0.305% VDD, 0.416% VSS
-scan flops, chain lengths                    8,152, 1,017 to 1,024       8,528, 1,064 to 1,070       8,556, 1,068 to 1,075       8,592, 1,068 to 1,075
-``scan_en`` settle and hold (tester rule)    10 ns, 2.5 ns               11 ns, 2.5 ns               10 ns, 2.5 ns               10 ns, 2.5 ns
-setup slack, func, slow                      +0.800 ns                   +0.924 ns                   +0.846 ns                   +0.757 ns
-hold slack, fast                             +0.109 ns                   +0.084 ns                   +0.106 ns                   +0.106 ns
-core_clk insertion, slow, rise and fall      2.727 ns, 3.325 ns          2.708 ns, 3.352 ns          2.858 ns, 3.357 ns          2.858 ns, 3.357 ns
-core_clk skew by midpoint, rise and fall     0.339 ns, 0.316 ns          0.300 ns, 0.336 ns          0.298 ns, 0.293 ns          0.298 ns, 0.293 ns
-logic cells (sign-off size)                  32,511                      35,852                      36,226                      36,573
-===========================================  ==========================  ==========================  ==========================  ==========================
+Power comes from ``make power-ratio`` on each routed netlist, the drop from ``make straps-ir
+straps-unbonded``, timing from each grade's sign-off (``signoff/badalona_acq_straps.toml`` and
+``signoff/badalona_acq_lanes16_flip.toml``), the clock figures from ``make clock-tree-signoff`` on
+that run's parasitics and from ``make clock-tree-fill`` (``runs/fill_parasitics.rst``), and the
+``scan_en`` figures from ``make scan-enable-arrival``.
 
-Power of release 2.1 comes from ``make LANES=16 FFT_BANKED=1 power-ratio power-units`` on its
-routed netlist, the drop from ``make LANES=16 FFT_BANKED=1 straps-ir straps-unbonded``, timing from
-the grade's sign-off (``signoff/badalona_acq_lanes16_lp.toml``), the clock figures from ``make
-LANES=16 FFT_BANKED=1 clock-tree-signoff`` on that run's parasitics (the falling edge binds in
-every mode), and the ``scan_en`` figures from ``make LANES=16 FFT_BANKED=1 scan-enable-arrival``.
-All are recorded in ``runs/release_2_1.rst``, and release 2.0's in ``runs/release_2_0.rst``.
+- Host software tells the grades apart by ``ID`` bits [7:0], which give ``LANES``, and bits [15:8],
+  the version. It must keep ``SEARCH_PASSES`` within 2048 / ``LANES``. ``SEARCH_FLIP`` at 0x07 sets
+  the flip point of release 2.3 (reset 64). Host software that never writes it sees no other change.
+- A tester program must shift at least the longest chain, 1,077 cycles for release 2.3 and 1,024 for
+  release 1.3. Scan patterns must come from the release's own netlist, since the chains' order
+  follows the placement.
+- The timing figures with the GDS's metal fill treat the fill as grounded, which overstates the
+  floating fill of the masks. The hand-off SPEF holds no fill.
 
-Release 2.2 differs from release 2.1 for the board and the chip in these points alone. Its views are
-written by ``make LANES=16 FFT_BANKED=1 flip-checks`` into ``build/handoff_lanes16_flip/`` under the
-same file names, with its power and drop reports, and its pinout from its own database equals
-``doc/pinout.rst``. The views' read-back passes with 822 rows, worst +0.000 ns.
-
-- ``ID`` reads 0xBA0C0210 (version 2), and ``SEARCH_FLIP`` at 0x07 sets the flip point (reset 64,
-  which gives release 2.1's results). Host software that never writes it sees no other change.
-- 36 scan flops join the chains, which stay 1,068 to 1,075 flops long, so a tester program that
-  shifts 1,075 cycles serves both releases. The chains' order changed where the new flops sit, so
-  scan patterns must come from release 2.2's netlist.
-- ``scan_en`` needs 3.154 ns before the edge and 1.483 ns after it, within the tester rule of 10 ns
-  and 2.5 ns.
-- Full-search power rose by 0.18 mW and the drop by 0.002 points; the clock tree's insertion and
-  skew did not change.
-
-Its figures come from ``runs/eco_flip.rst``: the sign-off's from its closing run, the others from
-``make LANES=16 FFT_BANKED=1 flip-checks`` on that run's parasitics.
-
-Release 2.1 adds 28 flops to the scan chains (the phase counters and bank enables of the banked
-lines), so a tester program must shift at least 1,075 cycles. Its ``scan_en`` tree was rebuilt as a
-balanced tree of 1,244 buffers, which reaches every SCE pin within 3.033 ns of the tester's edge at
-the slow corner, so it needs 3.125 ns before the edge and 1.238 ns after it, and the 8-lane rule of
-10 ns and 2.5 ns holds for it. Release 2.0 keeps its own rule of 11 ns, since its ``scan_en`` tree,
-built for slew alone, reaches its 8,528 scan flops 10.454 ns after the tester's edge at the slow
-corner and needs 10.835 ns before the edge (``make LANES=16 scan-enable-rule-grades`` shows the miss
-under the 8-lane rule). A tester program written to 11 ns before the edge serves every release. Host
-software tells the grades apart by ``ID`` bits [7:0], which give ``LANES``, and must keep
-``SEARCH_PASSES`` within 2048 / ``LANES``. It cannot tell release 2.1 from release 2.0, and needs
-not; release 2.2 reads ``ID`` bits [15:8] as 2.
+Earlier releases (1.2 to 2.2) and their figures are in ``doc/releases.rst``.
 
 Pads and supplies
 -----------------

@@ -113,6 +113,29 @@ The 57.6 mW and 59.2 mW limits are release 2.1's own targets. Capture and armed 
 clock stopped, so their power hardly moved and their ratios rose with the lower full-search power.
 No SRAM is enabled or clocked in armed idle in either release (``make sram-idle``).
 
+Releases 2.3 and 1.3
+~~~~~~~~~~~~~~~~~~~~
+
+Release 2.3 is release 2.2's function with four RTL mends, laid out afresh, and release 1.3 the same
+RTL at 8 lanes (``runs/release_2_3.rst``). Both were measured by the same bench, windows, corner and
+scripts, from ``make LANES=16 FFT_BANKED=1 checks-lanes16-lp`` and the 8-lane checks of ``make
+signoff`` on their own routed netlists and parasitics:
+
+==================================================  =======================  =======================
+figure                                              release 2.3              release 1.3
+==================================================  =======================  =======================
+full-search power, standard cells and total         49.605 mW, 51.749 mW     53.252 mW, 54.760 mW
+capture and armed idle against full search          9.5%, 6.1%               8.8%, 5.6%
+sign-off ``power_mw``                               51.60 mW                 @P13@
+sign-off static drop at full-search power           0.297% VDD, 0.391% VSS   @IR13@
+drop at 1.25 times, six pairs                       0.369%, 0.482%           0.426%, 0.583%
+the same, worst with one pair unbonded              0.491%, 0.556%           0.545%, 0.651%
+==================================================  =======================  =======================
+
+Release 2.3 stays within release 2.1's own limits of 57.6 mW and 59.2 mW. No SRAM is enabled or
+clocked in armed idle in either release. The sections below keep release 1.1's 8-lane figures and
+their analysis, which release 1.3 follows within the table's differences.
+
 The 8-lane grade
 ----------------
 

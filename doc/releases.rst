@@ -59,7 +59,7 @@ points counted down in BIST, and the FFT's one-bit epoch flipped back by two clo
 changes at the ports or in the registers. The mends are in ``rtl/``, and ``eco/flip_rtl.patch``
 adds the flip point to copies of them in ``build/flip_src``, which the flow now lays out itself with
 the same scripts, die, pads, macros, grid and pad straps. The closing run with ``--record`` gave
-``SIGNOFF PASS`` with 29 checks passed, and ``--release`` @RELSTATUS@ once after it. The README gives
+``SIGNOFF PASS`` with 29 checks passed, and ``--release`` passed once after it. The README gives
 its targets, and ``runs/release_2_3.rst`` its runs beside release 2.2's figures.
 
 The testbench's checks of the mends are ``tests/mend/bench.patch``, applied to the copies of both

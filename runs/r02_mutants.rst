@@ -97,3 +97,8 @@ modules keep the check open in ``signoff/pending`` with its figure.
   after a capture ends by an abort or a reset, since a complete capture sends none after word 2,047. The
   capture unit has by then taken ``capture_arm`` low once, so the extra edges load the same values and no
   SRAM is enabled.
+
+On the RTL of releases 1.3 and 2.3 the draws hold the same survivors under new numbers: 3, 11, 21,
+28 and 30 (the queued first offset, 31 above) in the draw over all modules, and 91 and 100 (the
+capture clock, 99 above) in the control draw, at 25 of 30 and 18 of 20 (``make signoff-ci`` at 8
+lanes, ``mend_bench.rst``).

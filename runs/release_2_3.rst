@@ -33,8 +33,13 @@ Sign-off of release 2.3
 
 It recorded its figures in ``signoff.csv``: setup +0.919 ns, hold +0.108 ns, ``power_mw`` 51.60,
 38,486 synthesized cells, 59.9% utilization, coverage 98.1% of lines and 95.7% of branches, mutants
-26 of 30 and 18 of 20. The ``--release`` run followed (below). A whole run on the same layout before
-the epoch mend (D4), which was found while it ran, had also passed every check but ``record``.
+26 of 30 and 18 of 20. The ``--release`` run followed once, with the main DRC deck alone::
+
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS badalona_acq_lanes16_flip: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+A whole run on the layout before the epoch mend (D4), which was found while it ran, had passed every
+check but ``record`` (setup +0.935 ns, hold +0.096 ns).
 
 ``make LANES=16 FFT_BANKED=1 checks-lanes16-lp`` then passed: views and read-back (816 rows, worst
 +0.001 ns), pinout equal to ``doc/pinout.rst``, clock check on the flow's extraction, gating 92.8%,

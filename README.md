@@ -22,7 +22,7 @@ the byte-for-byte checks of releases 1.2 to 2.1 (`runs/released_*.sha256`) run a
 ## Targets of release 2.3
 
 The sign-off figures come from the closing run with `--record` (then `--release`, once) on the
-layout of commit @COMMIT@, the others from `make LANES=16 FFT_BANKED=1 checks-lanes16-lp` and the
+layout of commit 928172e, the others from `make LANES=16 FFT_BANKED=1 checks-lanes16-lp` and the
 checks of `signoff-runs-lanes16` on the same layout and the closing run's parasitics, all recorded in
 [runs/release_2_3.rst](runs/release_2_3.rst). SRAM figures rest on the kit's Liberty views and are
 estimates.
@@ -51,12 +51,12 @@ estimates.
 | views' read-back, stricter antenna deck | pass | 816 rows worst +0.001 ns, no marker | `handoff-budgets`, `antenna-strict` |
 | DRC with the kit's extra rules, LVS | clean | no marker on 863 rules, LVS 25 of 25 | sign-off drc, lvs |
 | coverage, mutants | 90% and 90%, 85% and 70% | 98.1% and 95.7%, 26/30 and 18/20 | sign-off coverage, mutants |
-| whole sign-off and `--release` run | `SIGNOFF PASS` | `SIGNOFF PASS`, 29 passed; `--release` @RELPASS@ | `signoff run` |
+| whole sign-off and `--release` run | `SIGNOFF PASS` | `SIGNOFF PASS`, 29 passed; `--release` `SIGNOFF PASS`, 30 passed | `signoff run` |
 
 ## Status
 
 Release 2.3 is signed off: the closing run gave `SIGNOFF PASS` with 29 checks passed and no pending
-row, and `--release` @RELSTATUS@ once after it. Its views are written in `build/handoff_lanes16_flip/`,
+row, and `--release` passed once after it. Its views are written in `build/handoff_lanes16_flip/`,
 with the pinout equal to `doc/pinout.rst`. The testbench's checks of the four mends are a patch on a
 copy of the locked testbench (`tests/mend/bench.patch`, `runs/mend_bench.rst`), which both grades'
 sign-offs run. Each fails with the defect put back, at both grades (`make mend-bench-fails`, in CI).
