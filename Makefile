@@ -27,13 +27,14 @@ SIGNOFF_CONFIG := signoff/$(TOP).toml
 SYNTH_DEFINES :=
 CHECKS_BUILD := build/checks
 SCAN_ENABLE_GATES := 116
-SCAN_ENABLE_TIGHT_SETTLE := 9.0
-SCAN_ENABLE_TIGHT_HOLD := 2.0
+SCAN_ENABLE_TIGHT_SETTLE := 8.5
+SCAN_ENABLE_TIGHT_HOLD := 1.0
 BENCH_COPIES := mend-src
-LATE_FALL_INSERTION := 3.834
-LATE_FALL_SKEW := 0.800
-LATE_FALL_EARLY := u_core.u_fft.u_stage2.line_im[11][4]$$_DFF_P_/CLK
-LATE_FALL_MODES := shift capture
+LATE_FALL_INSERTION := 3.718
+LATE_FALL_SKEW := 0.869
+LATE_FALL_EARLY := u_core.u_fft.u_stage3.line_im[10][13]$$_DFF_P_/CLK
+LATE_FALL_MODES := func shift capture
+LATE_FALL_PIN := scan_lockup_5_6/GATE_N
 EDGE_LIMIT_INSERTION := 3.1
 SCAN_ENABLE_CUT_BARE :=
 else ifeq ($(LANES),16)
@@ -62,6 +63,7 @@ LATE_FALL_INSERTION := $(if $(filter 1,$(FFT_BANKED)),3.718)
 LATE_FALL_SKEW := $(if $(filter 1,$(FFT_BANKED)),0.677)
 LATE_FALL_EARLY := $(if $(filter 1,$(FFT_BANKED)),u_core.u_capture.din[56]$$_DFFE_PN0P_/CLK)
 LATE_FALL_MODES := $(if $(filter 1,$(FFT_BANKED)),func) shift capture
+LATE_FALL_PIN := scan_lockup_2_4/GATE_N
 EDGE_LIMIT_INSERTION := 3.3
 # The cut disconnects an SCE pin that the SPEF lists on its net, so that net goes unannotated.
 SCAN_ENABLE_CUT_BARE := $(if $(filter 1,$(FFT_BANKED)),scan_enable_tree_0_0/X)
@@ -303,7 +305,6 @@ clock-tree-fails: place
 # of the strapped layout puts two slow NOR and inverter stages in front of the latch, and a copy
 # of the sign-off's slow SPEF ends the latch's clock wire on the first of them. The latch is a
 # core_clk sink in the modes of LATE_FALL_MODES. Its figures are the grade's.
-LATE_FALL_PIN = scan_lockup_2_4/GATE_N
 LATE_FALL = $(CLOCK_TREE_OUT)/late_fall
 LATE_FALL_EDGE = skew $(LATE_FALL_SKEW) ns over 0.6 ns, falling edge, $(LATE_FALL_EARLY) to $(LATE_FALL_PIN)
 LATE_FALL_LATE = insertion $(LATE_FALL_INSERTION) ns over 3.50 ns, falling edge, at $(LATE_FALL_PIN)
