@@ -37,16 +37,16 @@ full-search power, typical (all, cells)      54.76 mW, 53.25 mW          51.75 m
 capture and armed idle against full search   8.8%, 5.6%                  9.5%, 6.1%
 drop at 1.25 times full-search power         0.426% VDD, 0.583% VSS      0.369% VDD, 0.482% VSS
 the same, worst with one pair unbonded       0.545% VDD, 0.651% VSS      0.491% VDD, 0.556% VSS
-sign-off's static drop at full search        @IR8@      0.297% VDD, 0.391% VSS
+sign-off's static drop at full search        0.342% VDD, 0.471% VSS      0.297% VDD, 0.391% VSS
 scan flops, chain lengths                    8,152, 1,017 to 1,024       8,592, 1,072 to 1,077
 ``scan_en`` settle and hold (tester rule)    10 ns, 2.5 ns               10 ns, 2.5 ns
-``scan_en`` needs, slow corner               @SE8@          2.889 ns, 1.112 ns
-setup slack, func, slow                      @SU8@                   +0.919 ns
-hold slack, fast                             @HO8@                   +0.108 ns
-core_clk insertion, slow, rise and fall      @CI8@          2.745 ns, 3.316 ns
+``scan_en`` needs, slow corner               8.633 ns, 1.239 ns          2.889 ns, 1.112 ns
+setup slack, func, slow                      +0.960 ns                   +0.919 ns
+hold slack, fast                             +0.108 ns                   +0.108 ns
+core_clk insertion, slow, rise and fall      2.644 ns, 3.174 ns          2.745 ns, 3.316 ns
 the same with the GDS's fill, grounded       2.760 ns, 3.313 ns          2.906 ns, 3.450 ns
-core_clk skew by midpoint, rise and fall     @SK8@          0.298 ns, 0.294 ns
-logic cells (sign-off size)                  @LC8@                      36,400
+core_clk skew by midpoint, rise and fall     0.429 ns, 0.351 ns          0.298 ns, 0.294 ns
+logic cells (sign-off size)                  33,556                      36,400
 ===========================================  ==========================  ==========================
 
 Power comes from ``make power-ratio`` on each routed netlist, the drop from ``make straps-ir

@@ -126,8 +126,8 @@ figure                                              release 2.3              rel
 ==================================================  =======================  =======================
 full-search power, standard cells and total         49.605 mW, 51.749 mW     53.252 mW, 54.760 mW
 capture and armed idle against full search          9.5%, 6.1%               8.8%, 5.6%
-sign-off ``power_mw``                               51.60 mW                 @P13@
-sign-off static drop at full-search power           0.297% VDD, 0.391% VSS   @IR13@
+sign-off ``power_mw``                               51.60 mW                 54.45 mW
+sign-off static drop at full-search power           0.297% VDD, 0.391% VSS   0.342% VDD, 0.471% VSS
 drop at 1.25 times, six pairs                       0.369%, 0.482%           0.426%, 0.583%
 the same, worst with one pair unbonded              0.491%, 0.556%           0.545%, 0.651%
 ==================================================  =======================  =======================

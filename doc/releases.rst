@@ -84,7 +84,10 @@ Release 1.3
 
 Release 1.3 is the 8-lane grade of the mended RTL, laid out afresh with release 1.1's scripts and pad
 strap ECO. It is not signed off: the mutation score stays at 25 of 30 caught against 26 needed
-(``signoff/pending``). @R13SUMMARY@
+(``signoff/pending``). Under its release configuration (``signoff/badalona_acq_straps.toml``)
+every check but the mutation score passed, and the sign-off gave ``SIGNOFF OPEN`` once a run with
+``--record`` had replaced release 1.2's recorded figures. Release 1.0's configuration was not run on the new layout. Its figures are in the Grades
+table of ``doc/integration.rst`` and in ``runs/release_2_3.rst``.
 
 Release 2.2
 -----------

@@ -100,7 +100,36 @@ scan chain lengths                           1,068 to 1,075        1,072 to 1,07
 Release 1.3
 -----------
 
-@R13@
+``make straps-signoff`` ran the 8-lane grade's whole sign-off under its release configuration
+(``signoff/badalona_acq_straps.toml``) on the new strapped layout::
+
+   OPEN  mutants      1 of 2 items passed, 1734 s
+   PASS  drc          3 of 3 items passed, 2816 s
+   FAIL  record       19 of 21 items passed, 0 s
+           fail excepted_endpoints: 15692, recorded as 15680 (within 0.02)
+           fail synth_cells: 35415, recorded as 34420 (within 688)
+   SIGNOFF FAIL badalona_acq_straps (not signed off): 29 passed; failed: record; open: mutants; not applicable: rebuilt, levels, faults
+
+Every other check passed: setup +0.960 ns, hold +0.108 ns, ``power_mw`` 54.45, drop 0.342% VDD and
+0.471% VSS, 33,556 logic cells, 57.7% utilization, DRC with the kit's extra rules (863 rules) and
+LVS clean, coverage 97.8% and 94.9%, mutants 25 of 30 (open, pending) and 18 of 20. The record
+held release 1.2's figures. The mends and the new layout moved the synthesized cells by 2.9% and the
+excepted endpoints by 12, so a run with ``--record`` followed, and the run with ``--record`` gave::
+
+   OPEN  mutants      1 of 2 items passed, 1683 s
+   PASS  drc          3 of 3 items passed, 2769 s
+   SIGNOFF OPEN badalona_acq_straps (not signed off): 29 passed; open: mutants; not applicable: rebuilt, levels, faults, record
+
+and wrote the new figures into ``signoff.csv``.
+
+The 8-lane checks of ``make signoff`` passed on the same layout: views and read-back (804 rows, worst
++0.000 ns), pinout equal to ``doc/pinout.rst``, gating 92.6%, scan shift, reset, power ratios 8.8%
+and 5.6%, SRAMs idle, hold buffers 1.82%, pad straps, frozen GDS layers, drop 0.426% and 0.583%
+(worst pair unbonded 0.545% and 0.651%), and on the sign-off's parasitics the clock check (rise
+2.644 ns, fall 3.174 ns, skew 0.429 and 0.351 ns), ``scan_en`` (8.633 and 1.239 ns against 10 and
+2.5 ns) and their failing cases. The late-fall case takes ``scan_lockup_5_6`` on this layout, which
+has no ``scan_lockup_2_4``, and the tighter ``scan_en`` rule is 8.5 and 1.0 ns, under the new needs.
+Release 1.0's configuration (``signoff/badalona_acq.toml``) was not run on the new layout.
 
 Faults met on the way
 ---------------------

@@ -50,6 +50,14 @@ release 2.1, 16 lanes    GDS, whole sign-off    +0.846    -        +0.106    - /
 release 2.2, --release   GDS, release run       +0.757    -        +0.106    - / -        0      2,041,251
 2.1 with metal fill      GDS, timing with the   +0.661    -        +0.104    - / -        -      2,035,871
                          GDS's fill
+2.3 routed, first        GDS, whole sign-off    +0.935    -        +0.096    - / -        0      not read
+2.3, epoch mend          GDS, whole sign-off    +0.919    -        +0.108    - / -        0      2,038,985
+release 2.3, --release   GDS, release run       +0.919    -        +0.108    - / -        0      2,038,985
+2.3 with metal fill      GDS, timing with the   +0.926    -        +0.105    - / -        -      2,038,985
+                         GDS's fill
+1.3, 8 lanes             GDS, whole sign-off    +0.960    -        +0.108    - / -        0      1,963,098
+1.3 with metal fill      GDS, timing with the   +0.976    -        +0.108    - / -        -      1,963,098
+                         GDS's fill
 =======================  =====================  ========  =======  ========  ===========  =====  ================
 
 The sign-off row takes its timing from the sign-off parasitics at each corner, and its DRC
@@ -65,7 +73,10 @@ the edge, over the 8-lane rule of 10 ns, and the grade has its own rule of 11 ns
 2.1's failing cases shows its checks failing on broken inputs, so it has no figures of its own. The
 release 2.2 rows are ECO layouts on release 2.1's strapped database, timed by the sign-off; the first
 failed electrical on fanout, the second ran before the patched testbench existed and failed the bench
-checks only, and the closing run gave ``SIGNOFF PASS`` (``eco_flip.rst``).
+checks only, and the closing run gave ``SIGNOFF PASS`` (``eco_flip.rst``). The release 2.3 rows are layouts
+of the patched sources by the flow itself. The first was laid out before the epoch mend and passed
+every check but ``record``; its database was replaced before its area was read. The 1.3 row is the
+8-lane grade's sign-off under its release configuration (``release_2_3.rst``).
 
 Records:
 
@@ -131,5 +142,7 @@ Records:
 - ``gated_events.rst``: the event registers behind the root clock gates, whether each can stay set
   when its gate closes and how its reader takes it, and the stale FFT frames that two close
   aborts let through, mended since.
+- ``release_2_3.rst``: releases 2.3 and 1.3, laid out afresh with the four RTL mends, their
+  sign-off runs, own checks and timing with metal fill, beside release 2.2's figures.
 - ``mend_bench.rst``: the testbench checks of the four RTL mends in a patched copy, the ring host's
   latch wait, and the failing cases that put each defect back at both grades.

@@ -80,17 +80,17 @@ badalona_acq_straps,bench_pass_cycles,4096
 badalona_acq_straps,bench_power_from_ns,8.10635e+06
 badalona_acq_straps,bench_power_to_ns,8.38026e+06
 badalona_acq_straps,bench_search_cycles,1.04858e+06
-badalona_acq_straps,cell_area_um2,862312
+badalona_acq_straps,cell_area_um2,868406
 badalona_acq_straps,core_area_um2,3.4027e+06
 badalona_acq_straps,die_area_um2,6.60696e+06
 badalona_acq_straps,die_side_difference_um,0
-badalona_acq_straps,excepted_endpoints,15680
+badalona_acq_straps,excepted_endpoints,15692
 badalona_acq_straps,exceptions,20
-badalona_acq_straps,hold_slack_ns,0.109199
+badalona_acq_straps,hold_slack_ns,0.10768
 badalona_acq_straps,max_delays_ns,9.7
 badalona_acq_straps,period_ns,9.76562
-badalona_acq_straps,power_mw,54.54
-badalona_acq_straps,setup_slack_ns,0.8
-badalona_acq_straps,synth_cells,34420
-badalona_acq_straps,timed_endpoints,63708
-badalona_acq_straps,wire_length_um,2.51092e+06
+badalona_acq_straps,power_mw,54.45
+badalona_acq_straps,setup_slack_ns,0.960351
+badalona_acq_straps,synth_cells,35415
+badalona_acq_straps,timed_endpoints,63717
+badalona_acq_straps,wire_length_um,2.51704e+06

@@ -55,6 +55,9 @@ estimates.
 
 ## Status
 
+CI (`.ci/run`) passed on a clean clone of commit f2a2045 with an empty `HOME` in 821 s. The commits
+after it change documents and run records only.
+
 Release 2.3 is signed off: the closing run gave `SIGNOFF PASS` with 29 checks passed and no pending
 row, and `--release` passed once after it. Its views are written in `build/handoff_lanes16_flip/`,
 with the pinout equal to `doc/pinout.rst`. The testbench's checks of the four mends are a patch on a
@@ -66,8 +69,8 @@ Open and weak points:
 
 - Release 1.3 (8 lanes) is not signed off. Its mutation score stays at 25 of 30 caught against 26
   needed (`signoff/pending`, `runs/r02_mutants.rst`). Its whole sign-off ran under the release
-  configuration (`signoff/badalona_acq_straps.toml`) alone; under release 1.0's configuration it was
-  not run on the new layout.
+  configuration (`signoff/badalona_acq_straps.toml`) alone, and gave `SIGNOFF OPEN` with every
+  other check passed. Release 1.0's configuration was not run on the new layout.
 - The sign-off extracts no metal fill. Our own runs put the GDS's fill into the extraction as a
   grounded net, which overstates floating fill (`runs/fill_parasitics.rst`). The falling core_clk
   edge then keeps 0.050 ns of its 3.5 ns limit at 16 lanes (0.184 ns without fill). The hand-off
