@@ -546,7 +546,7 @@ model-test:
 # What CI runs. The two grades run side by side, each in its own folders, and each log is
 # printed whole when its grade ends. The 16-lane side runs the banked grade, the FFT's block test, and
 # the patched bench's failing cases and its runs with the RTL's assertions. Each side runs the failing
-# cases of the three RTL mends on its own grade.
+# cases of the four RTL mends on its own grade.
 test:
 	$(MAKE) model-test
 	$(MAKE) -j 2 --output-sync=recurse test-grade-8 test-grade-16

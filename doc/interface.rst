@@ -203,9 +203,10 @@ matched-filter pass, and ``done`` follows within four ring clock cycles. ``PASS_
 of core cycles between the ends of the last two passes. A search with none queued behind it stays in the
 search state until 4,353 core cycles after the last cycle of its last pass, after its result set.
 
-A pass counts once its last sums are stored, 3 core cycles after its cycle 4,095 at 8 lanes and 4 at 16
-lanes. A pass that ``ABORT`` or a reset ends before then is left out of ``pass_count``, ``SIGNATURE``,
-``SIGNATURE_TAG`` and ``PASS_CYCLES`` alike, and its end is not a pass end.
+``pass_count`` clears when the first pass of a search starts. A pass counts once its last sums are
+stored, 3 core cycles after its cycle 4,095 at 8 lanes and 4 at 16 lanes. A pass that ``ABORT`` or a
+reset ends before then is left out of ``pass_count``, ``SIGNATURE``, ``SIGNATURE_TAG`` and
+``PASS_CYCLES`` alike, and its end is not a pass end.
 
 A command reaches the core at most four core cycles after its latch edge. A search of P passes taken
 from idle therefore has its result set ready at most
@@ -263,8 +264,8 @@ groups in the order they are written, for each s from 0 to 127 group 0 and then 
     sig = ((sig << 1) mod 2^32) XOR (0x04C11DB7 if bit 31 of sig was 1, else 0) XOR F
 
 At the end of each pass the signature is copied to ``SIGNATURE``, with the pass number within its search
-and the search number in ``SIGNATURE_TAG``. Searches are numbered mod 16 in the order they start, the first after
-reset being 0.
+and the search number in ``SIGNATURE_TAG``. Searches are numbered mod 16 in the order in which their
+first passes start, the first after reset being 0, so a search that ends in its lead-in takes no number.
 
 Ring
 ----
@@ -402,8 +403,8 @@ bits      name                 meaning
 
 Fields 0 to 4, 7 and 24:16 come from the core clock domain, and the ring receives them in one transfer
 with the result set, the signature and ``PASS_CYCLES``. The ring's copy follows the core within 84 core
-clock cycles of the latch edge of the command that caused the change, and within 120 of the last cycle of
-the pass that caused it. The other fields belong to the ring.
+clock cycles of the latch edge of a command that changes these fields at once, within 120 of the last cycle
+of a pass that changes them, and within 80 of any other change. The other fields belong to the ring.
 
 ``BIST`` bits are numbered by macro: 0 ``u_cap0``, 1 ``u_cap1``, 2 to 5 ``u_ps0_b0`` to ``u_ps0_b3``, 6 to 9
 ``u_ps1_b0`` to ``u_ps1_b3``.
@@ -486,7 +487,8 @@ reset                      effect
 ``core_reset`` set         capture, search, queued search and BIST end, the armed state ends,
                            ``snapshot_valid`` and the core's status clear. The ring keeps its
                            registers, its last copy of the core's status and its result set.
-                           Commands are refused by the ring. After the release the part is idle.
+                           Commands other than ``RELEASE`` and ``CLEAR_FLAGS`` are refused by the
+                           ring. After the release the part is idle.
                            After the release the ring's copy of the core's status, ``BIST``,
                            ``SIGNATURE``, ``SIGNATURE_TAG`` and ``PASS_CYCLES`` included, reads as
                            after ``rst_n``, and the next search is numbered 0.
