@@ -99,7 +99,7 @@ endef
   clock-tree-signoff clock-skew-steps clock-tree-fails clock-tree-edge-fails clock-tree-fall-fails scan-enable-arrival \
   scan-enable-arrival-fails scan-enable-rule-grades released-1-2 released-2-0 released-2-1 released-fails picture-routed picture-fft-density signoff signoff-side-8 signoff-side-16 signoff-side-2-1 signoff-side-2-2 signoff-8 \
   signoff-lanes16 checks-lanes16 checks-lanes16-lp signoff-runs-lanes16 ci-flow check-flow equiv early check-floorplan \
-  check-floorplan-fails antenna-strict antenna-strict-fails hold-correlation picture picture-congestion picture-congestion-fails signoff-ci model-test test \
+  check-floorplan-fails antenna-strict antenna-strict-fails tm2-wide-space tm2-wide-space-fails hold-correlation picture picture-congestion picture-congestion-fails signoff-ci model-test test \
   test-grade-8 test-grade-16 clean versions
 
 .DEFAULT_GOAL := all
@@ -437,6 +437,47 @@ antenna-strict-fails:
 	  > $(ANTENNA_BAD)/antenna.txt; test $$? -eq 1
 	grep "Ant.b_Metal1: 1" $(ANTENNA_BAD)/antenna.txt
 
+# TopMetal2 space beside wide lines: 5 um beside a line wider than 5 um over a run of more than
+# 50 um, the kit's recommended rule TM2.bR, which the sign-off's deck run does not count. Two decks
+# read each GDS that a sign-off configuration of the grade reads: the kit's TopMetal2 table with its
+# recommended rules in the kit's tiling mode, and our own deck, which measures the rule without the
+# kit's shielding (scripts/tm2_wide_space.drc). Both must give no marker.
+KIT_DRC = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc
+TM2_DIR = $(CHECKS_BUILD)/tm2_wide_space
+TM2_GDS = $(STRAPS_GDS) $(if $(filter 8,$(LANES)),$(BUILD)/8_final.gds)
+# $(call tm2_decks,GDS,CELL,DIR): writes DIR/kit.* and DIR/own.*, and prints both reports.
+define tm2_decks
+rm -rf $(3) && mkdir -p $(3)
+klayout -b -r $(KIT_DRC)/ihp-sg13g2.drc -rd input=$(abspath $(1)) -rd topcell=$(2) -rd report=$(abspath $(3))/kit.lyrdb \
+  -rd log=$(abspath $(3))/kit.log -rd run_mode=tiling -rd tables=topmetal2 -rd no_feol=true -rd no_beol=true \
+  -rd no_forbidden=true -rd no_pin=true -rd no_offgrid=true -rd no_angle=true -rd threads=4 > $(3)/kit.out 2>&1
+klayout -b -r scripts/tm2_wide_space.drc -rd input=$(abspath $(1)) -rd topcell=$(2) -rd report=$(abspath $(3))/own.lyrdb \
+  > $(3)/own.log 2>&1
+python3 scripts/drc_recommended.py $(3)/kit.lyrdb --log $(3)/kit.log --top $(2) --rule TM2.bR --rule TM2.b \
+  --expect "RECOMMENDED enabled: true" --expect "tiling mode is enabled" --expect "Executing rule TM2.bR" \
+  --expect "completed in" > $(3)/kit.txt; echo $$? > $(3)/kit.status; cat $(3)/kit.txt
+python3 scripts/drc_recommended.py $(3)/own.lyrdb --log $(3)/own.log --top $(2) --rule TM2.bR \
+  --expect "TM2.bR done" > $(3)/own.txt; echo $$? > $(3)/own.status; cat $(3)/own.txt
+endef
+
+tm2-wide-space: pad-straps-gds $(if $(filter 8,$(LANES)),gds)
+	rm -rf $(TM2_DIR)
+	$(foreach gds,$(TM2_GDS),$(call tm2_decks,$(gds),$(TOP),$(TM2_DIR)/$(subst /,_,$(gds)))$(newline))
+	cat $(TM2_DIR)/*/*.status | sort | uniq -c
+	test -z "$$(cat $(TM2_DIR)/*/*.status | grep -v '^0$$')"
+
+# Two wide lines 4 um apart and a wide line with a narrow one 4 um beside it must fail both decks
+# as they are known to: our deck marks both pairs, the kit's only the second, since its shielding
+# hides the first.
+TM2_BAD = build/checks/tm2_wide_space_bad
+tm2-wide-space-fails:
+	rm -rf $(TM2_BAD) && mkdir -p $(TM2_BAD)
+	klayout -zz -r tests/cases/tm2_wide_space.py -rd out_file=$(TM2_BAD)/pairs.gds
+	$(call tm2_decks,$(TM2_BAD)/pairs.gds,tm2_pairs,$(TM2_BAD)/decks)
+	test "$$(cat $(TM2_BAD)/decks/kit.status $(TM2_BAD)/decks/own.status)" = "$$(printf '1\n1')"
+	grep -q "^  TM2.bR: 1 " $(TM2_BAD)/decks/kit.txt
+	grep -q "^  TM2.bR: 3 " $(TM2_BAD)/decks/own.txt
+
 # Fast-corner hold at the sign-off's 26 closest ends, read on the routed layout under each of
 # the flow's ways of timing it, against the last whole sign-off run.
 HOLD_CORRELATION = $(BUILD)/hold_correlation
@@ -485,7 +526,7 @@ signoff-8: gds $(BENCH_COPIES)
 	$(MAKE) scan-shift PLACED_NETLIST=$(FINAL).v
 	$(MAKE) reset-x SYNTH_NETLIST=$(FINAL).v
 	$(MAKE) power-ratio sram-idle ir-scaled hold-area
-	$(MAKE) pad-straps-check gds-frozen straps-ir
+	$(MAKE) pad-straps-check gds-frozen straps-ir tm2-wide-space
 	$(MAKE) -j 3 straps-unbonded
 	$(MAKE) straps-currents
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full -j $(THREADS)
@@ -514,12 +555,12 @@ checks-lanes16:
 	$(MAKE) LANES=16 handoff-reports
 
 # The banked grade takes release 2.0's checks, its power target, the stricter antenna deck, the
-# failing cases of the clock check on the placed design and of the views' read-back, and timing
-# with the GDS's metal fill.
+# TopMetal2 wide-line space, the failing cases of the clock check on the placed design and of the
+# views' read-back, and timing with the GDS's metal fill.
 checks-lanes16-lp:
 	test "$(GRADE_16)" = lanes16_flip
 	$(MAKE) checks-lanes16
-	$(MAKE) LANES=16 power-target power-target-fails antenna-strict
+	$(MAKE) LANES=16 power-target power-target-fails antenna-strict tm2-wide-space
 	$(MAKE) LANES=16 clock-tree-fails handoff-budgets-fails
 	$(MAKE) LANES=16 timing-fill clock-tree-fill fill-fails
 
@@ -553,7 +594,8 @@ test:
 
 test-grade-8:
 	$(MAKE) -j 1 signoff-ci
-	$(MAKE) -j 1 ci-flow equiv early check-floorplan-fails gating-share bench-assert mend-bench-fails-8
+	$(MAKE) -j 1 ci-flow equiv early check-floorplan-fails gating-share bench-assert mend-bench-fails-8 \
+	  tm2-wide-space-fails
 
 test-grade-16:
 	$(MAKE) -j 1 LANES=16 FFT_BANKED=1 signoff-ci
