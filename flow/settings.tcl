@@ -49,7 +49,10 @@ set bond_pad_size 70.0
 # POWER GRID
 set rail_width 0.44
 set ring_width 10.0
-set ring_spacing 4.0
+# Space between the two core rings, per ring layer. The north and south sides are TopMetal2, where
+# two lines wider than 5 um that run side by side for more than 50 um keep 5 um apart (the kit's
+# rule TM2.bR). The east and west sides are TopMetal1, which has no such rule.
+set ring_spacing {5.0 4.0}            ;# TopMetal2, TopMetal1, as the ring's layers are listed
 set ring_core_offset 4.0
 set m5_width 0.8                      ;# wider straps push the rail stacks beside them away
 set m5_pitch 75.6                     ;# 20 rows
