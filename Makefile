@@ -97,7 +97,7 @@ endef
 
 .PHONY: all synth floorplan scan pdn place cts route global-route eco gds clock-tree clock-tree-routed \
   clock-tree-signoff clock-skew-steps clock-tree-fails clock-tree-edge-fails clock-tree-fall-fails scan-enable-arrival \
-  scan-enable-arrival-fails scan-enable-rule-grades released-1-2 released-2-0 released-2-1 released-fails picture-routed picture-fft-density signoff signoff-side-8 signoff-side-16 signoff-side-2-1 signoff-side-2-2 signoff-8 \
+  scan-enable-arrival-fails scan-enable-rule-grades released-1-2 released-2-0 released-2-1 released-fails picture-routed picture-rings picture-fft-density signoff signoff-side-8 signoff-side-16 signoff-side-2-1 signoff-side-2-2 signoff-8 \
   signoff-lanes16 checks-lanes16 checks-lanes16-lp signoff-runs-lanes16 ci-flow check-flow equiv early check-floorplan \
   check-floorplan-fails antenna-strict antenna-strict-fails tm2-wide-space tm2-wide-space-fails hold-correlation picture picture-congestion picture-congestion-fails signoff-ci model-test test \
   test-grade-8 test-grade-16 clean versions
@@ -652,6 +652,13 @@ picture-fft-density: place
 	python3 scripts/unit_density.py $(BUILD)/5_place.def --lef-dir $(PLATFORM_DIR)/lef --unit u_core.u_fft. \
 	  --pgm $(BUILD)/density/fft.pgm > $(BUILD)/density/fft.txt; status=$$?; cat $(BUILD)/density/fft.txt; exit $$status
 	magick $(BUILD)/density/fft.pgm -filter point -resize 520x520 $(IMAGES)fft_density.png
+
+# A close view of the two core rings at the middle of the south side, from the sign-off GDS.
+picture-rings: pad-straps-gds
+	mkdir -p doc/images
+	klayout -zz -r scripts/ring_picture.py -rd gds=$(abspath $(STRAPS_GDS)) -rd out=$(abspath $(BUILD))/rings.png \
+	  -rd box=1245,320,1325,380 > $(BUILD)/picture_rings.log 2>&1 || { cat $(BUILD)/picture_rings.log; false; }
+	magick $(BUILD)/rings.png -colors 64 $(IMAGES)rings.png
 
 picture-routed: eco
 	mkdir -p doc/images
