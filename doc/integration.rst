@@ -2,20 +2,20 @@ Integration notes
 =================
 
 Badalona-ACQ is delivered as a complete pad-ring die, ``badalona_acq``, 2,570.4 um square with its seal
-ring and fill, in two grades from one RTL, set by the define ``ACQ_LANES``: release 1.3 (8 lanes) and
-release 2.3 (16 lanes, with banked FFT delay lines and the flip point). Both are laid out by the same
+ring and fill, in two grades from one RTL, set by the define ``ACQ_LANES``: release 1.4 (8 lanes) and
+release 2.4 (16 lanes, with banked FFT delay lines and the flip point). Both are laid out by the same
 scripts in the same outline, with straps from every core supply pad to its core ring drawn as a
 metal-only ECO (``runs/pad_straps.rst``). These notes cover what the board and the chip integration
 need beyond ``doc/interface.rst``. The Grades table gives each release's figures from
-``runs/release_2_3.rst``. The sections after it explain the rules and views with the 8-lane figures
+``runs/release_2_4.rst``. The sections after it explain the rules and views with the 8-lane figures
 of release 1.2 (``runs/release_1_2.rst``), whose layout came from the same scripts and RTL before the
 mends, unless a line says otherwise.
 
 Grades
 ------
 
-``make`` builds release 1.3 into ``build/flow/`` and ``build/eco_straps/``, and ``make LANES=16
-FFT_BANKED=1`` builds release 2.3 into ``build/lanes16_flip/``. Both are the same die for the board
+``make`` builds release 1.4 into ``build/flow/`` and ``build/eco_straps/``, and ``make LANES=16
+FFT_BANKED=1`` builds release 2.4 into ``build/lanes16_flip/``. Both are the same die for the board
 and the chip: the same outline, seal ring, pads and pinout, macros and their places, power grid and
 pad straps, supplies, clocks, modes, SDC and board rules. A grade's pinout is written from its own
 database and must equal ``doc/pinout.rst`` (``make LANES=16 FFT_BANKED=1 pinout-grades``;
@@ -25,7 +25,7 @@ FFT_BANKED=1 handoff handoff-reports`` write the views into ``build/handoff/`` a
 three bench runs and its drop reports in ``reports/``. What differs:
 
 ===========================================  ==========================  ==========================
-item                                         8 lanes, release 1.3        16 lanes, release 2.3
+item                                         8 lanes, release 1.4        16 lanes, release 2.4
 ===========================================  ==========================  ==========================
 ``ID`` register                              0xBA0C0108                  0xBA0C0210
 code offsets in a pass (``LANES``)           8                           16
@@ -35,17 +35,17 @@ code offsets in a pass (``LANES``)           8                           16
 2,048 offsets, command to result, at most    1,053,030 cycles            528,742 cycles
 full-search power, typical (all, cells)      54.76 mW, 53.25 mW          51.75 mW, 49.61 mW
 capture and armed idle against full search   8.8%, 5.6%                  9.5%, 6.1%
-drop at 1.25 times full-search power         0.426% VDD, 0.583% VSS      0.369% VDD, 0.482% VSS
-the same, worst with one pair unbonded       0.545% VDD, 0.651% VSS      0.491% VDD, 0.556% VSS
-sign-off's static drop at full search        0.342% VDD, 0.471% VSS      0.297% VDD, 0.391% VSS
+drop at 1.25 times full-search power         0.426% VDD, 0.584% VSS      0.369% VDD, 0.483% VSS
+the same, worst with one pair unbonded       0.545% VDD, 0.652% VSS      0.492% VDD, 0.556% VSS
+sign-off's static drop at full search        0.342% VDD, 0.473% VSS      0.297% VDD, 0.392% VSS
 scan flops, chain lengths                    8,152, 1,017 to 1,024       8,592, 1,072 to 1,077
 ``scan_en`` settle and hold (tester rule)    10 ns, 2.5 ns               10 ns, 2.5 ns
-``scan_en`` needs, slow corner               8.633 ns, 1.239 ns          2.889 ns, 1.112 ns
-setup slack, func, slow                      +0.960 ns                   +0.919 ns
-hold slack, fast                             +0.108 ns                   +0.108 ns
-core_clk insertion, slow, rise and fall      2.644 ns, 3.174 ns          2.745 ns, 3.316 ns
-the same with the GDS's fill, grounded       2.760 ns, 3.313 ns          2.906 ns, 3.450 ns
-core_clk skew by midpoint, rise and fall     0.429 ns, 0.351 ns          0.298 ns, 0.294 ns
+``scan_en`` needs, slow corner               8.549 ns, 1.274 ns          2.889 ns, 1.112 ns
+setup slack, func, slow                      +0.951 ns                   +0.919 ns
+hold slack, fast                             +0.096 ns                   +0.108 ns
+core_clk insertion, slow, rise and fall      2.619 ns, 3.171 ns          2.745 ns, 3.316 ns
+the same with the GDS's fill, grounded       2.737 ns, 3.318 ns          2.906 ns, 3.450 ns
+core_clk skew by midpoint, rise and fall     0.412 ns, 0.348 ns          0.298 ns, 0.294 ns
 logic cells (sign-off size)                  33,556                      36,400
 ===========================================  ==========================  ==========================
 
@@ -57,9 +57,9 @@ that run's parasitics and from ``make clock-tree-fill`` (``runs/fill_parasitics.
 
 - Host software tells the grades apart by ``ID`` bits [7:0], which give ``LANES``, and bits [15:8],
   the version. It must keep ``SEARCH_PASSES`` within 2048 / ``LANES``. ``SEARCH_FLIP`` at 0x07 sets
-  the flip point of release 2.3 (reset 64). Host software that never writes it sees no other change.
-- A tester program must shift at least the longest chain, 1,077 cycles for release 2.3 and 1,024 for
-  release 1.3. Scan patterns must come from the release's own netlist, since the chains' order
+  the flip point of release 2.4 (reset 64). Host software that never writes it sees no other change.
+- A tester program must shift at least the longest chain, 1,077 cycles for release 2.4 and 1,024 for
+  release 1.4. Scan patterns must come from the release's own netlist, since the chains' order
   follows the placement.
 - The timing figures with the GDS's metal fill treat the fill as grounded, which overstates the
   floating fill of the masks. The hand-off SPEF holds no fill.

@@ -353,7 +353,9 @@ Power grid
 
 The grid has Metal1 followpins, horizontal Metal5 stripes, which also cross the SRAMs' Metal4 supply pins,
 and vertical TopMetal1 stripes. The core ring is 10 um wide, VDD outside and VSS inside, on TopMetal2 along
-the north and south sides and on TopMetal1 along the east and west sides. Signals route on Metal1 to Metal5.
+the north and south sides and on TopMetal1 along the east and west sides. The two rings are 5 um apart on
+TopMetal2, the kit's space for lines wider than 5 um that run side by side for more than 50 um (TM2.bR),
+and 4 um apart on TopMetal1, which has no such rule. Signals route on Metal1 to Metal5.
 
 Every core supply pad has a strap of its own from its core-side supply pin straight to its ring, within
 the pad's own width, so that no core current has to run along the pad ring's rails:
@@ -904,11 +906,23 @@ The targets are every locked limit and release 2.2's own (the clock edges within
 power, the drop, gating, hold buffers, scan and the views). The clock edges now also hold with the
 GDS's metal fill in the extraction (``runs/fill_parasitics.rst``).
 
+Releases 2.4 and 1.4: core rings 5 um apart on TopMetal2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Along the north and south sides the two core rings are TopMetal2 lines 10 um wide that ran 4 um apart
+over 1,879 um, under the kit's recommended space of 5 um for lines wider than 5 um that run side by side
+for more than 50 um (TM2.bR). The sign-off's deck run does not count the recommended rules. The ring's
+spacing is now set per layer, 5 um on TopMetal2 and 4 um on TopMetal1, so the outer (VDD) ring's north
+and south segments move 1 um towards the pads, into the 13.9 um left between the ring and the pad cells.
+The core, rows, macros, pads, pad straps and the grid inside the core stay, and both grades are laid
+out again from the floorplan with the same scripts. The targets are those of releases 2.3 and 1.3, and
+``make tm2-wide-space`` must find no marker on any sign-off GDS (``runs/release_2_4.rst``).
+
 Checks
 ------
 
 The installed ``signoff`` command is the sign-off. The project's own scripts cover what it does not
 measure: idle and capture power ratios, drop at 1.25 times full-search power, clock insertion and skew over
 all core clock sinks, the share of flops behind clock gates, SRAM enables in idle, hold buffer area,
-utilization, a scan shift simulation through every chain and a four-state simulation in which no control
-output is unknown after reset.
+utilization, a scan shift simulation through every chain, a four-state simulation in which no control
+output is unknown after reset, and the kit's recommended TopMetal2 space beside wide lines.

@@ -136,6 +136,26 @@ Release 2.3 stays within release 2.1's own limits of 57.6 mW and 59.2 mW. No SRA
 clocked in armed idle in either release. The sections below keep release 1.1's 8-lane figures and
 their analysis, which release 1.3 follows within the table's differences.
 
+Releases 2.4 and 1.4
+~~~~~~~~~~~~~~~~~~~~
+
+Releases 2.4 and 1.4 move the outer core ring's north and south segments 1 um towards the pads, so
+that the two rings run 5 um apart on TopMetal2 (``runs/release_2_4.rst``). The same runs as above,
+on their own layouts:
+
+==================================================  =======================  =======================
+figure                                              release 2.4              release 1.4
+==================================================  =======================  =======================
+full-search power, standard cells and total         49.605 mW, 51.749 mW     53.247 mW, 54.755 mW
+capture and armed idle against full search          9.5%, 6.1%               8.8%, 5.6%
+sign-off ``power_mw``                               51.60 mW                 54.45 mW
+sign-off static drop at full-search power           0.297% VDD, 0.392% VSS   0.342% VDD, 0.473% VSS
+drop at 1.25 times, six pairs                       0.369%, 0.483%           0.426%, 0.584%
+the same, worst with one pair unbonded              0.492%, 0.556%           0.545%, 0.652%
+==================================================  =======================  =======================
+
+The VSS drops rose by at most 0.002 points, and the VDD drops by at most 0.001.
+
 The 8-lane grade
 ----------------
 

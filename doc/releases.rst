@@ -23,19 +23,24 @@ release  grade     what it is                                        state      
 2.2      16 lanes  2.1 with a flip point set by the host, as a       replaced by 2.3      ``runs/eco_flip.rst``,
                    functional ECO on 2.1's layout                                         ``runs/flip_bench.rst``
 1.3      8 lanes   four RTL mends, laid out afresh                   not signed off,      ``runs/release_2_3.rst``
+                                                                     replaced by 1.4
+2.3      16 lanes  2.2's function with four RTL mends, laid out      signed off,          ``runs/release_2_3.rst``,
+                   afresh from the patched sources                   replaced by 2.4      ``runs/mend_bench.rst``
+1.4      8 lanes   1.3 with the core rings 5 um apart on TopMetal2   not signed off,      ``runs/release_2_4.rst``
                                                                      current
-2.3      16 lanes  2.2's function with four RTL mends, laid out      signed off, current  ``runs/release_2_3.rst``,
-                   afresh from the patched sources                                        ``runs/mend_bench.rst``
+2.4      16 lanes  2.3 with the core rings 5 um apart on TopMetal2   signed off, current  ``runs/release_2_4.rst``
 =======  ========  ================================================  ===================  ==========================
 
 Where the figures come from
 ---------------------------
 
-The figures of releases 2.3 and 1.3 come from their runs in the working tree, recorded in
-``runs/release_2_3.rst``. Those of releases 1.2 to 2.2 come from ``make signoff`` on fresh clones of
+The figures of releases 2.4 and 1.4 come from their runs in the working tree, recorded in
+``runs/release_2_4.rst``, and those of releases 2.3 and 1.3 from theirs, in ``runs/release_2_3.rst``.
+Those of releases 1.2 to 2.2 come from ``make signoff`` on fresh clones of
 their commits (``runs/release_2_1.rst``, ``runs/release_2_2.rst``) unless a row names another run.
 Releases 1.2 to 2.2 are built by the commit 8e2f1a6, at which ``runs/released_*.sha256`` and
-release 2.2's ECO (``eco/flip*``) run. From this checkout ``make`` builds releases 1.3 and 2.3, and
+release 2.2's ECO (``eco/flip*``) run, and releases 1.3 and 2.3 by the commit 16a9c8a. From this
+checkout ``make`` builds releases 1.4 and 2.4, and
 ``make LANES=16`` the 16-lane grade without banked lines or flip point, which was release 2.0's
 configuration, with the mends. SRAM figures rest on the kit's Liberty views and are estimates.
 
@@ -43,12 +48,58 @@ configuration, with the mends. SRAM figures rest on the kit's Liberty views and 
 strap ECO, writes the hand-off views and the pinout and reads the views back, runs the project's own
 checks and then the whole sign-off under each configuration, the clock tree check on both edges on
 the sign-off's parasitics with its failing cases, the ``scan_en`` check, and timing and the clock
-check with the GDS's metal fill. Beside it, release 2.3 is built to GDS with its straps, its views
+check with the GDS's metal fill. Beside it, release 2.4 is built to GDS with its straps, its views
 (``build/handoff_lanes16_flip/``, with the power and drop reports in ``reports/``) are written and
 read back, and its own checks, the power target, the stricter antenna deck and the fill checks run.
-Release 2.3's whole sign-off follows, then the clock tree and ``scan_en`` checks on that run's
+Release 2.4's whole sign-off follows, then the clock tree and ``scan_en`` checks on that run's
 parasitics with their failing cases, and its ``--release`` run. ``make handoff`` alone writes the
 8-lane views into ``build/handoff/``.
+
+Release 2.4
+-----------
+
+Release 2.4 is release 2.3 with the two core rings 5 um apart along the north and south sides, where
+they are TopMetal2 lines 10 um wide. They were 4 um apart over 1,879 um, under the kit's recommended
+space of 5 um beside a TopMetal2 line wider than 5 um over a run of more than 50 um (TM2.bR), which
+the sign-off's deck run does not count. ``flow/settings.tcl`` now gives the ring's spacing per layer,
+5 um on TopMetal2 and 4 um on TopMetal1, so the outer (VDD) ring's north and south segments lie 1 um
+nearer the pads. The RTL, the netlist and every other script are release 2.3's, and the layout is
+built again from the floorplan: its cells and signal wires equal release 2.3's, byte for byte in the
+ECO DEF's ``COMPONENTS`` and ``NETS`` against a build of release 2.3 in the same working tree.
+
+``make tm2-wide-space`` runs the kit's TopMetal2 table with its recommended rules in the kit's tiling
+mode and our own deck (``scripts/tm2_wide_space.drc``) on each GDS that a sign-off configuration
+reads, and fails on any marker. On release 2.3's strapped GDS our deck marks the two gaps, and on
+release 2.4's neither deck marks anything. Its failing case (``make tm2-wide-space-fails``, in CI)
+draws two 4 um pairs. The whole sign-off and the ``--release`` run both gave ``SIGNOFF PASS``,
+with every figure of release 2.3 within the record (``runs/release_2_4.rst``).
+
+Open and weak points of release 2.4:
+
+- ``make signoff`` was not run whole on a fresh clone. Release 1.0's configuration keeps release
+  1.2's recorded figures, and its record check would fail on the synthesized cells of the mended RTL
+  (35,415 against 34,420 within 2%), so the 8-lane chain would stop there; this is read from the
+  record and the figures, not run.
+- The sign-off's deck run counts none of the kit's recommended rules, and our check covers TM2.bR
+  alone. Run once on both grades' strapped GDS in the kit's deep mode, the kit's pad, MIM and npn
+  tables give 699 markers of Pad.fR, the exit length of metal from a bond pad, all between 143 and
+  147.4 um from the die's edge, where the kit's bond pads meet its I/O cells, as the sign-off notes
+  for the main deck, and nothing else.
+- The points of release 2.3 below stay: no fill in the sign-off's extraction and the hand-off SPEF,
+  the owed points of D3 seen only by the FFT's assertion, and scan chains of up to 1,077 flops.
+
+Release 1.4
+-----------
+
+Release 1.4 is release 1.3 with the same ring spacing, laid out again from the floorplan. Its
+placement equals release 1.3's; from routing on it differs, with one antenna diode more and another
+set of hold buffers. ``make tm2-wide-space`` finds no marker on its strapped GDS or on release 1.0's
+configuration's GDS. It is not signed off: under its release configuration
+(``signoff/badalona_acq_straps.toml``) every check but the mutation score passed (25 of 30 caught
+against 26 needed, release 1.3's five survivors), and the sign-off gave ``SIGNOFF OPEN`` with the
+record passed. Setup is +0.951 ns and hold +0.096 ns, against release 1.3's +0.960 and +0.108 ns.
+Release 1.0's configuration was not run on the new layout. Its figures are in the Grades table of
+``doc/integration.rst`` and in ``runs/release_2_4.rst``.
 
 Release 2.3
 -----------

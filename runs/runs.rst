@@ -58,6 +58,13 @@ release 2.3, --release   GDS, release run       +0.919    -        +0.108    - /
 1.3, 8 lanes             GDS, whole sign-off    +0.960    -        +0.108    - / -        0      1,963,098
 1.3 with metal fill      GDS, timing with the   +0.976    -        +0.108    - / -        -      1,963,098
                          GDS's fill
+2.4, rings 5 um apart    GDS, whole sign-off    +0.919    -        +0.108    - / -        0      2,038,985
+release 2.4, --release   GDS, release run       +0.919    -        +0.108    - / -        0      2,038,985
+2.4 with metal fill      GDS, timing with the   +0.926    -        +0.105    - / -        -      2,038,985
+                         GDS's fill
+1.4, rings 5 um apart    GDS, whole sign-off    +0.951    -        +0.096    - / -        0      1,963,089
+1.4 with metal fill      GDS, timing with the   +0.967    -        +0.107    - / -        -      1,963,089
+                         GDS's fill
 =======================  =====================  ========  =======  ========  ===========  =====  ================
 
 The sign-off row takes its timing from the sign-off parasitics at each corner, and its DRC
@@ -146,3 +153,5 @@ Records:
   sign-off runs, own checks and timing with metal fill, beside release 2.2's figures.
 - ``mend_bench.rst``: the testbench checks of the four RTL mends in a patched copy, the ring host's
   latch wait, and the failing cases that put each defect back at both grades.
+- ``release_2_4.rst``: releases 2.4 and 1.4, the core rings 5 um apart on TopMetal2, the TopMetal2
+  wide-line check and its failing case, and both grades' sign-off runs and own checks.
