@@ -30,13 +30,13 @@ either side::
 
 The markers are centred on x 1285.2 um at y 346.88 and 2223.52 um. The kit's own deck, run by its
 ``run_drc.py`` on the TopMetal2 table in its default deep mode, gave no TM2.bR marker on either GDS.
-The same deck in its tiling mode gave 16 on release 1.3's GDS, once for each tile that the rings
-cross. The deck measures the space from every TopMetal2 edge to the wide parts of TopMetal2 with
-KLayout's shielding on, and a line's own edge lies on the edge of its wide part, so two wide lines
-side by side shield each other. Two 10 um lines 4 um apart within one tile give no marker in either
-mode, while a 10 um line with a narrower one 4 um beside it gives one. Tiles cut long lines and uncover
-the edges. Our deck measures the same
-rule with shielding off.
+The same deck in its tiling mode gave 16 on release 1.3's GDS, each over the part of a gap that one
+tile holds, from either side. The deck measures the space from every TopMetal2 edge to the wide
+parts of TopMetal2 with KLayout's shielding on, and a line's own edge lies on the edge of its wide
+part, so two wide lines side by side shield each other. Two 10 um lines 4 um apart within one tile
+give no marker in either mode, while a 10 um line with a narrower one 4 um beside it gives one.
+Tiles cut long lines and uncover the edges. Our deck is the same measure with shielding off, and
+marks the pair of wide lines.
 
 The change
 ----------
