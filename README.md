@@ -59,9 +59,8 @@ estimates.
 
 ## Status
 
-CI (`.ci/run`) passed on a clean clone of commit 68d4996 with an empty `HOME` in 1,022 s. The
-commits after it change documents, run records and the expected skew of the 8-lane late-fall
-failing case, which CI does not run.
+CI (`.ci/run`) passed on a clean clone of commit 55ec45b with an empty `HOME` in 1,026 s. The
+commits after it change documents and run records only.
 
 Release 2.4 is signed off: the whole run gave `SIGNOFF PASS` with 30 checks passed, the record among
 them, and no pending row, and `--release` passed once after it. The sign-off's deck run counts none
